@@ -1,0 +1,559 @@
+Marmoset-TDU interface
+======================
+
+Marmoset-TDU takes the four receive streams of the modem's digital front end,
+delays each of them by a programmable whole and fractional number of samples,
+and hands them to the MIMO equalizer. Pilot blocks, announced by
+``pilot_strobe``, are correlated against the pilot sequences of the four
+transmitters, and after each block the unit measures the 16 path delays,
+solves them into a common, a per-receiver and a per-transmitter part, and
+moves the four interpolators so that the streams leave aligned.
+
+This document gives what you see at the ports of the top level ``tdu`` and of
+the partition ``tdu_rx``, and every register. Times are given in cycles of
+``clk`` (120 MHz) unless ``reg_clk`` is named. Cycle ``n`` is the clock period
+that ends at rising edge ``n + 1``; a value "at the pins in cycle n" is
+sampled by the edge that ends the cycle.
+
+Sizes
+-----
+
+``LAGS``, the number of lags per transmitter, is a package constant in
+``tdu_pkg`` and is the same at both levels. Every figure below that depends on
+it names it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Value
+   * - ``LAGS``
+     - 6 (accepted range 4 to 8)
+   * - Streams, transmitters
+     - 4, 4
+   * - Sample
+     - 12-bit two's complement I and Q
+   * - Correlation accumulator
+     - 20-bit two's complement I and Q
+   * - Buffer
+     - 1,024 samples per stream
+   * - Interpolator
+     - 4 taps, 32 phases, 12-bit coefficients
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Main clock, 120 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Reset of the ``clk`` domain, active low
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - Register clock, 30 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - Reset of the register port, active low
+   * - ``rx_valid``
+     - in
+     - 4
+     - clk
+     - Sample valid, bit k for stream k
+   * - ``rx_i``, ``rx_q``
+     - in
+     - 48, 48
+     - clk
+     - Samples, stream k in bits [12k+11:12k]
+   * - ``eq_valid``
+     - out
+     - 4
+     - clk
+     - Output valid, bit k for stream k
+   * - ``eq_i``, ``eq_q``
+     - out
+     - 48, 48
+     - clk
+     - Interpolated samples, stream k in bits [12k+11:12k]
+   * - ``pilot_strobe``
+     - in
+     - 1
+     - clk
+     - Start of a pilot block, taken on its rising edge
+   * - ``reg_req``
+     - in
+     - 1
+     - reg_clk
+     - Register request
+   * - ``reg_we``
+     - in
+     - 1
+     - reg_clk
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 10
+     - reg_clk
+     - Word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - reg_clk
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - reg_clk
+     - Register acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - reg_clk
+     - Read data, valid while ``reg_ack`` is high after a read
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 under test: reset synchronizers are bypassed
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - 1 while scan chains shift; also opens every clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 5, 5
+     - shift
+     - Scan chains 0 to 3 on ``clk`` (through the partitions), chain 4 on
+       ``reg_clk``
+
+Sample path
+-----------
+
+A sample at the ``rx_*`` pins of stream k in cycle m is written into that
+stream's buffer. Every cycle writes one word, whether ``rx_valid`` is high or
+not, so that the four streams keep their relative timing. With the
+interpolator of stream k at offset ``D`` and phase 0, the sample appears at the
+``eq_*`` pins of stream k in cycle ``m + D + 12``. The same count holds for
+every stream. The fixed part of 12 cycles is the figure
+``sample_latency_cycles``.
+
+At phase ``p`` (0 to 31) the output is the sample stream interpolated at a
+delay of ``D + p/32`` samples. Let ``x[j]`` be the sample at the pins in cycle
+``j``. The output in cycle ``n`` is
+
+.. code-block:: text
+
+   y[n] = sat12((h[p][0] x[j+1] + h[p][1] x[j] + h[p][2] x[j-1] + h[p][3] x[j-2] + 512) >> 10)
+
+with ``j = n - D - 12``, computed separately for I and Q. ``>>`` is an
+arithmetic shift, so the rounding is half up, and ``sat12`` saturates to -2048
+and 2047. At phase 0 the coefficients are 0, 1024, 0, 0 and the output is
+``x[j]`` exactly.
+
+The coefficients are the cubic Lagrange weights for the points ``+1, 0, -1,
+-2`` evaluated at ``-p/32``, scaled by 1,024 and rounded to the nearest
+integer, halves away from zero:
+
+.. code-block:: text
+
+   u = -p/32
+   h[p][0] = round(1024 * u (u + 1) (u + 2) / 6)
+   h[p][1] = round(-1024 * (u - 1) (u + 1) (u + 2) / 2)
+   h[p][2] = round(1024 * (u - 1) u (u + 2) / 2)
+   h[p][3] = round(-1024 * (u - 1) u (u + 1) / 6)
+
+``model/coefficients.py`` prints the table, and ``rtl/rx_coeff.sv`` is
+generated from it.
+
+``eq_valid`` of stream k is the stored ``rx_valid`` of the taps in use: of
+``x[j]`` alone at phase 0, and of all four taps at any other phase. It stays
+low after a reset until the buffer reads words written since the reset: a word
+counts as written once the write index has passed it after the reset. The
+``eq_i`` and ``eq_q`` of an invalid output are don't-care.
+
+Offset and phase changes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A new setting reaches partition k as a pulse on ``ip_load`` with
+``ip_offset`` and ``ip_phase``. The phase applies from the next output. The
+offset in use moves toward the new offset by one sample per cycle:
+
+* A step down (less delay) reads two consecutive samples in one cycle, one
+  from each bank, and the tap line shifts by two. The output sequence skips
+  one input sample for each step.
+* A step up (more delay) holds the tap line for one cycle. The output repeats
+  the previous output for each step.
+
+Every cycle keeps one output, so the output rate stays one sample per cycle
+across steps (``samples_per_kcycle`` is 1,000). A repeated output carries the
+``eq_valid`` of its taps. The offset in use is held within 1 to 1,022; a
+loaded offset outside that range is taken as the nearest end. Offset 1,023
+would read the word that is written at the same edge, which the two-port SRAM
+does not resolve.
+
+After a reset the partition's offset is 512 and its phase is 0.
+
+Pilot blocks and correlation
+----------------------------
+
+The pilot memory holds 256 words. Bit ``4s + t`` of word ``n`` is chip ``n``
+of transmitter ``t`` in pilot set ``s``, with 1 meaning -1 and 0 meaning +1.
+A pilot block has ``L`` chips, 1 to 256 (register ``PILOT_LENGTH``).
+
+A pilot block starts when ``pilot_strobe`` is high in cycle S after being low
+in cycle S - 1, while the unit is idle (``STATUS.busy`` is 0) and ``CONTROL.run``
+is 1. A strobe at any other time is ignored and counted in
+``STATUS.missed``. The pilot set and the length are taken when the block
+starts.
+
+Chip ``n`` of the block is paired with the samples of every stream. For lag
+``l`` (0 to ``LAGS - 1``) the accumulator of transmitter t in stream k is
+
+.. code-block:: text
+
+   A[k][t][l] = sum over n = 0 .. L-1 of  c[t][n] * clip(x_k[S + n + l])
+
+where ``x_k[j]`` is the sample of stream k at the pins in cycle j, ``c`` is +1
+or -1, and ``clip`` limits I and Q to -2047 ... 2047 so that 256 terms stay
+inside 20 bits. A sample with ``rx_valid`` low contributes 0. I and Q
+accumulate separately and wrap in 20 bits (they can't overflow for L up to
+256).
+
+A pilot whose chip n reaches the ``rx_*`` pins of a stream in cycle ``S + n +
+d`` therefore peaks at lag ``d`` in that stream, and at the same lag in every
+stream. The last sample that a block uses is at the pins in cycle ``S + L - 1
++ LAGS - 1``; the figure ``solve_cycles`` counts from that cycle.
+
+Solve
+-----
+
+After the block the correlations of the four partitions reach the top over the
+ring, are written into the correlation memory, and are reduced as follows.
+Powers and fits use exact integer arithmetic.
+
+1. Power of each correlation: ``P = I*I + Q*Q`` (40 bits, unsigned).
+2. For each path (receiver r, transmitter t) the peak lag ``k`` is the first
+   lag with the largest power. If ``k`` is 0 or ``LAGS - 1`` the fit is
+   skipped (``delta = 0``) and the path's bit in ``EDGE_FLAGS`` is set.
+3. Otherwise, with ``y0, y1, y2`` the powers at ``k - 1, k, k + 1``,
+   ``den = 2 (2 y1 - y0 - y2)`` and ``num = y2 - y0``, the fit in 1/32 sample is
+   ``delta = sign(num) * floor((32 |num| + den / 2) / den)`` (rounded half away
+   from zero), and 0 when ``den`` is 0. ``|delta|`` is at most 16.
+4. The delay of the path in 1/32 sample is ``tau[r][t] = 32 k + delta``.
+5. In 1/1,024 sample: ``c = 2 S``, ``a[r] = 8 R[r] - 2 S`` and ``b[t] = 8 C[t] - 2 S``,
+   where ``S`` is the sum of all 16 delays, ``R[r]`` the sum of row r and ``C[t]``
+   the sum of column t. The sums of ``a`` and of ``b`` are zero.
+6. Each of the nine values is smoothed with the shift ``k_s = CONTROL.shift``
+   (0 to 5): ``s = s + step(x - s)``, where ``step(d)`` is ``d >> k_s`` for
+   ``d < 0`` and ``(d + 2^k_s - 1) >> k_s`` otherwise. The step is rounded away
+   from zero, so ``s`` reaches ``x`` exactly from above and from below and
+   never passes it. The first solve after a reset, or after
+   ``CONTROL.restart`` is written, loads ``s = x``.
+7. The setting of stream r in 1/32 sample is
+   ``v = (32 BASE_DELAY - s_c - s_a[r] + 16) >> 5``, clamped to 32 ...
+   32,735. ``ip_offset`` is ``v >> 5`` and ``ip_phase`` is ``v & 31``.
+8. With ``CONTROL.update`` set, the four settings are sent to the partitions
+   together.
+
+The first ``eq_*`` output that shows a new setting leaves the pins at most
+700 cycles, plus the sample path's fixed latency, after the last sample of the
+block (figure ``solve_cycles``).
+
+Registers
+---------
+
+The register port is a four-phase handshake on ``reg_clk``. You raise
+``reg_req`` with ``reg_we``, ``reg_addr`` and, for a write, ``reg_wdata``, and
+hold them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is
+high after a read. You then lower ``reg_req``, the unit lowers ``reg_ack``,
+and you may start the next transfer once ``reg_ack`` is low. A transfer takes
+at least 3 ``reg_clk`` cycles to acknowledge and longer when it waits for a
+memory (see below). The port takes a transfer while ``reg_req`` is high and
+``reg_ack`` low with both halves out of reset.
+
+Addresses are word addresses. Unlisted addresses read 0 and ignore writes,
+and are acknowledged. Fields not listed read 0. Delays are two's complement,
+sign-extended to 32 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000-0x0FF
+     - ``PILOT[n]``
+     - RW
+     - none
+     - [15:0] pilot word n
+   * - 0x100
+     - ``CONTROL``
+     - RW
+     - 0x0000_0051
+     - [0] run, [2:1] pilot set, [5:3] shift (6 and 7 are stored as 5),
+       [6] update, [7] restart (write 1; reads 1 until the next solve has
+       loaded the measurement)
+   * - 0x101
+     - ``PILOT_LENGTH``
+     - RW
+     - 0x0000_00FF
+     - [7:0] chips per block minus 1
+   * - 0x102
+     - ``BASE_DELAY``
+     - RW
+     - 0x0000_4000
+     - [14:0] base delay in 1/32 sample (reset: 512 samples)
+   * - 0x103
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] busy (block, drain or solve in progress), [1] settings valid (a
+       solve has completed since reset), [2] bank of the latest drain,
+       [15:8] solves completed (wraps), [23:16] missed strobes (stops at 255)
+   * - 0x104
+     - ``EDGE_FLAGS``
+     - RO
+     - 0
+     - [4r+t] peak of path (r, t) on the first or last lag in the latest solve
+   * - 0x110-0x11F
+     - ``DELAY[4r+t]``
+     - RO
+     - 0
+     - tau of path (r, t), 1/32 sample
+   * - 0x120
+     - ``COMMON``
+     - RO
+     - 0
+     - c, 1/1,024 sample
+   * - 0x121-0x124
+     - ``RX_DELAY[r]``
+     - RO
+     - 0
+     - a[r], 1/1,024 sample
+   * - 0x125-0x128
+     - ``TX_DELAY[t]``
+     - RO
+     - 0
+     - b[t], 1/1,024 sample
+   * - 0x130
+     - ``COMMON_SMOOTH``
+     - RO
+     - 0
+     - smoothed c, 1/1,024 sample
+   * - 0x131-0x134
+     - ``RX_SMOOTH[r]``
+     - RO
+     - 0
+     - smoothed a[r]
+   * - 0x135-0x138
+     - ``TX_SMOOTH[t]``
+     - RO
+     - 0
+     - smoothed b[t]
+   * - 0x140-0x143
+     - ``INTERP[r]``
+     - RW
+     - 0x0000_0200
+     - [9:0] offset, [14:10] phase of stream r. A write sends the value to
+       partition r at once; a read returns the value last sent
+   * - 0x200-0x3FF
+     - ``CORR[e]``
+     - RO
+     - none
+     - Entry e = (address - 0x200) / 2 of the correlation memory: the even
+       address gives bits [31:0], the odd one bits [47:32] in [15:0]
+
+A correlation memory entry holds ``{tag[7:0], Q[19:0], I[19:0]}`` at address
+``{bank, r, t, lag[2:0]}``, with ``tag = {bank, r[1:0], t[1:0], lag[2:0]}``.
+Drains alternate between bank 0 and bank 1, starting with bank 0 after reset.
+Entries of lags at and above ``LAGS`` are never written.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Register access to ``PILOT`` while a block broadcasts
+     - The broadcast has priority. The access waits until the last chip has
+       been read, then completes.
+   * - Register write to ``PILOT`` word 0 or 1 while idle
+     - Takes effect for the next block. Words 0 and 1 are prefetched; the
+       prefetch registers are written together with the memory.
+   * - Register access to ``CORR`` during a drain
+     - The drain writes have priority. The access waits until the drain ends,
+       then completes, and sees the new bank's data.
+   * - ``pilot_strobe`` while busy, or in the first 4 cycles after reset
+     - Ignored and counted in ``STATUS.missed``. A new block never starts
+       before the previous solve and update end.
+   * - Write to ``CONTROL`` (set, length) during a block
+     - The block keeps the values taken at its start.
+   * - Write to ``CONTROL.shift``, ``CONTROL.update`` or ``BASE_DELAY`` during
+       a solve
+     - The solve reads them in its first cycle; a later write applies to the
+       next solve.
+   * - Write to ``INTERP[r]`` in the cycle that a solve updates
+     - The solve's update wins and the write is lost. In any other cycle the
+       later of the two stands.
+   * - ``ip_load`` while the offset is still stepping
+     - The new offset becomes the target at once; stepping continues toward
+       it one sample per cycle.
+
+Resets
+------
+
+``rst_n`` resets the whole ``clk`` domain of both levels: the partitions'
+pipelines, accumulators and offsets, the top's sequencer, registers, solve
+state and both halves of the register-port handshake. ``reg_rst_n`` resets
+only the register-port handshake, again both halves. Assertion is
+asynchronous. Each domain releases its reset through a two-stage
+``reset_sync``, which ``test_mode`` bypasses.
+
+While a reset is asserted, and until both halves of the handshake are
+released, ``reg_ack`` is low and no transfer is taken. A transfer in flight
+when either reset is asserted is dropped: it is never acknowledged, and it may
+or may not have been performed. If ``reg_req`` is still high when both halves
+are released, that is a new transfer and is performed once. While ``rst_n``
+is asserted and until its release reaches the partitions, samples are not
+written (``eq_valid`` is low) and ``pilot_strobe`` is ignored.
+
+The SRAMs are not cleared. After ``rst_n`` the pilot memory and the
+correlation memory keep their contents, and the sample buffers are invalid
+until rewritten.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Derivation
+   * - ``rst_n``
+     - 2 ``clk`` cycles (16.7 ns)
+     - Every flop that it clears has an asynchronous reset, so the length
+       covers the minimum pulse width of those pins with a margin, and keeps
+       the pulse from being lost between the two stages of a synchronizer.
+   * - ``reg_rst_n``
+     - 2 ``reg_clk`` cycles (66.7 ns)
+     - As for ``rst_n``, counted in the slower clock of the handshake it
+       clears.
+
+After the release, the ``clk`` side is out of reset at the second ``clk``
+edge and the register port at the second ``reg_clk`` edge. An access that you
+start in the first ``reg_clk`` cycle after a reset ends is held off until the
+port is out of reset and then performed normally.
+
+Partition ports
+---------------
+
+Every port of ``tdu_rx`` is registered next to its pin, on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - Clock, and the raw reset (synchronized inside)
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - As at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - Four scan chains
+   * - ``rx_valid``, ``rx_i``, ``rx_q``
+     - in
+     - 1, 12, 12
+     - Sample from the top's input register
+   * - ``eq_valid``, ``eq_i``, ``eq_q``
+     - out
+     - 1, 12, 12
+     - Interpolated sample to the top's output register
+   * - ``pl_start``
+     - in
+     - 1
+     - High with chip 0 of a block
+   * - ``pl_valid``
+     - in
+     - 1
+     - High with each chip of a block
+   * - ``pl_chip``
+     - in
+     - 4
+     - Chip of transmitter t in bit t, 1 for -1
+   * - ``ring_in_valid``, ``ring_in_last``, ``ring_in_data``
+     - in
+     - 1, 1, 40
+     - Ring word from the upstream node
+   * - ``ring_out_valid``, ``ring_out_last``, ``ring_out_data``
+     - out
+     - 1, 1, 40
+     - Ring word to the downstream node
+   * - ``ip_load``, ``ip_offset``, ``ip_phase``
+     - in
+     - 1, 10, 5
+     - Interpolator setting
+
+Timing at the partition pins, with the top's strobe in cycle S and the
+sample ``x`` at the top pins in cycle j:
+
+* ``rx_*`` of sample ``x[j]`` is at the partition pins in cycle ``j + 1``, and
+  the partition's ``eq_*`` pins carry output ``y[n]`` in cycle ``n - 1``.
+* Chip n of a block is at the partition's ``pl_*`` pins in cycle ``S + n + 2``,
+  so the broadcast takes 3 cycles from the top's strobe pin register to the
+  partition's input register, the same for all four.
+
+Ring
+----
+
+A ring word is ``{Q[19:0], I[19:0]}`` of one accumulator. The ring runs from
+the top's sequencer through ``u_rx0``, ``u_rx2``, ``u_rx3`` and ``u_rx1`` to the
+top's collector. Each node forwards the words it receives, in order, and
+clears ``ring_in_last`` on the way. When it receives a word with
+``ring_in_last`` high, whether or not ``ring_in_valid`` is high, it forwards
+that word if valid and then sends its own ``4 * LAGS`` words in consecutive
+cycles, transmitter-major and lag-minor, with ``ring_out_last`` on the final
+one. The sequencer starts a drain with a single cycle of ``ring_in_last`` high
+and ``ring_in_valid`` low into ``u_rx0``, once the last accumulation of the
+block has ended. The collector then receives ``16 * LAGS`` words, receivers in
+ring order.
+
+The accumulators keep their values until the next block's chip 0 reaches them,
+so a drain may start any time after the block.
+
+Scan
+----
+
+Under test, ``test_mode`` is 1 and the reset synchronizers pass the reset pins
+straight through. With ``scan_en`` at 1 the chains shift on the 25 MHz tester
+clock, which drives both ``clk`` and ``reg_clk``, and every clock gate is
+open. Chains 0 to 3 of the top run from ``scan_in[k]`` through chain k of
+``u_rx0``, ``u_rx2``, ``u_rx3`` and ``u_rx1``, then through the top's own
+``clk`` flops, to ``scan_out[k]``. Chain 4 holds the ``reg_clk`` flops. No
+chain mixes clocks or ends on a synchronizer's first stage.

@@ -3,7 +3,7 @@
 package tdu_pkg;
 
   // lags per transmitter, 4 to 8
-  localparam int LAGS = 6;
+  localparam int LAGS = 4;
 
   localparam int STREAMS = 4;
   localparam int SAMPLE_BITS = 12;

@@ -1,0 +1,87 @@
+{
+  "top": "tdu",
+  "files": [
+    "rtl/tdu_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_2p_512x32.sv",
+    "rtl/rx_coeff.sv",
+    "rtl/rx_input.sv",
+    "rtl/rx_buffer.sv",
+    "rtl/rx_interp.sv",
+    "rtl/rx_corr.sv",
+    "rtl/rx_ring.sv",
+    "rtl/tdu_rx.sv",
+    "rtl/sync_bit.sv",
+    "rtl/sram_1p_256x16.sv",
+    "rtl/sram_1p_256x48.sv",
+    "rtl/tdu_ingress.sv",
+    "rtl/tdu_egress.sv",
+    "rtl/tdu_pilot.sv",
+    "rtl/tdu_collect.sv",
+    "rtl/tdu_peak.sv",
+    "rtl/tdu_solve.sv",
+    "rtl/tdu_regs.sv",
+    "rtl/tdu_seq.sv",
+    "rtl/tdu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 33.333,
+      "target_ns": 33.333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tdu_tb",
+    "files": [
+      "tb/tdu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/tdu_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "tdu_rx"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/tdu/setup.tcl",
+    "sdc": [
+      "constraints/tdu.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

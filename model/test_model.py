@@ -1,0 +1,403 @@
+#!/usr/bin/env python3
+"""Reference model self-tests"""
+
+import random
+import unittest
+from fractions import Fraction
+
+import tdu_model as model
+from coefficients import TABLE
+
+LAGS = model.read_lags()
+
+
+def empty_stimulus(cycles):
+    samples_i = [[0] * cycles for _ in range(model.STREAMS)]
+    samples_q = [[0] * cycles for _ in range(model.STREAMS)]
+    valid = [[1] * cycles for _ in range(model.STREAMS)]
+    return samples_i, samples_q, valid
+
+
+def random_chips(rng, length):
+    return [[rng.choice((1, -1)) for _ in range(length)] for _ in range(model.TRANSMITTERS)]
+
+
+def chip_words(chips, pilot_set=0):
+    words = [0] * 256
+    for t, sequence in enumerate(chips):
+        for n, chip in enumerate(sequence):
+            if chip < 0:
+                words[n] |= 1 << (4 * pilot_set + t)
+    return words
+
+
+class Correlator(unittest.TestCase):
+
+    def test_pilot_peaks_at_its_lag(self):
+        rng = random.Random(10)
+        length = 128
+        chips = random_chips(rng, length)
+        start = 20
+        for lag in range(LAGS):
+            for t in range(model.TRANSMITTERS):
+                samples_i, samples_q, valid = empty_stimulus(start + length + LAGS + 4)
+
+                # inject one pilot into every stream
+                for k in range(model.STREAMS):
+                    for n in range(length):
+                        samples_i[k][start + n + lag] = 500 * chips[t][n]
+                        samples_q[k][start + n + lag] = -300 * chips[t][n]
+                acc = model.correlate(samples_i, samples_q, valid, start, chips, LAGS)
+                for k in range(model.STREAMS):
+                    powers = [model.power(i, q) for i, q in acc[k][t]]
+                    peak, _, edge = model.peak_fit(powers)
+                    self.assertEqual(peak, lag)
+                    self.assertEqual(edge, lag in (0, LAGS - 1))
+                    self.assertEqual(acc[k][t][lag], (500 * length, -300 * length))
+
+    def test_chips_from_pilot_memory(self):
+        rng = random.Random(11)
+        for pilot_set in range(4):
+            chips = random_chips(rng, 256)
+            words = chip_words(chips, pilot_set)
+            self.assertEqual(model.pilot_chips(words, pilot_set, 256), chips)
+            self.assertEqual(model.pilot_chips(words, pilot_set, 7), [c[:7] for c in chips])
+
+    def test_clip_and_invalid_sample(self):
+        samples_i, samples_q, valid = empty_stimulus(8)
+        chips = [[-1, 1, 1], [1, 1, 1], [1, -1, 1], [1, 1, -1]]
+        samples_i[0][2] = -2048
+        samples_q[0][2] = 2047
+        samples_i[0][3] = 1500
+        valid[0][3] = 0
+        samples_i[0][4] = 7
+        acc = model.correlate(samples_i, samples_q, valid, 2, chips, 1)
+        self.assertEqual(acc[0][0][0], (2047 + 7, -2047))
+        self.assertEqual(acc[0][2][0], (-2047 + 7, 2047))
+
+    def test_full_block_fits_twenty_bits(self):
+        length = 256
+        samples_i, samples_q, valid = empty_stimulus(length + LAGS)
+        for k in range(model.STREAMS):
+            samples_i[k] = [-2048] * (length + LAGS)
+            samples_q[k] = [2047] * (length + LAGS)
+        chips = [[-1] * length, [1] * length, [-1] * length, [1] * length]
+        acc = model.correlate(samples_i, samples_q, valid, 0, chips, LAGS)
+        self.assertEqual(acc[1][0][0], (2047 * 256, -2047 * 256))
+        self.assertEqual(acc[1][1][LAGS - 1], (-2047 * 256, 2047 * 256))
+        self.assertLess(2047 * 256, 1 << 19)
+
+    def test_wrap(self):
+        self.assertEqual(model.wrap(1 << 19, 20), -(1 << 19))
+        self.assertEqual(model.wrap(-1, 20), -1)
+        self.assertEqual(model.wrap((1 << 19) - 1, 20), (1 << 19) - 1)
+
+
+class RingAndMemory(unittest.TestCase):
+
+    def test_ring_order(self):
+        acc = [[[(r, 100 * t + lag) for lag in range(LAGS)] for t in range(4)] for r in range(4)]
+        words = model.ring_words(acc, LAGS)
+        self.assertEqual(len(words), 16 * LAGS)
+        order = [(r, t, lag) for r in (0, 2, 3, 1) for t in range(4) for lag in range(LAGS)]
+        self.assertEqual([w[:3] for w in words], order)
+        for r, t, lag, word in words:
+            self.assertEqual(word & 0xFFFFF, r)
+            self.assertEqual(word >> 20, 100 * t + lag)
+
+    def test_entry_tag_and_words(self):
+        word = (0x12345 << 20) | 0xFFFFF
+        address, entry = model.corr_entry(1, 3, 2, 5, word)
+        self.assertEqual(address, 0xF5)
+        self.assertEqual(entry >> 40, 0xF5)
+        even, odd = model.corr_registers(entry)
+        self.assertEqual(even, 0x345FFFFF)
+        self.assertEqual(odd, 0xF512)
+        self.assertEqual(model.corr_address(0, 0, 0, 0), 0)
+        self.assertEqual(model.corr_address(0, 1, 3, 7), 0x3F)
+
+    def test_banks_alternate(self):
+        unit, samples_i, samples_q, valid, strobe = small_run(3)
+        solves = unit.run_stimulus(strobe, samples_i, samples_q, valid, [])
+        self.assertEqual([s.block.bank for s in solves], [0, 1, 0])
+        status = dict(solves[1].registers)[model.STATUS]
+        self.assertEqual(status, 1 << 1 | 1 << 2 | 2 << 8)
+        for r in range(4):
+            for t in range(4):
+                for lag in range(LAGS):
+                    entry = unit.corr[model.corr_address(1, r, t, lag)]
+                    i, q = solves[1].acc[r][t][lag]
+                    self.assertEqual(entry & 0xFFFFF, i & 0xFFFFF)
+                    self.assertEqual((entry >> 20) & 0xFFFFF, q & 0xFFFFF)
+                    self.assertEqual(entry >> 40, model.corr_address(1, r, t, lag))
+        self.assertNotIn(model.corr_address(0, 0, 0, LAGS), unit.corr)
+
+
+def small_run(blocks, length=16, interval=800, delays=None):
+    """Unit with a pilot at a given lag in each block, 2 unless given."""
+    rng = random.Random(12)
+    chips = random_chips(rng, length)
+    cycles = 10 + interval * blocks + 100
+    samples_i, samples_q, valid = empty_stimulus(cycles)
+    strobe = [0] * cycles
+    for block in range(blocks):
+        start = 10 + interval * block
+        strobe[start] = 1
+        delay = 2 if delays is None else delays[block]
+        for k in range(4):
+            for n in range(length):
+                samples_i[k][start + n + delay] = sum(100 * chips[t][n] for t in range(4))
+    unit = model.Unit(LAGS)
+    unit.pilot = chip_words(chips)
+    unit.length_field = length - 1
+    return unit, samples_i, samples_q, valid, strobe
+
+
+class PeakAndFit(unittest.TestCase):
+
+    def test_power_width(self):
+        self.assertEqual(model.power(-(1 << 19), -(1 << 19)), 1 << 39)
+
+    def test_symmetric_peak(self):
+        self.assertEqual(model.fit_delta(10, 50, 10), 0)
+
+    def test_half_sample(self):
+        self.assertEqual(model.fit_delta(0, 4, 4), 16)
+        self.assertEqual(model.fit_delta(4, 4, 0), -16)
+
+    def test_rounding_half_away_from_zero(self):
+        self.assertEqual(model.fit_delta(0, 33, 2), 1)
+        self.assertEqual(model.fit_delta(2, 33, 0), -1)
+
+    def test_flat_power(self):
+        self.assertEqual(model.fit_delta(5, 5, 5), 0)
+
+    def test_fit_against_exact_rounding(self):
+        rng = random.Random(13)
+        for _ in range(2000):
+            y1 = rng.randint(1, 1 << 39)
+            y0 = rng.randint(0, y1 - 1)
+            y2 = rng.randint(0, y1)
+            delta = model.fit_delta(y0, y1, y2)
+            exact = Fraction(32 * (y2 - y0), 2 * (2 * y1 - y0 - y2))
+            rounded = int(abs(exact) + Fraction(1, 2))
+            self.assertEqual(delta, rounded if exact >= 0 else -rounded)
+            self.assertLessEqual(abs(delta), 16)
+
+    def test_edges_and_first_maximum(self):
+        self.assertEqual(model.peak_fit([9, 3, 1] + [0] * (LAGS - 3)), (0, 0, True))
+        self.assertEqual(model.peak_fit(([0] * (LAGS - 2)) + [1, 9]), (LAGS - 1, 0, True))
+        powers = [1, 8, 8, 2] + [0] * (LAGS - 4)
+        self.assertEqual(model.peak_fit(powers), (1, model.fit_delta(1, 8, 8), False))
+
+    def test_delay_matrix_and_flags(self):
+        acc = [[[(0, 0)] * LAGS for _ in range(4)] for _ in range(4)]
+        acc[2][1] = [(0, 0)] * LAGS
+        acc[2][1][0] = (100, 0)
+        acc[0][3] = [(0, 0)] * LAGS
+        acc[0][3][2] = (100, 100)
+        acc[0][3][3] = (50, 50)
+        tau, flags = model.path_delays(acc)
+        self.assertEqual(flags & (1 << 9), 1 << 9)
+        self.assertEqual(flags & (1 << 3), 0)
+        self.assertEqual(tau[0][3], 64 + model.fit_delta(0, 20000, 5000))
+
+
+class SolveAndSmooth(unittest.TestCase):
+
+    def test_parts_sum_to_zero(self):
+        rng = random.Random(14)
+        for _ in range(500):
+            tau = [[rng.randint(-16, 32 * 8 + 16) for _ in range(4)] for _ in range(4)]
+            common, receiver, transmitter = model.split(tau)
+            self.assertEqual(sum(receiver), 0)
+            self.assertEqual(sum(transmitter), 0)
+            self.assertEqual(common, 2 * sum(map(sum, tau)))
+
+    def test_separable_delays_return_exactly(self):
+        rng = random.Random(15)
+        for _ in range(200):
+            common = rng.randint(0, 200)
+            receiver = [4 * rng.randint(-8, 8) for _ in range(3)]
+            receiver.append(-sum(receiver))
+            transmitter = [4 * rng.randint(-8, 8) for _ in range(3)]
+            transmitter.append(-sum(transmitter))
+            tau = [[common + receiver[r] + transmitter[t] for t in range(4)] for r in range(4)]
+            c, a, b = model.split(tau)
+            self.assertEqual(c, 32 * common)
+            self.assertEqual(a, [32 * x for x in receiver])
+            self.assertEqual(b, [32 * x for x in transmitter])
+
+    def test_smoothing_reaches_target_from_both_sides(self):
+        for shift in range(6):
+            for target in (-4000, -7, 0, 100, 2318, 5000):
+                for start in (target - 3000, target - 31, target - 1, target + 1, target + 33, target + 2500):
+                    state = start
+                    path = [state]
+                    for _ in range(400):
+                        state = model.smooth(state, target, shift)
+                        path.append(state)
+                        if state == target:
+                            break
+                    self.assertEqual(state, target, f"shift {shift} from {start} to {target}")
+                    ordered = sorted(path, reverse=start > target)
+                    self.assertEqual(path, ordered, f"shift {shift} passes {target}")
+
+    def test_smoothing_small_remainder(self):
+        self.assertEqual(model.smooth(93, 100, 3), 94)
+        self.assertEqual(model.smooth(107, 100, 3), 106)
+        self.assertEqual(model.smooth(99, 100, 5), 100)
+        self.assertEqual(model.smooth(101, 100, 5), 100)
+        self.assertEqual(model.smooth(0, 100, 0), 100)
+
+    def test_setting(self):
+        self.assertEqual(model.setting(0x4000, 0, 0), (16384, 512, 0))
+        self.assertEqual(model.setting(0x4000, 2318, 290), (16303, 509, 15))
+        self.assertEqual(model.setting(512, 17, 0), (511, 15, 31))
+        self.assertEqual(model.setting(512, 16, 0), (512, 16, 0))
+        self.assertEqual(model.setting(0x0020, 3000, 0), (32, 1, 0))
+        self.assertEqual(model.setting(0, 100, 0), (32, 1, 0))
+        self.assertEqual(model.setting(0x7FFF, -5000, 0), (32735, 1022, 31))
+
+    def test_control_fields(self):
+        unit = model.Unit(LAGS)
+        self.assertEqual(unit.read(model.CONTROL), model.CONTROL_RESET)
+        unit.write(model.CONTROL, 1 | 7 << 3 | 1 << 6)
+        self.assertEqual(unit.shift, 5)
+        self.assertEqual(unit.read(model.CONTROL), 1 | 5 << 3 | 1 << 6)
+        unit.write(model.CONTROL, 1 | 6 << 3 | 1 << 7)
+        self.assertEqual(unit.read(model.CONTROL), 1 | 5 << 3 | 1 << 7)
+        unit.write(0x105, 0xFFFFFFFF)
+        self.assertEqual(unit.read(0x105), 0)
+
+    def test_restart_and_update(self):
+        unit, samples_i, samples_q, valid, strobe = small_run(3, delays=[2, 3, 2])
+        writes = [(750, model.CONTROL, 1 | 3 << 3 | 1 << 6 | 1 << 7),
+                  (1550, model.CONTROL, 1 | 3 << 3),
+                  (1550, model.INTERP_BASE + 1, 9 << 10 | 400)]
+        solves = unit.run_stimulus(strobe, samples_i, samples_q, valid, writes)
+        measured = [[s.common] + s.receiver + s.transmitter for s in solves]
+        self.assertNotEqual(measured[0], measured[1])
+        self.assertEqual(solves[1].smoothed, measured[1])
+        self.assertNotEqual(solves[2].smoothed, measured[2])
+        self.assertEqual(dict(solves[1].registers)[model.CONTROL] >> 7, 0)
+        registers = dict(solves[2].registers)
+        self.assertFalse(solves[2].updated)
+        self.assertEqual(registers[model.INTERP_BASE + 1], 9 << 10 | 400)
+        self.assertEqual(registers[model.INTERP_BASE], dict(solves[1].registers)[model.INTERP_BASE])
+
+    def test_strobes_that_are_missed(self):
+        unit, samples_i, samples_q, valid, strobe = small_run(2)
+        strobe[2] = 1
+        strobe[14] = 1
+        strobe[16] = 1
+        solves = unit.run_stimulus(strobe, samples_i, samples_q, valid, [])
+        self.assertEqual(len(solves), 2)
+        self.assertEqual(dict(solves[0].registers)[model.STATUS] >> 16, 3)
+
+    def test_stopped_unit_counts_strobes(self):
+        unit, samples_i, samples_q, valid, strobe = small_run(2)
+        solves = unit.run_stimulus(strobe, samples_i, samples_q, valid, [(0, model.CONTROL, 0x50)])
+        self.assertEqual(solves, [])
+        self.assertEqual(unit.read(model.STATUS), 2 << 16)
+
+    def test_write_during_solve_is_refused(self):
+        unit, samples_i, samples_q, valid, strobe = small_run(2)
+        with self.assertRaises(ValueError):
+            unit.run_stimulus(strobe, samples_i, samples_q, valid, [(300, model.BASE_DELAY, 0)])
+
+
+class SamplePath(unittest.TestCase):
+
+    def test_coefficients(self):
+        self.assertEqual(TABLE[0], [0, 1024, 0, 0])
+        for phase, row in enumerate(TABLE):
+            u = Fraction(-phase, 32)
+            exact = 1024 * u * (u + 1) * (u + 2) / 6
+            self.assertLessEqual(abs(row[0] - exact), Fraction(1, 2))
+            self.assertTrue(1023 <= sum(row) <= 1025)
+
+    def test_phase_zero_is_identity(self):
+        rng = random.Random(16)
+        x_i = [rng.randint(-2048, 2047) for _ in range(200)]
+        x_q = [rng.randint(-2048, 2047) for _ in range(200)]
+        for j in range(2, 198):
+            self.assertEqual(model.interpolate(x_i, x_q, j, 0), (x_i[j], x_q[j]))
+
+    def test_rounding_and_saturation(self):
+        # taps are x[j+1], x[j], x[j-1], x[j-2] with j = 2
+        self.assertEqual(model.interpolate([1, 0, 1, 0], [-1, 0, -1, 0], 2, 16), (1, 0))
+        self.assertEqual(model.interpolate([-3, 0, -3, 0], [0] * 4, 2, 16), (-1, 0))
+        self.assertEqual(model.interpolate([-2048, 2047, 2047, -2048], [2047, -2048, -2048, 2047], 2, 16),
+                         (2047, -2048))
+
+    def test_fixed_latency(self):
+        cycles = 1200
+        x_i = [0] * cycles
+        x_i[100] = 1000
+        x_i[700] = 1000
+        out = model.sample_path(x_i, [0] * cycles, [1] * cycles)
+        self.assertEqual([n for n, o in enumerate(out) if o[3]], [100 + 512 + 12])
+        out = model.sample_path(x_i, [0] * cycles, [1] * cycles, [model.Load(0, 37, 0)])
+        self.assertEqual([n for n, o in enumerate(out) if o[3] and n >= 475], [700 + 37 + 12])
+
+    def test_step_down_skips_and_step_up_repeats(self):
+        cycles = 900
+        ramp = list(range(cycles))
+        out = model.sample_path(ramp, ramp, [1] * cycles,
+                                [model.Load(600, 509, 0), model.Load(700, 511, 0)])
+        values = [o[3] for o in out]
+        self.assertEqual(values[598:606], [74, 75, 77, 79, 81, 82, 83, 84])
+        self.assertEqual(values[698:706], [177, 178, 178, 178, 179, 180, 181, 182])
+        self.assertEqual(values[720], 720 - 511 - 12)
+
+    def test_load_while_stepping(self):
+        cycles = 900
+        ramp = list(range(cycles))
+        out = model.sample_path(ramp, ramp, [1] * cycles,
+                                [model.Load(600, 500, 0), model.Load(603, 520, 0)])
+        offsets = [n - o[0] - 12 for n, o in enumerate(out)]
+        self.assertEqual(offsets[599:610], [512, 511, 510, 509, 510, 511, 512, 513, 514, 515, 516])
+
+    def test_offset_range(self):
+        cycles = 2200
+        ramp = list(range(cycles))
+        out = model.sample_path(ramp, ramp, [1] * cycles, [model.Load(0, 0, 0), model.Load(1100, 1023, 0)])
+        self.assertEqual(1099 - out[1099][0] - 12, 1)
+        self.assertEqual(2199 - out[2199][0] - 12, 1022)
+
+    def test_phase_applies_from_its_cycle(self):
+        cycles = 700
+        ramp = [8 * n for n in range(cycles)]
+        out = model.sample_path(ramp, ramp, [1] * cycles, [model.Load(600, 512, 16)])
+        self.assertEqual(out[599][1], 0)
+        self.assertEqual(out[600][1], 16)
+        self.assertEqual(out[600][3], model.interpolate(ramp, ramp, 600 - 524, 16)[0])
+        self.assertEqual(out[600][3], 8 * (600 - 524) - 4)
+
+    def test_valid_after_reset_and_gaps(self):
+        cycles = 900
+        valid = [1] * cycles
+        valid[200] = 0
+        out = model.sample_path([0] * cycles, [0] * cycles, valid, first_written=100)
+        flags = [o[2] for o in out]
+        self.assertFalse(any(flags[:624]))
+        self.assertTrue(flags[624])
+        self.assertEqual([n for n in range(624, cycles) if not flags[n]], [724])
+        out = model.sample_path([0] * cycles, [0] * cycles, valid, [model.Load(0, 512, 5)], first_written=100)
+        flags = [o[2] for o in out]
+        self.assertEqual(flags.index(True), 626)
+        self.assertEqual([n for n in range(626, cycles) if not flags[n]], [723, 724, 725, 726])
+
+    def test_repeated_output_carries_its_valid(self):
+        cycles = 900
+        valid = [1] * cycles
+        valid[175] = 0
+        ramp = list(range(cycles))
+        out = model.sample_path(ramp, ramp, valid, [model.Load(700, 513, 0)])
+        self.assertEqual([o[3] for o in out[698:702]], [174, 175, 175, 176])
+        self.assertEqual([o[2] for o in out[698:702]], [True, False, False, True])
+
+
+if __name__ == "__main__":
+    unittest.main(verbosity=2)

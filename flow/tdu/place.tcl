@@ -1,0 +1,26 @@
+# Top level detailed placement
+
+source flow/tdu/setup.tcl
+
+open_top_stage $build_dir/repair.odb
+read_constraints $sdc_files $report_dir/place_sdc.log
+free_test_inputs {scan_en test_mode} clk 0.30
+constrain_partition_resets
+
+# Legalize without padding, because the legalizer's padding check fails on the fences'
+# edges (a crash in placeGroups). Global placement already spread the cells with one site
+# each side.
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# check constraints, macros and supplies
+estimate_parasitics -placement
+check_stage $report_dir 1
+report_stage_timing $report_dir place
+
+# report functional mode with the test inputs held as sign-off holds them
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_stage_timing $report_dir place_func
+
+write_stage $build_dir/place.odb

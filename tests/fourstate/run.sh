@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+# Four-state simulation of the RTL after reset
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+out=build/fourstate
+mkdir -p "$out"
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+# compile the RTL with the kit's cell and SRAM models
+files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/tdu.json"))["files"]))')
+
+# apply a deliberate fault to a copy of the RTL when asked
+if [ -n "${DAMAGE:-}" ]; then
+  echo "four-state: damaging a copy of the RTL with $DAMAGE"
+  rm -rf "$out/rtl"
+  mkdir -p "$out/rtl"
+  for file in $files; do
+    sed -f "$DAMAGE" "$file" > "$out/rtl/$(basename "$file")"
+  done
+  files=$(for file in $files; do echo "$out/rtl/$(basename "$file")"; done)
+fi
+echo "four-state: compiling with Icarus"
+iverilog -g2012 -o "$out/tdu_fourstate.vvp" -s tdu_fourstate_tb \
+  $files tests/fourstate/tdu_fourstate_tb.sv \
+  "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
+  "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$out/compile.log" 2>&1 \
+  || { tail -n 20 "$out/compile.log"; echo "FOURSTATE FAIL compile"; exit 1; }
+
+# run and judge the last line
+echo "four-state: running"
+vvp -n "$out/tdu_fourstate.vvp" | tee "$out/run.log"
+grep "^FOURSTATE" "$out/run.log" | tail -n 1 | grep -qx "FOURSTATE PASS"

@@ -88,3 +88,28 @@ ci-flow: place-rx check-floorplan-rx check-floorplan-rx-bad early-rx
 
 clean-rx:
 	rm -rf $(RX_BUILD)
+
+# top level
+include flow/tdu/Makefile.inc
+
+# function checks of both levels, without layout
+.PHONY: check-function model-check fourstate ci
+
+check-function:
+	signoff run signoff/tdu_rx.toml --only lock,design,bench --out build/signoff/ci_tdu_rx
+	signoff run signoff/tdu.toml --only lock,design,bench --out build/signoff/ci_tdu
+
+# model self-tests and committed cases
+model-check:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+
+# four-state simulation after reset, and its damaged copy
+fourstate:
+	tests/fourstate/run.sh
+	@if DAMAGE=tests/cases/fourstate_bad.sed tests/fourstate/run.sh > build/fourstate/bad.log 2>&1; then \
+	  echo "the damaged RTL passed the four-state check"; exit 1; fi
+	@echo "four-state: damaged RTL rejected"
+
+# the README's test command
+ci: model-check fourstate check-function ci-flow early-top

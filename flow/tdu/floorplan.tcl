@@ -120,21 +120,25 @@ cut_rows -halo_width_x $memory_gap -halo_width_y $row_height
 
 # units and the region that holds each
 # tdu_peak is too large for one arm at the target density. It stays free in the west arm, the
-# hub and the north arm, which no fence covers, together with tdu_pilot, tdu_seq and the reset
-# synchronizer. Its delay registers go south with tdu_solve and tdu_regs, which read all 256
+# hub, the north arm and the east arm between the collector and the egress registers, which no
+# fence covers, together with tdu_pilot, tdu_seq and the reset synchronizer. Its delay registers go south with tdu_solve and tdu_regs, which read all 256
 # bits of them, so that only the narrow write port crosses the hub.
 set units {u_ingress u_egress u_pilot u_collect u_peak u_solve u_regs u_seq u_reset_sync}
 set patterns {tau_matrix* delay}
 set owner [assign_units $units [unit_nets rtl/tdu.sv] $patterns]
 
-# Size the end regions for their registers at the target density.
+# Size the end regions for their registers at the target density, and the collector's region
+# for its cells and its memory.
 set areas [unit_areas $owner]
+set collect_width [micron [[$collect getMaster] getWidth]]
+set collect_free [expr {[dict get $areas u_collect] * $growth / $density - ($arm_height - $memory_height - $row_height) * $collect_width}]
+set collect_end [expr {$collect_x + $collect_width + $memory_gap + max(0.0, ceil($collect_free / $arm_height / $site_width) * $site_width)}]
 set ingress_length [expr {max(40.0, ceil([dict get $areas u_ingress] * $growth / ($density * $arm_height) / $site_width) * $site_width)}]
 set egress_length [expr {max(40.0, ceil([dict get $areas u_egress] * $growth / ($density * $arm_height) / $site_width) * $site_width)}]
 set regions [dict create \
   ingress [list {u_ingress} [list [list 0 $south_end $ingress_length $north_end]]] \
   south   [list {u_regs u_solve delay} [list [list $west_end 0 $east_end $south_end]]] \
-  collect [list {u_collect} [list [list $east_end $south_end [expr {$die - $egress_length}] $north_end]]] \
+  collect [list {u_collect} [list [list $east_end $south_end $collect_end $north_end]]] \
   egress  [list {u_egress} [list [list [expr {$die - $egress_length}] $south_end $die $north_end]]]]
 
 # Make each region a fence and put its units' cells in it.

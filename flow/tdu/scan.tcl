@@ -36,16 +36,26 @@ proc iterm_point {iterm} {
 }
 
 # Group registers into units that stay together in a chain. A synchronizer's first stage is
-# followed at once by the register that it feeds, which takes the net's name in the flat
-# netlist rather than the name of the second stage.
+# followed at once by the register that it feeds, through any buffer, which takes the net's
+# name in the flat netlist rather than the name of the second stage.
 proc synchronizer_units {registers} {
   set follower {}
   foreach inst $registers {
     if {![string match {*.stage1$*} [$inst getName]]} continue
     set next {}
-    foreach iterm [[output_net $inst] getITerms] {
-      if {[$iterm isInputSignal] && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
-        lappend next [$iterm getInst]
+    set nets [list [output_net $inst]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[string match sg13g2_sdf* $master]} {
+          lappend next $load
+        } elseif {[string match sg13g2_buf_* $master]} {
+          lappend nets [output_net $load]
+        }
       }
     }
     if {[llength $next] != 1} {

@@ -35,3 +35,16 @@ proc open_top_stage {database} {
 proc constrain_partition_resets {} {
   set_input_delay 0.0 -clock clk [get_ports rst_n]
 }
+
+# Net on the most register reset pins, the synchronized reset of clk
+proc widest_reset_net {} {
+  set loads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    dict incr loads [[$pin getNet] getName]
+  }
+  set widest [lindex [lsort -stride 2 -index 1 -integer -decreasing $loads] 0]
+  puts "reset net $widest, [dict get $loads $widest] registers"
+  return [get_nets $widest]
+}

@@ -1,0 +1,98 @@
+include = "signoff/tdu.limits.toml"
+design = "designs/tdu.json"
+patience = 3
+
+[files]
+synth = "build/tdu/synth.v"
+odb = "build/tdu/final.odb"
+gds = "build/tdu/final.gds"
+
+[timing]
+max_slew_ns = 1.0
+max_fanout = 8
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tdu.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tdu.shift.sdc"]
+
+# kit memories, the 2P inside the partition
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# receive partition, views of its placed database
+[[macro]]
+name = "tdu_rx"
+lef = "build/tdu/views/tdu_rx.lef"
+gds = "build/tdu_rx/final.gds"
+lib = { slow = "build/tdu/views/tdu_rx_slow.lib", typical = "build/tdu/views/tdu_rx_typ.lib", fast = "build/tdu/views/tdu_rx_fast.lib" }
+
+# register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req_toggle", "u_regs.ack_toggle"]
+reason = "request and acknowledge toggles of the register port, each into a sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_write", "u_regs.hold_addr", "u_regs.hold_wdata", "u_regs.read_data"]
+reason = "held request and read data, copied through a clock gate opened by the synchronized toggle of the same transfer"
+
+# resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in shift test_mode takes the pin resets past the synchronizers to every register, and the tester holds them deasserted"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "outside pins, asserted asynchronously and released through reset_sync in each domain and in each partition"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains are stitched after global placement, and the RTL ties scan_out[4] low"
+
+# shift port budgets, 30% of the tester's period outside the block
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "rx_*", "eq_*", "pilot_strobe", "reg_req", "reg_we", "reg_addr*", "reg_wdata*", "reg_ack", "reg_rdata*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# scan ports in functional mode, the partitions' share
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# drivers and loads of the functional ports
+[[timing.port]]
+name = ["rx_*", "eq_*", "pilot_strobe", "reg_req", "reg_we", "reg_addr*", "reg_wdata*", "reg_ack", "reg_rdata*"]
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# clock, reset and test inputs
+[[timing.port]]
+name = ["clk", "reg_clk", "rst_n", "reg_rst_n", "test_mode", "scan_en"]
+driver = "sg13g2_buf_4"

@@ -43,8 +43,9 @@ set_false_path -hold -from [get_ports rst_n]
 # (0.24 ns of OCV and 0.06 ns between taps), 1.8 ns in all. An output carries the same wire
 # and clock terms plus the far register's setup, 1.5 ns in all. Both are budgeted at 30% of
 # the period (2.5 ns), which leaves the top its margin and the partition 5.6 ns from pin to
-# register. The early budget is 0, since the fastest far register can launch at the mean
-# clock arrival.
+# register. The early budgets are -0.2 ns on inputs and -0.3 ns on outputs, because at the fast
+# corner a far register can launch or capture about 0.27 ns away from the mean arrival, and
+# each partition must carry that hold margin itself at all four placements.
 set outside [at_mean_arrival clk]
 set input_budget [expr {0.30 * $period}]
 set output_budget [expr {0.30 * $period}]
@@ -54,6 +55,6 @@ set inputs [get_ports {rx_valid rx_i[*] rx_q[*] pl_start pl_valid pl_chip[*]
 set outputs [get_ports {eq_valid eq_i[*] eq_q[*] ring_out_valid ring_out_last ring_out_data[*]
                         scan_out[*]}]
 set_input_delay {*}$outside -max $input_budget $inputs
-set_input_delay {*}$outside -min 0.0 $inputs
+set_input_delay {*}$outside -min -0.2 $inputs
 set_output_delay {*}$outside -max $output_budget $outputs
-set_output_delay {*}$outside -min 0.0 $outputs
+set_output_delay {*}$outside -min -0.3 $outputs

@@ -38,7 +38,8 @@ set_false_path -hold -from [get_ports rst_n]
 
 # partition ports
 # The same split as in functional mode, 30% of the period outside for each direction, holds
-# the tester's top-level scan wiring with a wide margin.
+# the tester's top-level scan wiring with a wide margin, and the early budgets are those of
+# functional mode, since the hold terms do not depend on the period.
 set outside [at_mean_arrival clk]
 set input_budget [expr {0.30 * $period}]
 set output_budget [expr {0.30 * $period}]
@@ -48,6 +49,6 @@ set inputs [get_ports {rx_valid rx_i[*] rx_q[*] pl_start pl_valid pl_chip[*]
 set outputs [get_ports {eq_valid eq_i[*] eq_q[*] ring_out_valid ring_out_last ring_out_data[*]
                         scan_out[*]}]
 set_input_delay {*}$outside -max $input_budget $inputs
-set_input_delay {*}$outside -min 0.0 $inputs
+set_input_delay {*}$outside -min -0.2 $inputs
 set_output_delay {*}$outside -max $output_budget $outputs
-set_output_delay {*}$outside -min 0.0 $outputs
+set_output_delay {*}$outside -min -0.3 $outputs

@@ -41,16 +41,27 @@
       "rtl/tdu_regs.sv",
       "rtl/tdu_seq.sv",
       "rtl/tdu.sv",
+      "tb/tdu_tb_pkg.sv",
       "tb/tdu_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "instance": "dut.u_rx0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=smooth +seed=2",
+      "+test=rst_core +seed=3",
+      "+test=rst_reg +seed=4",
+      "+test=rst_min +seed=5",
+      "+test=rst_min +seed=6",
+      "+test=collide +seed=7",
+      "+test=lags +seed=8",
+      "+test=gaps +seed=9",
+      "+test=steps +seed=10",
+      "+test=limits +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

@@ -95,9 +95,19 @@ include flow/tdu/Makefile.inc
 # function checks of both levels, without layout
 .PHONY: check-function model-check fourstate ci
 
+# The two levels run side by side, because mutants take most of the time.
+FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CORES ?= 6
+
 check-function:
-	signoff run signoff/tdu_rx.toml --only lock,design,bench --out build/signoff/ci_tdu_rx
-	signoff run signoff/tdu.toml --only lock,design,bench --out build/signoff/ci_tdu
+	@mkdir -p build/signoff
+	@signoff run signoff/tdu_rx.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) \
+	  --out build/signoff/ci_tdu_rx > build/signoff_ci_tdu_rx.log 2>&1 & rx=$$!; \
+	signoff run signoff/tdu.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) \
+	  --out build/signoff/ci_tdu > build/signoff_ci_tdu.log 2>&1 & top=$$!; \
+	rx_status=0; wait $$rx || rx_status=$$?; top_status=0; wait $$top || top_status=$$?; \
+	cat build/signoff_ci_tdu_rx.log build/signoff_ci_tdu.log; \
+	test $$rx_status -eq 0 -a $$top_status -eq 0
 
 # model self-tests and committed cases
 model-check:

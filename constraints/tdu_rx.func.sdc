@@ -39,9 +39,9 @@ set_false_path -hold -from [get_ports rst_n]
 # partition ports
 # Both ends of every port are registers beside the pins. Outside the partition an input
 # carries the far register's clock-to-output (about 0.5 ns at the slow corner), up to about
-# 1.5 mm of repeated top-level wire (about 1.0 ns) and the clock divergence at the hub
-# (0.24 ns of OCV and 0.06 ns between taps), 1.8 ns in all. An output carries the same wire
-# and clock terms plus the far register's setup, 1.5 ns in all. Both are budgeted at 30% of
+# 1.9 mm of repeated top-level wire (about 1.25 ns) and the clock divergence at the hub
+# (0.24 ns of OCV and 0.06 ns between taps), 2.05 ns in all. An output carries the same wire
+# and clock terms plus the far register's setup (0.35 ns), 1.9 ns in all. Both are budgeted at 30% of
 # the period (2.5 ns), which leaves the top its margin and the partition 5.6 ns from pin to
 # register. The early budgets are -0.2 ns on inputs and -0.3 ns on outputs, because at the fast
 # corner a far register can launch or capture about 0.27 ns away from the mean arrival, and

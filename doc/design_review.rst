@@ -6,9 +6,11 @@ concrete cases through it: area and pin counts against the floorplan, budgets
 across boundaries and corners, the clock and power plans, and the design's
 own hazards. Each row gives one failing case, its severity, the fix made in
 the plan and the test or run that covers it. DR-1 to DR-9 come from that
-review, and DR-10 and DR-11 from deriving the plan's sizes and budgets.
-Testbench runs are selected with ``+test=NAME``. Scripts marked "not yet run"
-belong to later work.
+review, and DR-10 and DR-11 from deriving the plan's sizes and budgets. The
+fixes describe the design as built through placement. Testbench runs are
+selected with ``+test=NAME`` in ``tb/tdu_tb.sv``, and the four-state
+simulation runs with ``make fourstate``. Neither has a run record yet. Checks
+marked "not yet run" need the clock tree or the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -44,8 +46,8 @@ belong to later work.
        stream a sample behind. After reset, reads returned unwritten words.
      - The write index advances every cycle and bit 24 stores ``rx_valid``.
        ``eq_valid`` stays low after reset until reads reach new words.
-     - Testbench run ``gaps``, and the four-state simulation after reset
-       (not yet run)
+     - Testbench run ``gaps``, and the four-state simulation
+       (``tests/fourstate/run.sh``) after reset
    * - DR-4
      - medium
      - With ``CONTROL.shift`` at 1 and a first measurement of 3.0 samples,
@@ -82,25 +84,34 @@ belong to later work.
        skew against 0.6 ns.
      - SRAM clock pins are balanced with the registers, and their hold is met
        with delay cells. Skew is budgeted as 0.35 + 0.06 + 0.15 ns.
-     - Clock skew and hold-buffer scripts on the final layout (not yet run)
+     - Skew and hold after clock tree synthesis (not yet run)
    * - DR-9
      - medium
      - With nothing in the vertical arm, a 180 um gap without cells lay
        between ``u_rx0`` and ``u_rx1`` against the 30 um limit, and the
        horizontal arm ran at about 76% density.
-     - Every arm carries cells, and arm widths follow the spine's cell area
-       at about 50% density.
-     - Floorplan check script on the placed top (not yet run)
+     - Every arm carries cells, and the arms (166.32 and 168.00 um) are
+       sized for the spine's cells and SRAMs at 50% density. The placed
+       spine runs at 50.7%.
+     - Row gaps of the placed top (run ``tdu_place_2``). It still has 241
+       stretches without cells longer than 30 um, the longest 591 um in the
+       bottom row of the east arm, so the 30 um rule is not met yet.
    * - DR-10
      - medium
-     - At 50% the east arm (160 x 1,040 um) takes 83,200 um², and the 256x48
-       leaves 12,350 um² of it. The 100 egress scan flops (6,900 um²) and the
-       two 20x20 squarers of ``tdu_peak`` (at least 170 full adders each, at
-       42 um²) need 21,200 um².
-     - ``tdu_peak`` moves to the north arm and ``tdu_solve`` to the west arm.
-       The east arm keeps the 256x48, ``tdu_collect`` and the egress (about
-       52%, estimate).
-     - Floorplan check script on the placed top (not yet run)
+     - The east arm cannot hold ``tdu_peak`` beside the 256x48. By the
+       synthesized areas (``tdu_peak`` alone is 110,096 um² after the scan
+       swap), ``tdu_peak``, ``tdu_collect`` and the egress registers need
+       about 223,000 um² there with the memory, against about 155,000 um² of
+       room (run ``tdu_place_2``).
+     - ``tdu_peak`` is left unfenced, with ``tdu_pilot`` and ``tdu_seq``, in
+       the west arm, the hub, the north arm and the middle of the east arm.
+       Fences hold the ingress at the west end, ``tdu_regs``, ``tdu_solve``
+       and the delay registers of ``tdu_peak`` in the south arm,
+       ``tdu_collect`` around the 256x48 at the hub end of the east arm and
+       the egress at the east end.
+     - Legalized placement of run ``tdu_place_2``. Run ``tdu_place_1``, with
+       one fence of two boxes for ``tdu_peak``, failed legalization on 526
+       cells.
    * - DR-11
      - medium
      - With early port budgets of 0 ns, at the fast corner a spine register
@@ -109,13 +120,14 @@ belong to later work.
        The partition passes alone and fails flat by 0.12 ns.
      - Early budgets of -0.2 ns on inputs and -0.3 ns on outputs, so each
        partition carries the margin the same way at all four placements.
-     - Flat hold at the fast corner and the hold-buffer script on the final
-       layout (not yet run)
+       They are set in ``constraints/tdu_rx.func.sdc`` and
+       ``constraints/tdu_rx.shift.sdc``.
+     - Flat hold at the fast corner (not yet run)
 
-These were also worked through and found sound: the accumulator width, the
-tag and bank size for ``LAGS`` up to 8, the register-map size, the
+These were also worked through without a failing case: the accumulator
+width, the tag and bank size for ``LAGS`` up to 8, the register-map size, the
 least-squares split and the sign of the applied delay, the fit's sign and
 denominator for an interior peak, ring order and pin edges in all four
-orientations, bank 1's pins in R90, the solve budget, pin counts on every
-edge, the insertion, hold OCV across the hub, the IR split and the
-hold-buffer share.
+orientations, bank 1's pins in R90 (since tried in run
+``tdu_rx_route_trial``), the solve budget, pin counts on every edge, the
+insertion, hold OCV across the hub, the IR split and the hold-buffer share.

@@ -28,7 +28,7 @@ it names it.
    * - Constant
      - Value
    * - ``LAGS``
-     - 6 (accepted range 4 to 8)
+     - 4 (accepted range 4 to 8)
    * - Streams, transmitters
      - 4, 4
    * - Sample
@@ -257,8 +257,8 @@ Powers and fits use exact integer arithmetic.
    ``delta = sign(num) * floor((32 |num| + den / 2) / den)`` (rounded half away
    from zero), and 0 when ``den`` is 0. ``|delta|`` is at most 16.
 4. The delay of the path in 1/32 sample is ``tau[r][t] = 32 k + delta``.
-5. In 1/1,024 sample: ``c = 2 S``, ``a[r] = 8 R[r] - 2 S`` and ``b[t] = 8 C[t] - 2 S``,
-   where ``S`` is the sum of all 16 delays, ``R[r]`` the sum of row r and ``C[t]``
+5. In 1/1,024 sample: ``c = 2 T``, ``a[r] = 8 R[r] - 2 T`` and ``b[t] = 8 C[t] - 2 T``,
+   where ``T`` is the sum of all 16 delays, ``R[r]`` the sum of row r and ``C[t]``
    the sum of column t. The sums of ``a`` and of ``b`` are zero.
 6. Each of the nine values is smoothed with the shift ``k_s = CONTROL.shift``
    (0 to 5): ``s = s + step(x - s)``, where ``step(d)`` is ``d >> k_s`` for
@@ -525,24 +525,25 @@ sample ``x`` at the top pins in cycle j:
 
 * ``rx_*`` of sample ``x[j]`` is at the partition pins in cycle ``j + 1``, and
   the partition's ``eq_*`` pins carry output ``y[n]`` in cycle ``n - 1``.
-* Chip n of a block is at the partition's ``pl_*`` pins in cycle ``S + n + 2``,
-  so the broadcast takes 3 cycles from the top's strobe pin register to the
-  partition's input register, the same for all four.
+* Chip n of a block is at the partition's ``pl_*`` pins in cycle ``S + n + 2``.
+  Chip 0 thus reaches the partition three register stages after the strobe at
+  the top pin (the pin register, the broadcast register and the partition's
+  input register), the same for all four partitions.
 
 Ring
 ----
 
 A ring word is ``{Q[19:0], I[19:0]}`` of one accumulator. The ring runs from
-the top's sequencer through ``u_rx0``, ``u_rx2``, ``u_rx3`` and ``u_rx1`` to the
-top's collector. Each node forwards the words it receives, in order, and
+the top's sequencer through ``u_rx0``, ``u_rx2``, ``u_rx3`` and ``u_rx1`` to
+the top's collector. Each node forwards the words it receives, in order, and
 clears ``ring_in_last`` on the way. When it receives a word with
 ``ring_in_last`` high, whether or not ``ring_in_valid`` is high, it forwards
-that word if valid and then sends its own ``4 * LAGS`` words in consecutive
-cycles, transmitter-major and lag-minor, with ``ring_out_last`` on the final
-one. The sequencer starts a drain with a single cycle of ``ring_in_last`` high
-and ``ring_in_valid`` low into ``u_rx0``, once the last accumulation of the
-block has ended. The collector then receives ``16 * LAGS`` words, receivers in
-ring order.
+that word if valid and then sends its own ``4 * LAGS`` words (16 at
+``LAGS`` = 4) in consecutive cycles, transmitter-major and lag-minor, with
+``ring_out_last`` on the final one. The sequencer starts a drain with a single
+cycle of ``ring_in_last`` high and ``ring_in_valid`` low into ``u_rx0``, once
+the last accumulation of the block has ended. The collector then receives
+``16 * LAGS`` words (64 at ``LAGS`` = 4), receivers in ring order.
 
 The accumulators keep their values until the next block's chip 0 reaches them,
 so a drain may start any time after the block.

@@ -8,7 +8,8 @@ stream. The spine registers the samples in and out, broadcasts the pilot
 chips, collects the correlations over a ring, solves the delays and reprograms
 the four interpolators. The block runs at 120 MHz (8.333 ns) in IHP SG13G2.
 What you see at the ports and registers, and the arithmetic, is specified in
-*Marmoset-TDU interface*. ``LAGS`` is 6 as planned, within the accepted 4 to 8.
+*Marmoset-TDU interface*. ``LAGS`` is 4, within the accepted 4 to 8 (see the
+``LAGS`` choice below).
 
 Units
 -----
@@ -21,9 +22,9 @@ Partition unit     Function
                    in bank 0), read offset stepping one sample per cycle
 ``rx_interp``      4-tap, 32-phase interpolator, eight 12x12 multipliers in two
                    stages, adder tree, rounding and saturation
-``rx_corr``        4 x ``LAGS`` complex accumulators of 2 x 20 bits, chip delay
-                   lines, one-cycle add or subtract of the clipped sample
-``rx_ring``        Ring node, upstream words first and then its own
+``rx_corr``        16 complex accumulators (4 x ``LAGS``) of 2 x 20 bits, chip
+                   delay lines, one-cycle add or subtract of the clipped sample
+``rx_ring``        Ring node, upstream words first and then its own 16
 =================  ============================================================
 
 =================  ============================================================
@@ -48,18 +49,29 @@ tied off, and ``A_DLY`` and ``B_DLY`` are tied to 1 as the kit requires.
 Floorplan
 ---------
 
-Each partition is a rectangle of about 1,040 x 1,040 um at 56% utilization
-(cells and macros over the core), fixed at RTL freeze. It is drawn in its
-north-west orientation, with the spine on its east and south edges. Bank 0
-lies along the north edge in R0 with its pins facing south. Bank 1 lies along
-the west edge below bank 0, rotated R90, with its pins facing east. A channel
-keeps the banks apart, so both pin rows face the logic region of about
-800 x 800 um at the spine corner. ``rx_buffer`` sits along the two pin rows,
-``rx_interp`` between bank 0 and the south edge, and ``rx_corr`` near the
-inner (south-east) corner beside its inputs. The first floorplan must show
-that bank 1 rotated has pin access, grid connection and clean DRC. If it does
-not, both banks go in R0 with bank 1 lower on the west side, which leaves a
-C-shaped logic region.
+Each partition is 1,027.20 x 1,028.16 um, with a core of 1,007.04 x
+1,005.48 um sized for 56% of cells and macros (derivation below). It is drawn
+in its north-west orientation, with the spine on its east and south edges.
+Bank 0 lies along the north edge in R0 with its pins facing south. Bank 1 lies
+along the west edge below bank 0, rotated R90, with its pins facing east. A
+channel of 20.16 um keeps the banks apart, so both pin rows face the logic
+region of about 777 x 776 um at the spine corner. Every macro has a halo of
+10.08 um, and no unit is fenced inside the partition.
+
+=========  ============  ========================================
+Macro      Orientation   Place in the partition (um)
+=========  ============  ========================================
+Bank 0     R0            (250.16, 797.05) to (935.65, 1,016.82)
+Bank 1     R90           (10.08, 91.40) to (229.85, 776.89)
+=========  ============  ========================================
+
+Bank 1 in R90 was tried on a placement of this floorplan (run
+``tdu_rx_route_trial``, ``runs/tdu_rx_bank1.rst``). Every pin of both banks had
+an access point, detailed routing ended with no violations, every supply pin
+of bank 1 was reached by a via stack, and with fillers the kit's main DRC
+rules left no marker on a window around bank 1 apart from those on the
+window's cut lines. Bank 1 therefore stays in R90, and the fallback with both banks in R0
+is dropped. DRC of the whole partition is left to sign-off.
 
 ======  ==============================================================  =====
 Edge    Partition pins, from the outer end toward the inner corner      Pins
@@ -70,23 +82,39 @@ East    ``ring_in_*`` from the inner corner, then ``rst_n``,            53
         ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 ======  ==============================================================  =====
 
-The top is a square die of about 2,260 um. ``u_rx0`` is north-west (R0),
+The top is a square die of 2,222.64 um. ``u_rx0`` is north-west (R0),
 ``u_rx1`` north-east (MY), ``u_rx2`` south-west (MX) and ``u_rx3`` south-east
-(R180), so that every partition's two pin edges face the cross. The arms are
-160 to 180 um wide. Partitions may be slightly wider than tall, so that the
-two arms can differ in width and the die stays square. Every arm carries cells
-over its whole length, because every gap without cells, between partitions or
-beside the spine's rows, must stay within the specification's 30 um.
+(R180), so that every partition's two pin edges face the cross. The horizontal
+arm is 166.32 um (44 rows) and the vertical arm 168.00 um. The partition is
+0.96 um taller than wide, so the vertical arm is wider by twice that, cut down
+to whole sites, and the die stays square. The specification limits plain
+channels between partitions to 30 um, so every arm must carry cells over its
+whole length. The placed top does not meet this yet (see DR-9 in *Marmoset-TDU
+design review*).
+
+Both SRAMs lie against the hub along the north side of the horizontal arm, in
+R0 with their pins facing south. The pilot SRAM is in the west arm at
+(786.66, 1,075.62) um and the 256x48 in the east arm at (1,199.46, 1,075.62)
+um, under the ring's last hop from ``u_rx1``. Each fence is one rectangle and
+excludes every other cell.
 
 ==========  ===================================================================
 Region      Contents
 ==========  ===================================================================
-West arm    ``tdu_ingress`` and its hold cells at the west end, ``tdu_solve``
-Hub         256x16 pilot SRAM (R0), ``tdu_pilot``, the broadcast register
-East arm    256x48 SRAM (R0) and ``tdu_collect`` by the hub, ``tdu_egress``
-North arm   ``tdu_peak`` by the hub, ``tdu_seq``
-South arm   ``tdu_regs`` by the south pins, the clock trunk
+West arm    ``tdu_ingress`` fenced at the west end, the 256x16 pilot SRAM
+            against the hub
+South arm   ``tdu_regs``, ``tdu_solve`` and the delay registers of
+            ``tdu_peak``, fenced over the whole arm
+East arm    The 256x48 SRAM at the hub with ``tdu_collect`` fenced around it,
+            ``tdu_egress`` fenced at the east end
+Unfenced    ``tdu_peak``, ``tdu_pilot``, ``tdu_seq`` and the reset
+            synchronizer, in the rest of the west arm, the hub, the north arm
+            and the middle of the east arm
 ==========  ===================================================================
+
+The delay registers of ``tdu_peak`` sit with ``tdu_solve`` and ``tdu_regs``
+because both read all 256 bits of them, so only the narrow write port crosses
+the hub. Fence sizes follow the units' cell area at 50% density.
 
 The ring runs from ``tdu_seq`` through ``u_rx0``, ``u_rx2``, ``u_rx3`` and
 ``u_rx1`` to ``tdu_collect``. Ring output pins are on the partition edge that
@@ -113,12 +141,20 @@ to the partitions' register latency (tap arrival plus partition insertion).
 ``reg_clk`` has its own small tree from its south pin to ``tdu_regs``.
 
 No tree buffer is placed over an SRAM. The SRAM views obstruct Metal1 to
-Metal4 only, so the Metal5 run and the legs pass over the pilot SRAM and the
-256x48. The root buffer sits on the trunk just south of the pilot SRAM, the
-branches split without a buffer, and each leaf buffer sits beside its
-partition's clock pin, in the same place at all four. The top's Metal5 and
-TopMetal1 stripes leave a corridor along the tree. The SRAM clock pins are
-balanced with the registers, and the SRAMs' input hold is met with delay cells.
+Metal4 only, so the Metal5 run and the legs can pass over both SRAMs. The
+root buffer sits on the trunk at the south edge of the hub, and the branches
+split without a buffer. Each leaf buffer is meant to sit beside its
+partition's clock pin, in the same place at all four. Note that the 256x48
+covers the arm under the clock pin of ``u_rx1`` (x = 1,594 um), so no row
+lies beside that pin, and the leaf places must still be chosen so that the
+four branches stay equal.
+
+The spine's TopMetal1 stripes keep 10.38 um from the trunk and the four leg
+lines (run ``tdu_place_2``). Over the SRAMs the spine has Metal5 supply stripes
+(2.2 um every 25.2 um) along the arm, so the Metal5 run keeps to a track
+between two of them there. The SRAM clock pins are balanced with the
+registers, and the SRAMs' input hold is met with delay cells. No clock tree
+has been built yet, so the budget below is the plan's.
 
 =======================================================  ======================
 Clock budget at the slow corner                          Plan
@@ -142,8 +178,9 @@ Level       Grid
 ``tdu_rx``  Metal1 rails, Metal5 stripes over bank 0 that cross its Metal4
             supply pins, TopMetal1 stripes and supply pins. Bank 1's pins run
             horizontally after rotation and are reached by via stacks
-Spine       Metal1 rails, Metal5 and TopMetal1 stripes clear of the clock
-            corridor
+Spine       Metal1 rails, TopMetal1 stripes clear of the clock trunk and
+            legs, Metal5 stripes over the two SRAMs that cross their Metal4
+            supply pins
 Die         TopMetal2 straps over the whole die, joined to the partitions'
             TopMetal1 pins and the spine's TopMetal1 stripes
 ==========  ===================================================================
@@ -158,10 +195,13 @@ to the partition's TopMetal1 pins plus the partition's own drop from them.
 Test plan
 ---------
 
-Both levels use full scan with the kit's scan flops (``sg13g2_sdfrbp_1``).
-Each partition has four chains. At the top, chain k runs from ``scan_in[k]``
+Both levels use full scan. The floorplan step swaps every register for the
+kit's scan flop (``sg13g2_sdfrbpq_1``), and repair may size some up. Each
+partition has four chains. At the top, chain k runs from ``scan_in[k]``
 through chain k of ``u_rx0``, ``u_rx2``, ``u_rx3`` and ``u_rx1`` and then
 through the top's own ``clk`` flops, and chain 4 holds the ``reg_clk`` flops.
+In the placed top (run ``tdu_place_2``) chains 0 to 3 carry 439 or 440 of the
+top's registers each and chain 4 carries 67.
 No chain mixes clocks or ends on a synchronizer's first stage. Clock gates sit
 behind ``clock_gate`` with their test enable on ``scan_en``, on the
 accumulators (idle outside pilot blocks and drains), the fit and solve
@@ -178,9 +218,12 @@ Mode       ``test_mode``  ``scan_en``  Clocks and state
 Derivations
 -----------
 
-No layout run exists yet, so every figure in this section is a derived plan
-figure, worked from this plan and the kit's views. Figures marked as estimates
-rest on an assumed cell size or wire delay. The layout runs replace them.
+The figures in this section are worked from this plan, the kit's views and
+the run records (``runs/``), and a figure from a run names it. Both levels
+have been placed, but no clock tree, routing or extraction has been run, so
+every timing figure across a clock tree or a partition edge is still an
+estimate. Figures marked as estimates rest on an assumed cell size or wire
+delay, or on an unrouted layout.
 
 =======================================================  ======================
 Kit data (LEF, Liberty and datasheets)                   Value
@@ -198,8 +241,10 @@ Kit data (LEF, Liberty and datasheets)                   Value
 Repeated wire, ``sg13g2_buf_8`` every 400 um (estimate)  about 0.5 ns per mm
 =======================================================  ======================
 
-The wire figure uses the flow platform's signal parasitics (2.07 ohm and
-0.173 fF per um). The kit's fast corners differ in temperature (cells at
+The flop figures are those of ``sg13g2_sdfrbp_1``. The placed designs use
+``sg13g2_sdfrbpq_1``, whose setup on the worst partition path is 0.356 ns
+(run ``tdu_rx_place_4``). The wire figure uses the flow platform's signal
+parasitics (2.07 ohm and 0.173 fF per um). The kit's fast corners differ in temperature (cells at
 1.32 V and -40 C, SRAMs at 1.32 V and -55 C), and the fast corner pairs them.
 
 Accumulator, buffer and offset range
@@ -242,40 +287,52 @@ That is 12 cycles beyond the programmed delay against the specification's 13,
 and every stream has exactly the same count.
 
 A strobe in cycle S enters its pin register at edge S + 1. Chip n enters the
-broadcast register at the hub at edge S + n + 2 (words 0 and 1 from the
+broadcast register in ``tdu_pilot`` at edge S + n + 2 (words 0 and 1 from the
 prefetch registers, word 2 onward addressed by the registered strobe) and the
 partition's input register at edge S + n + 3. That is 3 cycles against the
 specification's 4, equal at all four partitions because every branch has the
 same registers.
 
-At ``LAGS`` = 8, the worst case, the drain moves 128 words plus the node
-latencies in about 140 cycles. The fit takes about 20 divider cycles for each
-of 16 paths (320), the solve and smoothing about 60 and the update about 10.
-Power and peak search overlap the drain. The total of about 530 cycles leaves
-170 cycles against the specification's 700.
+At ``LAGS`` = 8, the worst case of the accepted range, the drain moves 128
+words plus the node latencies in about 140 cycles. The fit takes about 20
+divider cycles for each of 16 paths (320), the solve and smoothing about 60
+and the update about 10. Power and peak search overlap the drain. The total of
+about 530 cycles leaves 170 cycles against the specification's 700. At the
+chosen ``LAGS`` = 4 a drain is 64 words (16 from each partition), so the
+total is about 64 cycles shorter.
 
 Partition area, die and arms
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The two banks take 2 x 150,650 = 301,300 um². The 16,000 planned cells are
-taken at 19 um² each, which assumes about one cell in eight is a scan flop
-(64 to 69 um²) and the rest average about 12 um². That gives 304,000 um², an
-estimate until synthesis. At 56% the core is 605,300 / 0.56 = 1,080,900 um²,
-or 1,040 um square, and the cells fill the area outside the banks at about
-39%.
+The two banks take 2 x 150,650 = 301,300 um². Synthesis at ``LAGS`` = 4
+(run ``tdu_rx_synth_2``) gave 15,859 cells without buffers and ties and
+249,385 um² of cell area. The floorplan removes ABC's buffers, swaps every
+register for its scan flop and sizes a square core for 56% of cells and
+macros. That gives a core of 1,007.04 x 1,005.48 um, or 1,012,600 um², which
+holds about 567,000 um² of cells and macros, so about 266,000 um² of cells
+fill the area outside the banks at about 37%. The die adds 21 sites
+(10.08 um) and 3 rows (11.34 um) on each side, 1,027.20 x 1,028.16 um. After
+placement (run ``tdu_rx_place_4``) cells and macros take 580,847 um², 57.4%
+of the core.
 
-The spine holds 13,000 cells (247,000 um², estimate) and the two top SRAMs
-(98,977 um²), 692,000 um² at 50% density. A cross of width w between
-partitions of 1,040 um covers w (4,160 + w), so w = 160 um and the die is
-2,240 um. Arms up to 180 um (a 2,260 um die) leave room for a larger top.
+The spine's synthesis (run ``tdu_synth_1``) gave 12,968 cells without buffers
+and ties and 213,632 um². The arms are sized for the spine's cells after the
+scan swap, with a tenth added for repair and the tree, and for the two top
+SRAMs (98,977 um²), at 50% density. The horizontal arm grows a row at a time,
+and 44 rows (166.32 um) is the first count that covers them. With the
+vertical arm at 168.00 um the die is 2 x 1,028.16 + 166.32 = 2,222.64 um, and
+the cross covers 2,222.64 x (166.32 + 168.00) - 166.32 x 168.00 = 715,130 um².
+After placement (run ``tdu_place_2``) it holds 263,863 um² of cells and the
+98,977 um² of memory, 50.7%.
 
-Each arm of 160 x 1,040 um takes 83,200 um² at 50%. The 256x48 uses 70,850 um²
-of the east arm's share, so only ``tdu_collect`` and the egress registers join
-it there. Taking about 3,000 cells for ``tdu_solve``, 2,500 each for
-``tdu_peak`` and ``tdu_regs`` and 500 each for ``tdu_collect`` and ``tdu_seq``
-(estimates), the east arm runs at about 52%, the north arm (``tdu_peak`` and
-``tdu_seq``) at 34%, the west arm (ingress and ``tdu_solve``) at 39% and the
-south arm (``tdu_regs``) at 29%.
+The east arm was first meant to hold ``tdu_peak`` beside the 256x48. By the
+synthesized areas (``tdu_peak`` alone is 110,096 um² after the scan swap),
+``tdu_peak``, ``tdu_collect`` and the egress registers need about 223,000 um²
+there with the memory, against about 155,000 um² of room (run
+``tdu_place_2``). ``tdu_peak`` is therefore left unfenced. A single fence of
+two boxes for it (west and north arm) failed legalization on 526 cells (run
+``tdu_place_1``), because the global placer put most of its cells over
+``u_rx0`` inside the boxes' bounding box, so every fence is one rectangle.
 
 SRAM reads and hold across the hub
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -286,7 +343,10 @@ side) and the capturing scan flop's 0.35 ns of setup, 8.333 - 6.95 - 0.25 -
 0.16 - 0.35 = 0.62 ns remains. Read data is therefore registered next to the
 pins with no logic between, and any lateness of the SRAM clock against that
 register comes out of the 0.62 ns. The same sum leaves 1.98 ns for the 256x48
-and 2.25 ns for the 256x16.
+and 2.25 ns for the 256x16. In the placed partition (run ``tdu_rx_place_4``)
+the worst path is a bank 1 read through one repair buffer, at +0.500 ns with
+ideal clocks. Once the 0.16 ns of tree OCV is taken off, about 0.34 ns remains
+(estimate).
 
 Paths between partitions, and between spine and partition, diverge at the hub
 over about 2.4 ns of tree on each side at the slow corner and 1.2 ns at the
@@ -322,16 +382,19 @@ Every partition port is registered next to its pin, and so is the register
 on the other side, in the spine or in the neighbour partition. Budgets count
 from the mean clock arrival at the partition's registers, as in sign-off
 timing. The far register's clock is taken within 0.21 ns of that mean (0.15 ns
-spine to partition, 0.06 ns between taps). The longest route, from the west
-ingress to the sample pins of ``u_rx1`` and ``u_rx3``, is about 2 mm or 1.0 ns
-(estimate). One set serves all four placements.
+spine to partition, 0.06 ns between taps). The longest route runs from the
+ingress fence at the west end (x below 94 um) to the sample pins of ``u_rx1``
+and ``u_rx3`` (x about 1,810 to 1,930 um), about 1.9 mm or 1.0 ns (estimate).
+Both late budgets are 30% of the period, and one set serves all four
+placements. In shift mode the late budgets are 30% of the 40 ns period and
+the early budgets are unchanged.
 
 ==============  =======  ======================================================
 Budget          Value    Derivation
 ==============  =======  ======================================================
 Input, late     2.5 ns   0.38 clock-to-q + 1.0 wire + 0.21 offset + 0.24 OCV =
-                         1.83 ns outside, leaving 8.333 - 2.5 - 0.25 - 0.35 =
-                         5.23 ns from pin to register
+                         1.83 ns outside, leaving 8.333 - 2.5 - 0.25 =
+                         5.58 ns from pin to register, 5.23 ns after setup
 Output, late    2.5 ns   1.0 wire + 0.35 setup + 0.21 offset + 0.24 OCV =
                          1.80 ns outside
 Input, early    -0.2 ns  Far data changes 0.17 clock-to-q - 0.21 offset -
@@ -343,8 +406,8 @@ Output, early   -0.3 ns  Far register needs 0.21 offset + 0.12 OCV - 0.09 hold
 The slow-corner early figures (-0.09 ns and 0.23 ns) fall inside the same
 budgets. The negative early budgets make each partition carry the boundary
 hold margin itself, the same at all four placements, so the dense spine needs
-no delay cells for it. Flat timing closes the paths that cross, which need
-about 3 ns of the period.
+no delay cells for it. Flat timing, not yet run, closes the paths that cross,
+which need about 3 ns of the period.
 
 The top's port budgets (listed in *Marmoset-TDU integration*) also count from
 the mean clock arrival. Outputs leave 3.88 ns for about 0.5 ns of clock-to-q
@@ -354,9 +417,11 @@ register.
 ``LAGS`` choice
 ~~~~~~~~~~~~~~~
 
-Only the acquisition range changes with ``LAGS``. The first synthesis is
-counted, and ``LAGS`` is then set within 4 to 8 to come nearest 16,000 cells
-per partition. The count and the choice are recorded in the run records. The
-tag, the correlation banks and the solve budget already cover ``LAGS`` = 8. A
-top that is still far from 13,000 cells gets its planned size corrected,
-never padded or cut.
+Only the acquisition range changes with ``LAGS``, so it is set within 4 to 8
+to come nearest 16,000 cells per partition. The first synthesis at the planned
+6 (run ``tdu_rx_synth_1``) gave 19,010 cells without buffers and ties, 19%
+above the plan, and ``LAGS`` = 4 (run ``tdu_rx_synth_2``) gave 15,859, 1% under
+it. By these two runs each lag adds about 1,600 cells, so 5 would come to
+about 17,400 (estimate), and 4 is the nearest. The tag, the correlation banks
+and the solve budget still cover ``LAGS`` = 8. The top came to 12,968 cells
+(run ``tdu_synth_1``) against the planned 13,000, so its planned size stands.

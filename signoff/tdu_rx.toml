@@ -21,6 +21,13 @@ sdc = ["constraints/tdu_rx.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# the top's memories, which the partition's bench simulates around it
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
 # reset
 [[crossing]]
 scheme = "other"

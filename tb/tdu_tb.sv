@@ -64,7 +64,6 @@ module tdu_tb;
     .reg_rdata    (reg_rdata)
   );
 
-  // ---------------------------------------------------------------------------
   // Run control
 
   string test_name;
@@ -119,11 +118,9 @@ module tdu_tb;
     $display("note cycle %0d: %s", cyc, message);
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Clocks
 
   int cyc;
-  int reg_cyc;
 
   initial begin
     clk = 1'b0;
@@ -138,12 +135,10 @@ module tdu_tb;
   end
 
   always @(posedge clk) cyc <= cyc + 1;
-  always @(posedge reg_clk) reg_cyc <= reg_cyc + 1;
 
-  // ---------------------------------------------------------------------------
   // Stimulus sources
 
-  localparam int SOURCE_ZERO = 0;
+  localparam int SOURCE_QUIET = 0;
   localparam int SOURCE_RANDOM = 1;
   localparam int SOURCE_FILE = 2;
 
@@ -151,7 +146,6 @@ module tdu_tb;
   int gap_stream;
   int gap_percent;
   int random_limit;
-  bit strobe_level;
   bit strobe_toggle;
   int strobe_times [$];
   bit strobe_prev;
@@ -214,7 +208,6 @@ module tdu_tb;
     return clamp(total, -2048, 2047);
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Reference state of the unit
 
   logic [15:0] m_pilot [256];
@@ -265,7 +258,6 @@ module tdu_tb;
   bit  core_in_reset;
   int  release_cycle;
   bit  judging;
-  bit  bench_ambiguous;
 
   function automatic void model_core_reset();
     if (!blk_active && maybe_busy_until >= 0 && cyc <= maybe_busy_until) begin
@@ -313,8 +305,7 @@ module tdu_tb;
     for (int c = 0; c < 256; c++) begin
       blk_chips[c] = m_pilot[c][4 * blk_set +: 4];
       if (c < blk_length && !m_pilot_known[c]) begin
-        note($sformatf("block %0d uses pilot word %0d that the bench has not written", blk_index, c));
-        bench_ambiguous = 1;
+        fail($sformatf("bench: block %0d uses pilot word %0d, which was never written", blk_index, c));
       end
     end
     busy_until = blk_last + 16 * LAGS - 2;
@@ -379,7 +370,7 @@ module tdu_tb;
     blk_active = 0;
     solve_due = blk_last + PATH_LATENCY + SOLVE_LIMIT + 8;
     if (hold_solve) hold_alternatives();
-    else commit_solve(m_shift, m_update, m_base, 1);
+    else commit_solve(m_shift, m_update, m_base);
   endfunction
 
   // a control write will meet this solve: either setting may be sent
@@ -400,7 +391,7 @@ module tdu_tb;
   endfunction
 
   // results of the solve, published when it ends
-  function automatic void commit_solve(int shift, int update, int base, bit send);
+  function automatic void commit_solve(int shift, int update, int base);
     m_solve.run(shift, base, m_restart);
     m_restart = 0;
     m_has_solve = 1;
@@ -410,7 +401,7 @@ module tdu_tb;
     if (update) begin
       for (int r = 0; r < 4; r++) begin
         m_interp[r] = interp_word(m_solve.setting[r] >> 5, m_solve.setting[r] & 31);
-        if (send && source != SOURCE_FILE)
+        if (source != SOURCE_FILE)
           void'(queue_setting(r, m_solve.setting[r] >> 5, m_solve.setting[r] & 31, blk_last + 16 * LAGS,
                               blk_last + PATH_LATENCY + SOLVE_REACH, r == race_stream, blk_index));
       end
@@ -484,8 +475,10 @@ module tdu_tb;
     end
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Interpolator tracking
+
+  // The ports do not show in which cycle a setting reaches a stream, so every
+  // timing that the outputs still allow is kept and the rest are dropped.
 
   setting_t   pending [4][$];
   track_state hyps [4][$];
@@ -778,7 +771,6 @@ module tdu_tb;
     hyps[k] = kept;
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Cycle loop: check the outputs, then drive the inputs
 
   function automatic void monitor_outputs();
@@ -825,7 +817,7 @@ module tdu_tb;
       for (int k = 0; k < 4; k++) begin
         int value_i;
         int value_q;
-        valid[k] = 1'b1;
+        valid[k] = source != SOURCE_QUIET;
         if (k == gap_stream && random_range(0, 99) < gap_percent) valid[k] = 1'b0;
         if (source == SOURCE_RANDOM) begin
           value_i = random_sample();
@@ -843,7 +835,7 @@ module tdu_tb;
       end
       while (strobe_times.size() > 0 && strobe_times[0] < n) void'(strobe_times.pop_front());
       if (strobe_toggle) strobe = !strobe_prev;
-      else strobe = strobe_level || (strobe_times.size() > 0 && strobe_times[0] == n);
+      else strobe = strobe_times.size() > 0 && strobe_times[0] == n;
     end
     rx_valid = valid;
     rx_i = sample_i;
@@ -877,7 +869,6 @@ module tdu_tb;
     drive_inputs();
   end
 
-  // ---------------------------------------------------------------------------
   // Register port
 
   bit  reg_busy;
@@ -890,7 +881,6 @@ module tdu_tb;
   bit  port_read_before;
   logic [31:0] port_rdata_before;
   int  port_hold;
-  bit  port_reset_seen;
 
   // handshake rules at every reg_clk edge
   always @(posedge reg_clk) begin
@@ -1008,12 +998,6 @@ module tdu_tb;
     end
   endtask
 
-  task automatic check_control_regs();
-    check_model(ADDR_CONTROL);
-    check_model(ADDR_LENGTH);
-    check_model(ADDR_BASE);
-  endtask
-
   task automatic check_results(input bit with_corr);
     check_model(ADDR_STATUS);
     check_model(ADDR_EDGE);
@@ -1036,7 +1020,6 @@ module tdu_tb;
         end
   endtask
 
-  // ---------------------------------------------------------------------------
   // Sequencing helpers
 
   task automatic cycles(input int count);
@@ -1056,7 +1039,6 @@ module tdu_tb;
       model_core_reset();
     end
     if (port) reg_rst_n = 1'b0;
-    port_reset_seen = 1;
     fork
       if (core) begin
         #(core_ns);
@@ -1070,10 +1052,11 @@ module tdu_tb;
   endtask
 
   task automatic start_run();
+    #1;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     model_core_reset();
-    cycles(6);
+    cycles(10);
     #0.5;
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
@@ -1147,7 +1130,6 @@ module tdu_tb;
     until_cycle(start + 1);
   endtask
 
-  // ---------------------------------------------------------------------------
   // Sample latency, measured at phase 0 after a reset
 
   int latency_found;
@@ -1185,7 +1167,6 @@ module tdu_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
   // Figures
 
   function automatic void start_window();
@@ -1238,7 +1219,6 @@ module tdu_tb;
     return most;
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Case files: workload and smoothing
 
   int expect_count;
@@ -1425,7 +1405,7 @@ module tdu_tb;
         continue;
       end
 
-      // most urgent value still readable
+      // read the most urgent value still readable
       pick = -1;
       pick_solve = 0;
       best = 1000;
@@ -1467,10 +1447,9 @@ module tdu_tb;
       pulse_reset(1, 1, 4 * clk_half, reg_period * 2);
       cycles(10);
     end
-    source = SOURCE_RANDOM;
-    random_limit = 1000;
+    source = SOURCE_QUIET;
 
-    // the words of cycle 0 go in before the stimulus
+    // preload the words of cycle 0 before the stimulus
     for (int i = 0; i < REG_WORDS && reg_words[i] != '1 && reg_words[i][67:44] == 0; i++)
       reg_write(reg_words[i][41:32], reg_words[i][31:0]);
     cycles(4);
@@ -1524,7 +1503,6 @@ module tdu_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------
   // Runs
 
   // reset kinds
@@ -1550,9 +1528,7 @@ module tdu_tb;
   // clk cycles from reg_req rising to reg_ack low again
   task automatic measure_transfer();
     int value;
-    int first;
     reg_read(ADDR_BASE, value);
-    first = req_cycle;
     reg_read(ADDR_LENGTH, value);
     transfer_span = cyc - req_cycle;
     $display("a register read takes %0d reg_clk cycles to reg_ack and %0d clk cycles in all",
@@ -1666,7 +1642,7 @@ module tdu_tb;
     join
     reg_busy = 0;
 
-    // the outcome the interface allows
+    // check the outcome the interface allows
     if (acks_before + acks_after > 1) fail($sformatf("%0d acknowledges for one transfer", acks_before + acks_after));
     if (hold && acks_before == 0 && acks_after != 1)
       fail($sformatf("request held across %s in cycle %0d: %0d acknowledges after the release, expected 1",
@@ -1675,7 +1651,7 @@ module tdu_tb;
       fail($sformatf("dropped request acknowledged after %s in cycle %0d", reset_name(kind), at));
     if (either && core) either = 0;
 
-    // access in the first reg_clk cycle after the reset ends
+    // start an access in the first reg_clk cycle after the reset ends
     third = random_range(1, 200) & field_mask(other_addr);
     if (!transfer_now) @(negedge reg_clk);
     transfer_now = 1;
@@ -1763,7 +1739,6 @@ module tdu_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------
 
   task automatic run_workload();
     watchdog_cycles = 60000;
@@ -1803,7 +1778,6 @@ module tdu_tb;
     cycles(RESET_OFFSET + 40);
   endtask
 
-  // ---------------------------------------------------------------------------
   // Lag numbering
 
   task automatic check_lag(input int delay);
@@ -1837,13 +1811,13 @@ module tdu_tb;
       check_lag(delay);
     end
 
-    // lags that differ by path, with a fraction
+    // place the pilot on a different lag for every path
     $display("pilot at a different lag on every path");
     pilot_block(0, 9, 1, start);
     wait_solve();
     check_results(1);
 
-    // restart loads the measurement
+    // restart, so that the next solve loads its measurement
     reg_write(ADDR_CONTROL, 1 | (2 << 3) | (1 << 6) | (1 << 7));
     check_model(ADDR_CONTROL);
     pilot_block(2, 5, 0, start);
@@ -1852,7 +1826,6 @@ module tdu_tb;
     inject_clear();
   endtask
 
-  // ---------------------------------------------------------------------------
   // Gaps in rx_valid
 
   task automatic run_gaps();
@@ -1874,14 +1847,14 @@ module tdu_tb;
       cycles(900);
     end
 
-    // a long run of invalid samples on one stream
+    // hold one stream invalid for a while
     gap_stream = 2;
     gap_percent = 100;
     cycles(60);
     gap_percent = 30;
     cycles(100);
 
-    // a block with gaps
+    // correlate a block with gaps
     $display("block with gaps on stream 1");
     gap_stream = 1;
     gap_percent = 20;
@@ -1899,7 +1872,6 @@ module tdu_tb;
     cycles(100);
   endtask
 
-  // ---------------------------------------------------------------------------
   // Offset steps
 
   task automatic run_steps();
@@ -1913,6 +1885,10 @@ module tdu_tb;
     start_window();
     foreach (offsets[r]) offsets[r] = RESET_OFFSET;
     steps = '{1, -1, 5, -7, 2, -2, 40, -60, 3, 0, -1, 1};
+
+    // step stream 0 through gaps, so that held and skipped taps carry their valid bits
+    gap_stream = 0;
+    gap_percent = 30;
     foreach (steps[s]) begin
       $display("offset step %0d", steps[s]);
       for (int r = 0; r < 4; r++) begin
@@ -1924,7 +1900,7 @@ module tdu_tb;
       cycles(random_range(5, 90));
     end
 
-    // a new target while the offset still steps
+    // load new targets while the offset still steps
     $display("new targets while stepping");
     for (int r = 0; r < 4; r++) reg_write(ADDR_INTERP + r, interp_word(offsets[r] + 50, r));
     cycles(15);
@@ -1932,11 +1908,11 @@ module tdu_tb;
     cycles(20);
     for (int r = 0; r < 4; r++) reg_write(ADDR_INTERP + r, interp_word(offsets[r] + 10, 16));
     cycles(200);
+    gap_stream = -1;
     report_rate("offset steps");
     for (int r = 0; r < 4; r++) check_model(ADDR_INTERP + r);
   endtask
 
-  // ---------------------------------------------------------------------------
   // Offset limits
 
   task automatic run_limits();
@@ -1956,7 +1932,7 @@ module tdu_tb;
       for (int r = 0; r < 4; r++) check_model(ADDR_INTERP + r);
     end
 
-    // measured delay beyond the base delay, and the top of the range
+    // clamp a measured delay beyond the base delay, then the top of the range
     load_pilots(64);
     reg_write(ADDR_LENGTH, 63);
     reg_write(ADDR_CONTROL, 1 | (1 << 6));
@@ -1977,7 +1953,6 @@ module tdu_tb;
     inject_clear();
   endtask
 
-  // ---------------------------------------------------------------------------
   // Requests that meet
 
   // solve whose shift, update or base delay was written while it ran
@@ -2049,7 +2024,7 @@ module tdu_tb;
     source = SOURCE_RANDOM;
     load_pilots(256);
 
-    // strobes in the first cycles after a reset
+    // strobe in the first cycles after a reset
     for (int pair = 0; pair < 2; pair++) begin
       $display("strobes in cycles %0d and %0d after a reset", pair, pair + 2);
       @(negedge clk);
@@ -2070,7 +2045,7 @@ module tdu_tb;
       check_results(0);
     end
 
-    // block of 256 chips with strobes, control, pilot and correlation accesses against it
+    // meet a 256-chip block with strobes, control, pilot and correlation accesses
     reg_write(ADDR_CONTROL, 1 | (1 << 1) | (3 << 3) | (1 << 6));
     $display("strobes, CONTROL, BASE_DELAY and PILOT writes during a block");
     strobe_in(6, start);
@@ -2101,7 +2076,7 @@ module tdu_tb;
       update_show = 400;
     end
 
-    // second block with a pilot read during the broadcast, and strobes into its solve
+    // read the pilot memory during a broadcast, and strobe into the solve
     $display("PILOT read during a broadcast, strobes until %0d cycles after the last sample", update_show - 100);
     strobe_in(6, start);
 
@@ -2118,7 +2093,7 @@ module tdu_tb;
     wait_solve();
     check_results(0);
 
-    // unlisted and read-only addresses, and the stored shift
+    // write unlisted and read-only addresses, and check the stored shift
     $display("unlisted and read-only addresses");
     reg_write(10'h105, 32'hFFFF_FFFF);
     check_reg(10'h105, 0, "unlisted address");
@@ -2131,7 +2106,7 @@ module tdu_tb;
     reg_write(ADDR_CONTROL, 1 | (7 << 3) | (1 << 6));
     check_model(ADDR_CONTROL);
 
-    // prefetched words 0 and 1 written while idle
+    // rewrite the prefetched words 0 and 1 while idle
     $display("PILOT words 0 and 1 written while idle");
     reg_write(ADDR_PILOT, int'(random32() & 16'hFFFF));
     reg_write(ADDR_PILOT + 1, int'(random32() & 16'hFFFF));
@@ -2143,7 +2118,7 @@ module tdu_tb;
     check_results(1);
     if (m_missed_low != 255) fail($sformatf("bench: %0d missed strobes, 255 intended", m_missed_low));
 
-    // shift, update and base delay written while the solve runs
+    // write shift, update and base delay while the solve runs
     for (int trial = 0; trial < 3; trial++) begin
       alternative_shift = trial == 1 ? 4 : m_shift;
       alternative_update = trial == 2 ? 0 : m_update;
@@ -2160,7 +2135,7 @@ module tdu_tb;
     end
     reg_write(ADDR_CONTROL, 1 | (1 << 3) | (1 << 6));
 
-    // INTERP writes around the cycle of an update
+    // write INTERP around the cycle of an update
     $display("INTERP writes around an update");
     reg_write(ADDR_INTERP + 2, interp_word(m_interp[2] & 1023, ((m_interp[2] >> 10) + 3) & 31));
     cycles(40);
@@ -2187,8 +2162,8 @@ module tdu_tb;
       reg_read(ADDR_INTERP + 2, value);
       if (value != word && value != solve_word)
         fail($sformatf("INTERP[2] reads %04h after a write of %04h against an update to %04h", value, word, solve_word));
-      else $display("write %0d cycles after the last sample: INTERP[2] keeps the %s", req_cycle - blk_last,
-                    value == word ? "write" : "update");
+      else if (value == word) $display("write %0d cycles after the last sample: INTERP[2] keeps the write", req_cycle - blk_last);
+      else $display("write %0d cycles after the last sample: INTERP[2] keeps the update", req_cycle - blk_last);
       m_interp[2] = value;
       settle_tracking(2, value);
       cycles(700);
@@ -2216,7 +2191,6 @@ module tdu_tb;
     finish_run();
   endtask
 
-  // ---------------------------------------------------------------------------
   // Start
 
   initial begin
@@ -2237,11 +2211,9 @@ module tdu_tb;
     held_update = 0;
     first_error = "";
     cyc = 0;
-    reg_cyc = 0;
     judging = 0;
     core_in_reset = 1;
     release_cycle = 0;
-    bench_ambiguous = 0;
     reg_busy = 0;
     port_ticket = 0;
     port_serving = 0;
@@ -2254,12 +2226,10 @@ module tdu_tb;
     port_read_before = 0;
     port_rdata_before = '0;
     port_hold = 0;
-    port_reset_seen = 0;
     source = SOURCE_RANDOM;
     gap_stream = -1;
     gap_percent = 0;
     random_limit = 2048;
-    strobe_level = 0;
     strobe_toggle = 0;
     strobe_prev = 0;
     hold_solve = 0;
@@ -2301,9 +2271,9 @@ module tdu_tb;
     model_core_reset();
     reset_tracking();
 
-    // ports at rest
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
+    // ports at rest, resets asserted by an edge shortly after
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
@@ -2316,7 +2286,7 @@ module tdu_tb;
     reg_addr = '0;
     reg_wdata = '0;
 
-    // options
+    // read the options
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     clk_period = 8.333;

@@ -100,7 +100,7 @@ package tdu_tb_pkg;
     int block;
   } setting_t;
 
-  // one hypothesis about the state of a stream's interpolator
+  // one hypothesis about a stream's interpolator, with the offset in use as a range
   class track_state;
     int offset_low;
     int offset_high;

@@ -53,7 +53,7 @@ The run records are in `runs/` (`runs/runs.csv` and one `.rst` for each deciding
   unit's operand valid and slot decode, the solve's error step, the pilot's first read, a
   partition's ring last flag without reset, and two reset synchronizer bypass faults. Both
   levels pass the control bar with no margin (14 of 20).
-- Items listed in `tb/pending` and `signoff/pending`, where present.
+- Every check that needs the clock tree, routing or a full run, listed in `signoff/pending`.
 
 ## Using the repository
 
@@ -64,7 +64,7 @@ Python 3 and the IHP SG13G2 PDK at `$PDK_ROOT` with OpenROAD-flow-scripts' platf
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-tests and cases, four-state simulation, `signoff run --only lock,design,bench` at both levels, the partition through placement with its floorplan check and early sign-off, and the top's early sign-off |
+| `make ci` | The test command (13 minutes from a clean checkout on 15 cores): model self-tests and cases, four-state simulation, `signoff run --only lock,design,bench` at both levels, the partition through placement with its floorplan check and early sign-off, and the top's early sign-off |
 | `make place-rx` | Partition synthesis, floorplan, grid and placement in `build/tdu_rx/` |
 | `make place-top` | Top synthesis, partition views, floorplan, grid and placement in `build/tdu/` |
 | `make check-floorplan-rx` | Holds the placed partition to its floorplan and scan targets |

@@ -66,3 +66,16 @@ proc free_test_inputs {ports clock fraction} {
   unset_case_analysis [get_ports $ports]
   set_input_delay -clock $clock [expr {$fraction * $period}] [get_ports $ports]
 }
+
+# port names of each pattern in turn, each group in bus order
+proc pin_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set group {}
+    foreach port [get_ports $pattern] {
+      lappend group [get_full_name $port]
+    }
+    lappend names {*}[lsort -dictionary $group]
+  }
+  return $names
+}

@@ -184,18 +184,6 @@ write_report $report_dir/spine.txt $text
 puts -nonewline $text
 
 # pin rows, one pin name a step
-proc pin_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    set group {}
-    foreach port [get_ports $pattern] {
-      lappend group [get_full_name $port]
-    }
-    lappend names {*}[lsort -dictionary $group]
-  }
-  return $names
-}
-
 proc place_pin_row {names edge start step layer} {
   global die
   set position $start

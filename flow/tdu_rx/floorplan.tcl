@@ -99,18 +99,6 @@ set logic_middle [expr {($logic_left + $logic_right) / 2}]
 set south_step 4.8
 set east_step 5.04
 
-proc pin_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    set group {}
-    foreach port [get_ports $pattern] {
-      lappend group [get_full_name $port]
-    }
-    lappend names {*}[lsort -dictionary $group]
-  }
-  return $names
-}
-
 proc place_pin_row {names edge start step layer} {
   global die_width
   set position $start

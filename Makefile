@@ -9,9 +9,20 @@ THREADS ?= 4
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 YOSYS := yosys
 
-.PHONY: all
+.PHONY: all FORCE
 
 all: place-rx
+
+# Stages depend on content stamps of their sources, not on the sources' dates, so that a checkout
+# laid anew over an existing build/ redoes only the stages whose inputs changed.
+STAMP_DIR := build/stamps
+stamped = $(patsubst %,$(STAMP_DIR)/%.md5,$(1))
+
+$(STAMP_DIR)/%.md5: FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $* | cmp -s - $@ || md5sum $* > $@
+
+FORCE:
 
 # receive partition
 include flow/tdu_rx/Makefile.inc

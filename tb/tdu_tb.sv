@@ -10,6 +10,7 @@ module tdu_tb;
   localparam int HISTORY = 4096;
   localparam int ERROR_LIMIT = 12;
   localparam int REG_TIMEOUT = 600;
+  localparam int RESET_ACK_LIMIT = 12;
   localparam int PART_SKEW = 8;
   localparam int WRITE_REACH = 40;
   localparam int SOLVE_REACH = 900;
@@ -317,10 +318,10 @@ module tdu_tb;
   // pilot_strobe rose in cycle n
   function automatic void strobe_rise(int n);
     if (!judging) return;
-    if (core_in_reset || n < release_cycle + 4) begin
+    if (core_in_reset || n < release_cycle + 2) begin
       count_missed(0);
     end else if (n < release_cycle + 6) begin
-      fail("bench: strobe in the fifth or sixth cycle after a reset");
+      count_missed(1);
     end else if (blk_active || n <= busy_until) begin
       count_missed(1);
     end else if (n <= maybe_busy_until) begin
@@ -862,7 +863,7 @@ module tdu_tb;
         judging = 1;
         reset_tracking();
       end
-      written_from = release_cycle;
+      written_from = test_mode ? release_cycle - 3 : release_cycle;
       unsure_until = release_cycle + UNSURE_AFTER_RESET;
     end
     monitor_outputs();
@@ -882,11 +883,20 @@ module tdu_tb;
   logic [31:0] port_rdata_before;
   int  port_hold;
 
+  // reg_clk edges since rst_n last fell
+  int core_fall_edges;
+
+  always @(negedge rst_n) core_fall_edges = 0;
+
   // handshake rules at every reg_clk edge
   always @(posedge reg_clk) begin
+    if (core_fall_edges < NEVER) core_fall_edges++;
     if (judging) begin
       if ($isunknown(reg_ack)) fail("reg_ack is unknown");
-      if (reg_ack && (!rst_n || !reg_rst_n)) fail("reg_ack is high while a reset is asserted");
+      if (reg_ack && !reg_rst_n) fail("reg_ack is high while reg_rst_n is asserted");
+
+      // rst_n clears the register half at the third reg_clk edge after it falls
+      if (reg_ack && !rst_n && core_fall_edges >= 4) fail("reg_ack is high after rst_n has cleared the register half");
       if (reg_ack && !port_ack_before && !port_req_before) fail("reg_ack rose with no request");
       if (reg_ack && port_ack_before && port_read_before && reg_rdata !== port_rdata_before)
         fail("reg_rdata changed while reg_ack was high");
@@ -1084,7 +1094,12 @@ module tdu_tb;
     cycles(16 * LAGS);
     forever begin
       reg_read(ADDR_STATUS, value);
-      if (((value >> 8) & 255) == m_solves && !value[0]) break;
+
+      // STATUS shows the solve ended, so a strobe may follow at once
+      if (((value >> 8) & 255) == m_solves && !value[0]) begin
+        if (!blk_active && maybe_busy_until > cyc) maybe_busy_until = cyc;
+        break;
+      end
       if (cyc > limit) begin
         fail($sformatf("solve %0d has not ended; STATUS %08h", m_solves, value));
         break;
@@ -1134,6 +1149,7 @@ module tdu_tb;
 
   int latency_found;
   int sample_seen_i [4][HISTORY];
+  int sample_seen_q [4][HISTORY];
   bit sample_seen_valid [4][HISTORY];
 
   task automatic measure_latency();
@@ -1163,6 +1179,7 @@ module tdu_tb;
   always @(negedge clk) begin
     for (int k = 0; k < 4; k++) begin
       sample_seen_i[k][cyc % HISTORY] <= sign12(eq_i[12 * k +: 12]);
+      sample_seen_q[k][cyc % HISTORY] <= sign12(eq_q[12 * k +: 12]);
       sample_seen_valid[k][cyc % HISTORY] <= eq_valid[k];
     end
   end
@@ -1563,6 +1580,7 @@ module tdu_tb;
     bit done;
     bit either;
     int waited;
+    int after_release;
     int value;
     int third;
     core = kind[0];
@@ -1576,6 +1594,7 @@ module tdu_tb;
     started = 0;
     done = 0;
     either = 0;
+    after_release = 0;
     expected = old_value;
 
     take_port();
@@ -1613,19 +1632,31 @@ module tdu_tb;
         forever begin
           @(negedge reg_clk);
           waited++;
+          if (done) after_release++;
           if (started && !hold && reg_req) begin
             reg_req = 1'b0;
             if (acks_before == 0 && write) either = 1;
           end
           if (reg_ack && reg_req) begin
             int model_value;
+            bit early;
+
+            // An acknowledge up to the third reg_clk edge after rst_n falls
+            // ends a transfer finished before the reset, which the reset
+            // then undoes in the registers it clears.
+            early = started && core && !port && core_fall_edges <= 3;
             void'(model_read(addr, model_value));
+            if (early) model_value = old_value;
             if (!write && reg_rdata != model_value)
               fail($sformatf("read of %03h around %s returns %08h, expected %08h", addr,
                              reset_name(kind), reg_rdata, model_value));
-            if (write) model_write(addr, new_value);
-            if (started) acks_after++;
+            if (write && (!early || addr < ADDR_CONTROL)) model_write(addr, new_value);
+            if (started && !early) acks_after++;
             else acks_before++;
+            if (early) $display("%s in cycle %0d: acknowledge of the transfer finished before it", reset_name(kind), at);
+            if (started && !early && after_release > RESET_ACK_LIMIT)
+              fail($sformatf("request held across %s acknowledged %0d reg_clk cycles after the release, at most %0d allowed",
+                             reset_name(kind), after_release, RESET_ACK_LIMIT));
             reg_req = 1'b0;
           end
           if (done && !reg_req && !reg_ack) begin
@@ -1649,7 +1680,7 @@ module tdu_tb;
                      reset_name(kind), at, acks_after));
     if (!hold && acks_before == 0 && acks_after != 0)
       fail($sformatf("dropped request acknowledged after %s in cycle %0d", reset_name(kind), at));
-    if (either && core) either = 0;
+    if (either && core && addr >= ADDR_CONTROL) either = 0;
 
     // start an access in the first reg_clk cycle after the reset ends
     third = random_range(1, 200) & field_mask(other_addr);
@@ -1699,6 +1730,287 @@ module tdu_tb;
     end
   endtask
 
+  // value that a register reads after a write of data
+  function automatic int stored_value(int addr, int data);
+    int shift;
+    if (addr == ADDR_CONTROL) begin
+      shift = (data >> 3) & 7;
+      if (shift > 5) shift = 5;
+      return (data & 32'h47) | (shift << 3) | (int'(m_restart) << 7);
+    end
+    if (addr == ADDR_LENGTH) return data & 32'hFF;
+    if (addr == ADDR_BASE) return data & 32'h7FFF;
+    return data & 32'hFFFF;
+  endfunction
+
+  // reg_rst_n alone at a chosen phase of clk, in the middle of a stream of writes
+  task automatic port_reset_stream(input int trial);
+    int reset_at;
+    real reset_delay;
+    real reset_ns;
+    bit reset_started;
+    bit reset_done;
+    bit hold;
+    string mode;
+    int unsure_addr [$];
+    int unsure_old [$];
+    int unsure_new [$];
+    hold = trial[0];
+    mode = hold ? "held" : "dropped";
+    reset_started = 0;
+    reset_done = 0;
+    reset_at = NEVER;
+    reset_delay = 0.3 + (trial % 8) * 1.03;
+    reset_ns = (trial % 3 == 0 ? 2 : random_range(2, 4)) * reg_period;
+    fork
+      begin
+        take_port();
+        for (int w = 0; w < 12; w++) begin
+          int addr;
+          int data;
+          int old_value;
+          bit before_reset;
+          bit interrupted;
+          bit acked;
+          int waited;
+          case (random_range(0, 7))
+            0: addr = ADDR_CONTROL;
+            1: addr = ADDR_LENGTH;
+            2: addr = ADDR_BASE;
+            3: addr = ADDR_PILOT + random_range(0, 1);
+            default: addr = ADDR_PILOT + random_range(0, 255);
+          endcase
+          if (w == 5) addr = ADDR_PILOT + (trial & 1);
+          if (w == 6) addr = ADDR_PILOT + random_range(2, 255);
+          data = int'(random32() & 16'hFFFF);
+          if (addr == ADDR_CONTROL) data = 1 | (data & 8'h7E);
+          if (addr == ADDR_LENGTH) data = random_range(16, 255);
+          void'(model_read(addr, old_value));
+          @(negedge reg_clk);
+          reg_we = 1'b1;
+          reg_addr = addr[9:0];
+          reg_wdata = data;
+          reg_req = 1'b1;
+
+          // reset inside one of the two pilot writes, a little later in each stream
+          if (w == 5 + trial / 3) begin
+            reset_at = cyc + 4 * (trial % 3) + 1;
+            $display("reg_rst_n for %.1f ns in cycle %0d + %.2f ns, %0d cycles into a write of PILOT[%0d] (%s)",
+                     reset_ns, reset_at, reset_delay, reset_at - cyc, addr, mode);
+          end
+          before_reset = !reset_started;
+          interrupted = 0;
+          acked = 0;
+          waited = 0;
+          while (!acked && waited < REG_TIMEOUT) begin
+            @(negedge reg_clk);
+            waited++;
+            if (reg_ack) acked = 1;
+            else if (reset_started && before_reset && !interrupted) begin
+              interrupted = 1;
+              if (!hold) break;
+            end
+          end
+          if (!acked && !interrupted) fail($sformatf("no reg_ack for the write of %03h in a stream", addr));
+          reg_req = 1'b0;
+          if (acked) begin
+            model_write(addr, data);
+            for (int i = unsure_addr.size() - 1; i >= 0; i--) begin
+              if (unsure_addr[i] == addr) begin
+                unsure_addr.delete(i);
+                unsure_old.delete(i);
+                unsure_new.delete(i);
+              end
+            end
+          end else begin
+            $display("write of %03h dropped by reg_rst_n", addr);
+            unsure_addr.push_back(addr);
+            unsure_old.push_back(old_value);
+            unsure_new.push_back(stored_value(addr, data));
+            while (!reset_done) @(negedge reg_clk);
+          end
+          waited = 0;
+          while (reg_ack && waited < 64) begin
+            @(negedge reg_clk);
+            waited++;
+          end
+        end
+        reg_busy = 0;
+      end
+      begin
+        while (cyc < reset_at) @(negedge clk);
+        #(reset_delay);
+        reg_rst_n = 1'b0;
+        reset_started = 1;
+        #(reset_ns);
+        reg_rst_n = 1'b1;
+        reset_done = 1;
+      end
+    join
+
+    // every word and register holds its old or its new value
+    foreach (unsure_addr[i]) begin
+      int value;
+      reg_read(unsure_addr[i], value);
+      if (value != unsure_old[i] && value != unsure_new[i])
+        fail($sformatf("%03h reads %08h after a write dropped by reg_rst_n, neither %08h nor %08h", unsure_addr[i],
+                       value, unsure_old[i], unsure_new[i]));
+      else
+        model_write(unsure_addr[i], value);
+    end
+    for (int n = 0; n < 256; n++) check_model(ADDR_PILOT + n);
+    check_model(ADDR_CONTROL);
+    check_model(ADDR_LENGTH);
+    check_model(ADDR_BASE);
+  endtask
+
+  // Smoothing to the exact measurement
+
+  // every path at a whole lag with no noise, so every block measures the same
+  task automatic exact_block(input int lags[16], output int start);
+    inject_clear();
+    for (int r = 0; r < 4; r++)
+      for (int t = 0; t < 4; t++) begin
+        inject_delay[r][t] = lags[4 * r + t];
+        inject_main_i[r][t] = 150 + 20 * t;
+        inject_main_q[r][t] = 90 - 20 * t;
+      end
+
+    // Path (1, 3) is kept weaker than the paths of its receiver that are
+    // fitted before it, so a peak search that takes fit reads as drain
+    // words moves its peak.
+    inject_main_i[1][3] = 100;
+    inject_main_q[1][3] = 20;
+    inject_set = m_set;
+    inject_length = m_length_field + 1;
+    inject_start = cyc + 40;
+    inject_on = 1;
+    start = inject_start;
+    strobe_times.push_back(start);
+    until_cycle(start + 1);
+  endtask
+
+  function automatic longint measured_value(int i);
+    if (i == 0) return m_solve.common;
+    if (i < 5) return m_solve.rx_part[i - 1];
+    return m_solve.tx_part[i - 5];
+  endfunction
+
+  localparam int APPROACH_NONE = 0;
+  localparam int APPROACH_BELOW = 1;
+  localparam int APPROACH_ABOVE = 2;
+
+  // run blocks on one placement until all nine smoothed values equal the measurement
+  task automatic smooth_to(input int lags[16], input int stream, input int approach);
+    int start;
+    int blocks;
+    int base;
+    int setting_before;
+    bit settled;
+    exact_block(lags, start);
+    wait_solve();
+    blocks = 1;
+    $display("measured c %0d, a %0d %0d %0d %0d, b %0d %0d %0d %0d", m_solve.common, m_solve.rx_part[0],
+             m_solve.rx_part[1], m_solve.rx_part[2], m_solve.rx_part[3], m_solve.tx_part[0], m_solve.tx_part[1],
+             m_solve.tx_part[2], m_solve.tx_part[3]);
+
+    // choose the base delay that puts the stream at 128 settings once smoothed
+    base = int'((4080 + m_solve.common + m_solve.rx_part[stream] + 31) / 32);
+    reg_write(ADDR_BASE, base);
+    setting_before = m_solve.setting_for(base, stream);
+    if ((approach == APPROACH_BELOW && setting_before >= 128) || (approach == APPROACH_ABOVE && setting_before <= 128))
+      fail($sformatf("bench: stream %0d starts at %0d settings, not %s 128", stream, setting_before,
+                     approach == APPROACH_BELOW ? "below" : "above"));
+    $display("base delay %0d: stream %0d moves from %0d settings toward 128", base, stream, setting_before);
+    settled = 0;
+    while (!settled && blocks < 240) begin
+      bit near;
+      exact_block(lags, start);
+      wait_solve();
+      blocks++;
+      settled = 1;
+      near = 0;
+      for (int i = 0; i < 9; i++) begin
+        longint gap;
+        gap = measured_value(i) - m_solve.smooth[i];
+        if (gap != 0) settled = 0;
+        if (gap > -40 && gap < 40 && gap != 0) near = 1;
+      end
+      if (near || settled || (blocks % 16) == 0) begin
+        for (int a = ADDR_COMMON_SMOOTH; a < ADDR_COMMON_SMOOTH + 9; a++) check_model(a);
+        check_model(ADDR_INTERP + stream);
+      end
+    end
+    if (!settled) fail($sformatf("bench: the smoothed values have not reached the measurement after %0d blocks", blocks));
+    $display("all nine smoothed values reach the measurement after %0d blocks", blocks);
+
+    // hold there
+    for (int b = 0; b < 2; b++) begin
+      exact_block(lags, start);
+      wait_solve();
+    end
+    check_results(0);
+    check_reg(ADDR_INTERP + stream, interp_word(4, 0), "setting at 128, 4 samples");
+    inject_clear();
+  endtask
+
+  task automatic smooth_exact();
+    int level_high [16];
+    int level_split [16];
+    $display("smoothing with shift 5 from the reset state");
+    pulse_reset(1, 0, 2 * 2.0 * clk_half, 0);
+    cycles(10);
+    reg_write(ADDR_CONTROL, 1 | (1 << 1) | (5 << 3) | (1 << 6));
+    reg_write(ADDR_LENGTH, 63);
+
+    // every path at lag 3, then rows at 3, 1, 2 and 2 with unequal columns
+    level_high = '{3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3};
+    level_split = '{3, 3, 3, 3, 1, 1, 1, 1, 3, 1, 2, 2, 2, 2, 2, 2};
+    smooth_to(level_high, 1, APPROACH_NONE);
+    smooth_to(level_split, 1, APPROACH_BELOW);
+    smooth_to(level_high, 1, APPROACH_ABOVE);
+  endtask
+
+  // reset cases with the synchronizers bypassed, then samples through every stream
+  task automatic bypass_cases();
+    $display("test_mode 1: reset cases with the synchronizers bypassed");
+    @(negedge clk);
+    #0.5;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    model_core_reset();
+    cycles(2);
+    test_mode = 1'b1;
+    cycles(2);
+    #0.5;
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    cycles(8);
+    for (int i = 0; i < 12; i++) begin
+      reset_case((i % 3) == 2 ? RESET_PORT : RESET_CORE, random_range(0, transfer_span), (i & 1) == 0,
+                 (i % 3) != 1, 1, (i & 1) ? ADDR_LENGTH : ADDR_BASE, (i & 1) ? ADDR_BASE : ADDR_LENGTH);
+    end
+    check_reset_state();
+    cycles(RESET_OFFSET + 100);
+
+    // leave test_mode while both resets are asserted
+    @(negedge clk);
+    #0.5;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    model_core_reset();
+    cycles(2);
+    test_mode = 1'b0;
+    cycles(2);
+    #0.5;
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    cycles(8);
+    check_reset_state();
+  endtask
+
+  int sweep_pilot_words;
+
   task automatic reset_sweep(input int kinds[$], input bit minimum, input bit random_state);
     int spans;
     measure_transfer();
@@ -1718,6 +2030,8 @@ module tdu_tb;
           if (random_state) random_activity((case_count % 5) == 0, block_started);
           addr = (case_count & 1) ? ADDR_LENGTH : ADDR_BASE;
           other = (case_count & 1) ? ADDR_BASE : ADDR_LENGTH;
+          if (sweep_pilot_words > 0 && (case_count % 3) == 2)
+            addr = ADDR_PILOT + random_range(0, sweep_pilot_words - 1);
           if (random_state && (blk_active || cyc <= maybe_busy_until)) begin
             addr = ADDR_LENGTH;
             other = ADDR_PILOT + 255;
@@ -1747,25 +2061,42 @@ module tdu_tb;
   endtask
 
   task automatic run_smooth();
-    watchdog_cycles = 90000;
+    watchdog_cycles = 320000;
     start_run();
     play_case("smooth", 0);
+    smooth_exact();
   endtask
 
   task automatic run_rst_core();
     int kinds[$];
     watchdog_cycles = 120000;
     start_run();
+    load_pilots(32);
+    sweep_pilot_words = 32;
     kinds = '{RESET_CORE};
     reset_sweep(kinds, 0, 0);
+    bypass_cases();
   endtask
 
   task automatic run_rst_reg();
     int kinds[$];
-    watchdog_cycles = 120000;
+    watchdog_cycles = 200000;
     start_run();
     kinds = '{RESET_PORT};
     reset_sweep(kinds, 0, 0);
+
+    // pilot words and registers across reg_rst_n in a stream of writes
+    load_pilots(256);
+    for (int trial = 0; trial < 6; trial++) begin
+      int start;
+      port_reset_stream(trial);
+      if (trial & 1) begin
+        $display("block on the pilot memory as read back");
+        pilot_block(1, 0, 0, start);
+        wait_solve();
+        check_results(1);
+      end
+    end
   endtask
 
   task automatic run_rst_min();
@@ -1824,6 +2155,16 @@ module tdu_tb;
     wait_solve();
     check_results(0);
     inject_clear();
+
+    // STATUS.bank must return to 0 with rst_n after a drain into bank 1
+    if (m_bank_latest == 0) begin
+      strobe_in(6, start);
+      wait_solve();
+    end
+    $display("rst_n after a drain into bank %0d", m_bank_latest);
+    pulse_reset(1, 0, 2 * 2.0 * clk_half, 0);
+    cycles(10);
+    check_reset_state();
   endtask
 
   // Gaps in rx_valid
@@ -1876,6 +2217,7 @@ module tdu_tb;
 
   task automatic run_steps();
     int offsets [4];
+    int phases [4];
     int steps [$];
     watchdog_cycles = 60000;
     start_run();
@@ -1911,6 +2253,125 @@ module tdu_tb;
     gap_stream = -1;
     report_rate("offset steps");
     for (int r = 0; r < 4; r++) check_model(ADDR_INTERP + r);
+
+    // take offset and phase in the same output, one step and several
+    $display("moves checked output by output");
+    for (int r = 0; r < 4; r++) begin
+      reg_write(ADDR_INTERP + r, interp_word(5, 31));
+      offsets[r] = 5;
+      phases[r] = 31;
+    end
+    cycles(OFFSET_MAX + 60);
+    strict_move(6, 0, offsets, phases);
+    strict_move(5, 31, offsets, phases);
+    strict_move(9, 7, offsets, phases);
+    strict_move(3, 20, offsets, phases);
+    strict_move(3, 5, offsets, phases);
+    strict_move(8, 5, offsets, phases);
+    strict_move(7, 0, offsets, phases);
+    strict_move(12, 16, offsets, phases);
+    for (int r = 0; r < 4; r++) check_model(ADDR_INTERP + r);
+  endtask
+
+  // Moves checked output by output
+
+  // offset in use after a given number of steps toward the target
+  function automatic int moved_offset(int from, int to, int steps);
+    if (to > from) return (from + steps > to) ? to : from + steps;
+    return (from - steps < to) ? to : from - steps;
+  endfunction
+
+  // the recorded output of stream k in cycle n against one offset and phase
+  function automatic bit output_fits(int k, int n, int offset, int phase);
+    int j;
+    int slot;
+    j = n - offset - PATH_LATENCY;
+    slot = n % HISTORY;
+    if (!sample_seen_valid[k][slot]) return 0;
+    return sample_seen_i[k][slot] == expected_sample(k, j, phase, 0)
+        && sample_seen_q[k][slot] == expected_sample(k, j, phase, 1);
+  endfunction
+
+  function automatic string setting_name(int offset, int phase);
+    return $sformatf("%0d + %0d/32", offset, phase);
+  endfunction
+
+  // Every output before cycle n0 must follow the old setting, and every
+  // output from n0 on the new phase with the offset stepped once per cycle.
+  // Some n0 must explain the whole window.
+  function automatic void check_move(int k, int from, int phase_from, int to, int phase_to,
+                                     int first, int last);
+    int span;
+    int best;
+    int best_fit;
+    span = (to > from) ? to - from : from - to;
+    for (int n = first - 8; n <= last + span + 16; n++) begin
+      for (int tap = -1; tap <= 2; tap++) begin
+        int j;
+        j = n - from - PATH_LATENCY - tap;
+        if (tap_state(k, j) != TAP_VALID || tap_state(k, n - to - PATH_LATENCY - tap) != TAP_VALID) begin
+          fail($sformatf("bench: stream %0d has no valid taps for the move checked in cycle %0d", k, n));
+          return;
+        end
+      end
+    end
+    best = -1;
+    best_fit = -1;
+    for (int n0 = first; n0 <= last; n0++) begin
+      int fitted;
+      fitted = 0;
+      for (int n = first - 8; n <= last + span + 16; n++) begin
+        bit fits;
+        if (n < n0) fits = output_fits(k, n, from, phase_from);
+        else fits = output_fits(k, n, moved_offset(from, to, n - n0 + 1), phase_to);
+        if (!fits) break;
+        fitted++;
+      end
+      if (fitted == last + span + 25 - first) begin
+        $display("stream %0d: %s to %s shows whole from cycle %0d", k, setting_name(from, phase_from),
+                 setting_name(to, phase_to), n0);
+        return;
+      end
+      if (fitted > best_fit) begin
+        best_fit = fitted;
+        best = n0;
+      end
+    end
+
+    // name the setting that the first wrong output shows
+    begin
+      int n;
+      string shown;
+      n = first - 8 + best_fit;
+      shown = "no setting near the move";
+      for (int offset = ((from < to) ? from : to) - 1; offset <= ((from < to) ? to : from) + 1; offset++) begin
+        if (output_fits(k, n, offset, phase_from)) shown = setting_name(offset, phase_from);
+        if (output_fits(k, n, offset, phase_to)) shown = setting_name(offset, phase_to);
+      end
+      fail($sformatf("stream %0d: move from %s to %s is not taken in one output; with the change in cycle %0d the output of cycle %0d shows %s",
+                     k, setting_name(from, phase_from), setting_name(to, phase_to), best, n, shown));
+    end
+  endfunction
+
+  // write one setting to every stream, then check each stream's outputs
+  task automatic strict_move(input int offset, input int phase, inout int offsets[4], inout int phases[4]);
+    int first [4];
+    int last [4];
+    int span;
+    span = 0;
+    for (int r = 0; r < 4; r++) begin
+      reg_write(ADDR_INTERP + r, interp_word(offset, phase));
+      first[r] = req_cycle;
+      last[r] = ack_cycle + WRITE_REACH + PATH_LATENCY;
+      if ((offset > offsets[r] ? offset - offsets[r] : offsets[r] - offset) > span)
+        span = offset > offsets[r] ? offset - offsets[r] : offsets[r] - offset;
+    end
+    until_cycle(last[3] + span + 40);
+    for (int r = 0; r < 4; r++) begin
+      check_move(r, offsets[r], phases[r], offset, phase, first[r], last[r]);
+      offsets[r] = offset;
+      phases[r] = phase;
+    end
   endtask
 
   // Offset limits
@@ -2044,6 +2505,44 @@ module tdu_tb;
       wait_solve();
       check_results(0);
     end
+
+    // The first strobe that can start a block rises in cycle 6 after the
+    // release, so its chips 0 and 1 come from the prefetch made just before.
+    for (int trial = 0; trial < 3; trial++) begin
+      int first;
+      int second;
+      first = trial == 1 ? 5 : 1;
+      second = trial == 1 ? 7 : 6;
+      $display("new PILOT words 0 and 1, then strobes in cycles %0d and %0d after a reset", first, second);
+      reg_write(ADDR_PILOT, int'(random32() & 16'hFFFF));
+      reg_write(ADDR_PILOT + 1, int'(random32() & 16'hFFFF));
+      @(negedge clk);
+      release_at = cyc + 2;
+      strobe_times.push_back(release_at + first);
+      strobe_times.push_back(release_at + second);
+      #0.5;
+      rst_n = 1'b0;
+      model_core_reset();
+      #(2 * 2.0 * clk_half);
+      rst_n = 1'b1;
+      until_cycle(release_at + second + 2);
+      if (!blk_active) fail($sformatf("bench: the strobe in cycle %0d after a reset starts no block", second));
+      reg_read(ADDR_STATUS, value);
+      if (!value[0]) fail($sformatf("a strobe in cycle %0d after a reset does not start a block", second));
+      wait_solve();
+      check_results(1);
+    end
+
+    // rewrite words 0 and 1 in the first reg_clk cycle after a reset
+    $display("PILOT words 0 and 1 written at once after a reset");
+    pulse_reset(1, 0, 2 * 2.0 * clk_half, 0);
+    @(negedge reg_clk);
+    transfer_now = 1;
+    reg_write(ADDR_PILOT, int'(random32() & 16'hFFFF));
+    reg_write(ADDR_PILOT + 1, int'(random32() & 16'hFFFF));
+    strobe_in(4, start);
+    wait_solve();
+    check_results(1);
 
     // meet a 256-chip block with strobes, control, pilot and correlation accesses
     reg_write(ADDR_CONTROL, 1 | (1 << 1) | (3 << 3) | (1 << 6));
@@ -2209,6 +2708,8 @@ module tdu_tb;
     alternative_update = 0;
     alternative_base = 0;
     held_update = 0;
+    sweep_pilot_words = 0;
+    core_fall_edges = NEVER;
     first_error = "";
     cyc = 0;
     judging = 0;
@@ -2264,6 +2765,7 @@ module tdu_tb;
       hist_i[k][s] = '0;
       hist_q[k][s] = '0;
       sample_seen_i[k][s] = 0;
+      sample_seen_q[k][s] = 0;
       sample_seen_valid[k][s] = 0;
     end
     for (int p = 0; p < 32; p++)

@@ -1,0 +1,237 @@
+Marmoset-TDU verification
+=========================
+
+The top level is verified by one self-checking testbench, ``tb/tdu_tb.sv``,
+written from ``doc/interface.rst``. It drives the pins of ``tdu`` and judges
+only what the pins show. Every output sample of every stream is compared in
+every cycle with the output equation of the sample path, and every register
+that the bench reads is compared with a reference of the solve in
+``tb/tdu_tb_pkg.sv``. When the specification leaves the arrival cycle of a new
+interpolator setting open, the bench keeps each timing that the outputs still
+allow and drops the others, so the values are checked exactly and the timing
+within the limits of the specification.
+
+The partition has no bench of its own. Its coverage and mutants are measured
+on the same runs with ``u_rx0`` as the instance (``designs/tdu_rx.json``).
+
+Running the bench
+-----------------
+
+Each run is one line of ``plusargs`` in ``designs/tdu.json`` and ends with
+``BENCH PASS`` or ``BENCH FAIL`` and the first error. You run all of them, and
+the coverage and mutant checks, with:
+
+.. code-block:: text
+
+   signoff run signoff/tdu.toml --only design,bench --out build/tb_review/so_bench
+   signoff run signoff/tdu.toml --only coverage --out build/tb_review/so_cov_top
+   signoff run signoff/tdu_rx.toml --only coverage --out build/tb_review/so_cov_rx
+   signoff run signoff/tdu.toml --only mutants -j 2 --out build/tb_review/so_mut
+
+``coverage/uncovered.txt`` in each output folder lists the lines and branches
+that no run reached. To repeat one run, use the ``.cmd`` file next to its log.
+A run stops after 12 errors, and a watchdog ends a run that hangs.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - The ``workload`` case (6 blocks with the reset values of every
+       register) against its expected values, and the figures
+       ``samples_per_kcycle``, ``solve_cycles`` and ``sample_latency_cycles``
+   * - ``smooth``
+     - The ``smooth`` case (26 blocks, shifts 0 to 5), then smoothing to the
+       exact measurement from the reset state (see below)
+   * - ``rst_core``
+     - ``rst_n`` alone in every ``clk`` cycle of a transfer, for reads and
+       writes of registers and pilot words, with the request held or dropped,
+       then the same with ``test_mode`` at 1 and samples through every stream
+   * - ``rst_reg``
+     - ``reg_rst_n`` alone in every ``clk`` cycle of a transfer, then
+       ``reg_rst_n`` in a stream of writes (see below)
+   * - ``rst_min`` (2 seeds)
+     - Each reset and both together at their minimum length in every cycle of
+       a transfer, with random register traffic and pilot blocks around them
+   * - ``collide``
+     - Strobes during the hold-off after ``rst_n``, the prefetch of pilot
+       words 0 and 1, and every row of the requests that meet
+   * - ``lags``
+     - A pilot on every lag, in every pilot set, on a different lag per path,
+       ``CONTROL.restart``, and the reset values after a drain into bank 1
+   * - ``gaps``
+     - ``rx_valid`` gaps on each stream, a block with gaps, and ``rst_n``
+       during gaps
+   * - ``steps``
+     - Offset steps through gaps, new targets while stepping, and moves
+       checked output by output (see below)
+   * - ``limits``
+     - Offsets at and beyond both ends, and solved settings clamped at both
+       ends
+
+Directed cases
+--------------
+
+The following tests answer the review cases on resets, smoothing, moves and
+the prefetch. Each is part of an existing run, so the bench still has 11 runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Case
+     - Run
+     - Test
+   * - An access across ``reg_rst_n`` alone
+     - ``rst_reg``
+     - Six streams of 12 writes to pilot words, ``CONTROL``,
+       ``PILOT_LENGTH`` and ``BASE_DELAY``. ``reg_rst_n`` falls for 2 to 4
+       ``reg_clk`` cycles 1, 5 or 9 ``clk`` cycles into a write of a pilot
+       word (word 0 or 1 in three of the streams), at a phase that moves by
+       1.03 ns per stream against ``clk``. The interrupted request is dropped
+       or held. Afterwards every pilot word and the three registers must hold
+       their old or their new value, and every second stream is followed by a
+       block whose correlations are read back from the correlation memory.
+   * - A read across ``rst_n`` alone
+     - ``rst_core``
+     - In every sweep case an acknowledged read must return the register's
+       value. An acknowledge up to the third ``reg_clk`` edge after ``rst_n``
+       falls must carry the value from before the reset, and later ones the
+       value after it. Every third case uses a pilot word, which the reset
+       does not clear.
+   * - A request held across either reset
+     - ``rst_core``, ``rst_reg``, ``rst_min``
+     - The held request must be acknowledged exactly once, within 12
+       ``reg_clk`` cycles of the end of the reset, and its write must take
+       effect.
+   * - Smoothing reaches the measurement
+     - ``smooth``
+     - With ``CONTROL.shift`` at 5 and 64 chips, every path is placed on a
+       whole lag with no noise, so each block measures the same values.
+       After ``rst_n`` the unit first measures c = 3072 (every path on lag
+       3), then rows on lags 3, 1, 2 and 2, then lag 3 again. The nine
+       smoothed values are compared with the reference near the end of each
+       approach, and all of them must equal the measurement. ``BASE_DELAY``
+       is chosen so that stream 1 ends at 128 settings (``INTERP[1]`` reads
+       4), once from below and once from above.
+   * - Offset and phase in one output
+     - ``steps``
+     - Moves from 5 + 31/32 to 6 + 0/32 and back, then moves of 4, 6 and 5
+       samples up and down with and without a phase change. For each stream
+       there must be one output before which every output follows the old
+       setting, and from which on every output follows the new phase with the
+       offset stepped once per cycle.
+   * - Prefetch after ``rst_n``
+     - ``collide``
+     - Pilot words 0 and 1 are rewritten, then ``rst_n`` is pulsed with
+       strobes in cycles 1 and 6 after its release (cycle 6 is the first that
+       starts a block), and in a second trial in cycles 5 and 7. Words 0 and 1
+       are also written in the first ``reg_clk`` cycle after a reset. The
+       correlations of each block are read back from the correlation memory.
+
+The measurement of the split placement is c = 2048, a = (1024, -1032, 0, 8)
+and b = (256, -256, 16, -16), because the fits of a few interior peaks give a
+delta of 1/32. The smoothed values reach it after 129 blocks in both
+directions. c = 3072 together with a[r] = 1024 can't be measured at
+``LAGS`` = 4, because a[r] = 1024 needs a row one sample above the mean and no
+path can lie above lag 3.
+
+Path (1, 3) is kept weaker than the other paths of its receiver in these
+blocks. A peak search that took fit reads for drain words would then move its
+peak to the last lag.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Run
+   * - Bench, 11 runs
+     - All pass, 17.0 s of simulation in all (limit 40 s)
+     - ``--only design,bench``
+   * - Top coverage, lines
+     - 993 of 993 (100%)
+     - ``--only coverage`` at the top
+   * - Top coverage, branches
+     - 370 of 371 (99.7%)
+     - ``--only coverage`` at the top
+   * - Partition coverage, lines
+     - 384 of 384 (100%)
+     - ``--only coverage`` of ``tdu_rx``
+   * - Partition coverage, branches
+     - 114 of 114 (100%)
+     - ``--only coverage`` of ``tdu_rx``
+   * - Top mutants
+     - 27 of 30, and 16 of 20 in control logic (bars 26 and 14)
+     - ``--only mutants`` at the top
+   * - Partition mutants
+     - 30 of 30, and 15 of 20 in control logic (bars 26 and 14)
+     - ``--only mutants`` of ``tdu_rx``
+
+The figures are for the RTL of commit 8d13435 with this bench. The
+``test_mode`` cases catch the two synchronizer bypass faults, the moves
+checked output by output catch a phase register that loads without
+``ip_load``, and the reset check at the end of ``lags`` catches a drain bank
+register without reset.
+
+Before the directed cases were added, the same RTL reached 369 of 371
+branches at the top and 113 of 114 in the partition, and every line at both
+levels. The ``test_mode`` cases cover the bypass arm of ``reset_sync``.
+
+No coverage exclusion is used. The one branch left open is the empty arm of
+the chip counter in ``tdu_pilot`` (line 114). Its clock gate only opens while
+a block starts, sends or reads, and the reading ends two cycles before the
+sending, so the arm is reached only when ``scan_en`` holds the gate open.
+
+What the bench does not check
+-----------------------------
+
+* The cycle in which a setting reaches a partition is not visible at the top
+  pins. The bench accepts the first output of an ``INTERP`` write from its
+  request up to 40 cycles after its acknowledge, and of a solved setting up
+  to 900 cycles after the last sample of its block. The values of every output
+  are checked exactly.
+* Resets and strobes never change within the setup or recovery time of a
+  clock edge, which RTL simulation does not model. The reset edges lie 0.3
+  to 5.5 ns after a falling edge of ``clk``.
+* ``scan_en`` stays 0. The scan chains exist only in the layout.
+* Gate-level simulation has not been run.
+* The mutants in the table below survive because they change no value at
+  the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Surviving mutant
+     - Why no pin shows it
+   * - ``tdu_peak`` ``operand_valid`` stuck at 1
+     - During the fit the drain counters rest at path 0, lag 0, which never
+       updates a peak, so fit reads taken as drain words change nothing.
+   * - ``tdu_peak`` ``slot[4]`` stuck at 0 in ``read_now``
+     - It adds fit reads after the last path, whose powers arrive after the
+       last tau is written.
+   * - ``tdu_solve`` step of ``measured[5]`` inverted
+     - ``measured[5]`` is then loaded in every other step. The column sums
+       repeat every 4 steps, so the last load stores b[0] again.
+   * - ``tdu_pilot`` ``first_read`` stuck at 1
+     - An extra read of the pilot memory, whose word no chip uses.
+   * - ``rx_buffer`` ``bank0_read`` stuck at 1, or ``index_new[0]`` stuck
+       at 0 in it
+     - Extra reads of bank 0, whose words no tap uses.
+   * - ``rx_buffer`` ``load_in`` stuck at 1 for the offset target
+     - The top holds ``ip_offset`` between loads, so reloading it every cycle
+       gives the same target.
+   * - ``rx_interp`` ``valid_rounded``, ``rx_ring`` ``in_last``,
+       ``ring_out_valid`` and ``ring_out_last`` never reset
+     - Each is reloaded every cycle from a register that the reset clears,
+       and every reset lasts at least 2 cycles, so it is flushed before the
+       release.

@@ -30,11 +30,29 @@ include flow/tdu_rx/Makefile.inc
 # top level
 include flow/tdu/Makefile.inc
 
+# own sign-off scripts and the scan shift simulation
+include tests/Makefile.inc
+include tests/scan/Makefile.inc
+
+# Rebuild both levels to GDS, run the sign-off command on each, then the project's own checks.
+# Every step runs even after a failure, so one run lists every miss.
+.PHONY: signoff
+SIGNOFF_STEPS := signoff-rx signoff-top own-checks scan-shift fourstate
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
 # function checks of both levels, without layout
 .PHONY: check-function model-check fourstate ci
 
 # The two levels run side by side, because mutants take most of the time.
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 FUNCTION_CORES ?= 6
 
 check-function:

@@ -6,7 +6,8 @@ concrete cases through it: area and pin counts against the floorplan, budgets
 across boundaries and corners, the clock and power plans, and the design's
 own hazards. Each row gives one failing case, its severity, the fix made in
 the plan and the test or run that covers it. DR-1 to DR-9 come from that
-review, and DR-10 and DR-11 from deriving the plan's sizes and budgets. The
+review, DR-10 and DR-11 from deriving the plan's sizes and budgets, and DR-12
+to DR-16 from a second reading of the plan against the requirements. The
 fixes describe the design as built through placement. Testbench runs are
 selected with ``+test=NAME`` in ``tb/tdu_tb.sv``, and the four-state
 simulation runs with ``make fourstate``. Neither has a run record yet. Checks
@@ -27,9 +28,9 @@ marked "not yet run" need the clock tree or the routed layout.
        number of transfers, ``rst_n`` alone makes the reg side complete a
        read that never ran, or replays the last write. ``reg_rst_n`` alone
        makes the clk side perform an access that was never requested.
-     - Either reset clears both halves, each released through its own
-       ``reset_sync``. ``reg_ack`` stays low while the clk side is in reset,
-       and a transfer in flight is dropped without an acknowledge.
+     - Either reset clears both halves of the handshake, as changed again
+       by DR-12. ``reg_ack`` stays low while the clk side is in reset, and a
+       transfer in flight is dropped without an acknowledge.
      - Testbench runs ``rst_core``, ``rst_reg`` and ``rst_min``
    * - DR-2
      - medium
@@ -123,6 +124,62 @@ marked "not yet run" need the clock tree or the routed layout.
        They are set in ``constraints/tdu_rx.func.sdc`` and
        ``constraints/tdu_rx.shift.sdc``.
      - Flat hold at the fast corner (not yet run)
+   * - DR-12
+     - high
+     - Either reset alone cleared the other domain's half of the register
+       handshake asynchronously. ``reg_rst_n`` could clear the held address
+       and data while the ``clk`` engine, which it does not reset, copied
+       them, so a wrong pilot word could be written. ``rst_n`` could clear
+       ``reg_ack`` and ``reg_rdata`` between ``reg_clk`` edges.
+     - Each half is cleared at once only by its own reset. ``rst_n`` reaches
+       the register half through a capture flop and a ``sync_bit``, and
+       ``reg_rst_n`` reaches the ``clk`` half by lowering the request level.
+       The toggles became a request and an acknowledge level. The held
+       request and the read data have no reset, and ``rst_n`` no longer
+       clears ``reg_rdata``.
+     - Testbench runs ``rst_reg`` (old-or-new check of every pilot word and
+       control register) and ``rst_core``. Crossings at sign-off.
+   * - DR-13
+     - medium
+     - A master that holds ``reg_req`` while ``rst_n`` alone is pulsed could
+       wait for an acknowledge for ever, or see one write performed twice,
+       because the plan gave no rule.
+     - A request still high once the port is ready again is a new transfer,
+       performed and acknowledged once. A write cut by the reset can so be
+       performed twice. A dropped request must be low at a ``reg_clk`` edge.
+       The rule and the cycles after each reset are in the interface's
+       Resets section.
+     - Testbench runs ``rst_core``, ``rst_reg`` and ``rst_min``
+   * - DR-14
+     - medium
+     - The smoother was said to settle from above and below. With a
+       truncating shift the state stops up to 31 LSB short of the
+       measurement at a shift of 5, about two settings in all.
+     - Each update is rounded away from zero, so any nonzero difference
+       moves the state by at least one LSB. The design already did this.
+     - Testbench run ``smooth`` (every smoothed value reaches the
+       measurement exactly after 129 blocks, from below and from above)
+   * - DR-15
+     - medium
+     - Offset and phase of a new setting could reach the taps in different
+       cycles. The move from 5 + 31/32 to 6 + 0/32 would then show a delay
+       of 5.0 for a few outputs.
+     - The phase travels down the read pipeline with its read address and
+       takes effect with the first stepped read. For a move of several
+       samples it changes at the first step. The design already did this,
+       and the interface now states the cycle at the pins.
+     - Testbench run ``steps`` (every output across single and multiple
+       sample moves, both ways)
+   * - DR-16
+     - medium
+     - A pilot block could start with stale or empty copies of words 0 and
+       1, after a reset or after new pilots were written while idle.
+     - Every write to word 0 or 1 also writes its copy, and strobes in the
+       first cycles after ``rst_n`` are ignored until both copies are loaded.
+       The design already did this, and the interface gives the cycles.
+     - Testbench run ``collide`` (strobes in the cycles around the end of
+       the hold-off, words 0 and 1 rewritten while idle and just after a
+       reset, correlations read back)
 
 These were also worked through without a failing case: the accumulator
 width, the tag and bank size for ``LAGS`` up to 8, the register-map size, the
@@ -131,3 +188,8 @@ denominator for an interior peak, ring order and pin edges in all four
 orientations, bank 1's pins in R90 (since tried in run
 ``tdu_rx_route_trial``), the solve budget, pin counts on every edge, the
 insertion, hold OCV across the hub, the IR split and the hold-buffer share.
+The second reading also raised clock insertion against the port budgets. It
+assumed budgets that count from the ``clk`` pin, but every port budget counts
+from the mean clock arrival at the block's registers, so insertion does not
+come out of them and the inputs need hold delay only for a register's own
+offset from that mean. Insertion keeps its own limit of 5.1 ns.

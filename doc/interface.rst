@@ -192,14 +192,14 @@ Offset and phase changes
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A new setting reaches partition k as a pulse on ``ip_load`` with
-``ip_offset`` and ``ip_phase``. The phase applies from the next output. The
-offset in use moves toward the new offset by one sample per cycle:
+``ip_offset`` and ``ip_phase``. The offset in use moves toward the new offset
+by one sample per cycle:
 
 * A step down (less delay) reads two consecutive samples in one cycle, one
   from each bank, and the tap line shifts by two. The output sequence skips
   one input sample for each step.
 * A step up (more delay) holds the tap line for one cycle. The output repeats
-  the previous output for each step.
+  the taps of the previous output for each step.
 
 Every cycle keeps one output, so the output rate stays one sample per cycle
 across steps (``samples_per_kcycle`` is 1,000). A repeated output carries the
@@ -207,6 +207,26 @@ across steps (``samples_per_kcycle`` is 1,000). A repeated output carries the
 loaded offset outside that range is taken as the nearest end. Offset 1,023
 would read the word that is written at the same edge, which the two-port SRAM
 does not resolve.
+
+The new phase is taken by the first buffer read at the first stepped offset,
+or by the next read when the offset does not change, and travels with that
+read through the SRAM and the read data register to the taps. Offset and phase
+of a new setting therefore show in the same output. For a move of several
+samples the phase changes at the first step, and the outputs of the later
+steps are interpolated at the new phase.
+
+With ``ip_load`` high at the partition pins in cycle c, the partition's
+``eq_*`` pins carry the first output of the new setting in cycle c + 10. At
+the top pins this is output ``y[n0]`` with ``n0 = c + 11``. In terms of the
+output equation, ``p(n)`` is the new phase for every ``n >= n0``, ``D(n0)`` is
+the old offset moved by one step toward the new one, and each later output
+moves ``D`` by one more step until it equals the new offset. Every output
+before ``n0`` follows the old setting.
+
+For example, a load of offset 6 and phase 0 onto offset 5 and phase 31 gives
+delay 5 + 31/32 up to output ``n0 - 1`` and delay 6 from ``n0`` on. The step
+up holds the taps of output ``n0 - 1`` and applies the phase 0 coefficients to
+them, so no output is interpolated at delay 5.
 
 After a reset the partition's offset is 512 and its phase is 0.
 
@@ -222,6 +242,20 @@ in cycle S - 1, while the unit is idle (``STATUS.busy`` is 0) and ``CONTROL.run`
 is 1. A strobe at any other time is ignored and counted in
 ``STATUS.missed``. The pilot set and the length are taken when the block
 starts.
+
+Chips 0 and 1 come from copies of pilot words 0 and 1, so that chip n of
+every block reaches the partitions n cycles after chip 0. A register write to
+word 0 or 1 writes its copy in the same cycle as the memory, so the next block
+always starts with the words last written.
+
+After ``rst_n`` the copies are read again from the memory. Let cycle 0 be the
+first cycle after the release of the ``clk`` side (see Resets). Words 0 and 1
+are read in cycles 0 and 1, and the copies hold them from cycles 3 and 4.
+A strobe edge at the pins in cycles 0 to 3 is ignored and counted in
+``STATUS.missed``, and a strobe that is already high in cycle 0 counts as an
+edge in cycle 0. The earliest block therefore has S = 4 and takes chips 0 and
+1 from the copies in cycles 5 and 6, 2 cycles after each copy is complete.
+Register accesses to the pilot memory wait until cycle 4.
 
 Chip ``n`` of the block is paired with the samples of every stream. For lag
 ``l`` (0 to ``LAGS - 1``) the accumulator of transmitter t in stream k is
@@ -285,8 +319,18 @@ hold them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is
 high after a read. You then lower ``reg_req``, the unit lowers ``reg_ack``,
 and you may start the next transfer once ``reg_ack`` is low. A transfer takes
 at least 3 ``reg_clk`` cycles to acknowledge and longer when it waits for a
-memory (see below). The port takes a transfer while ``reg_req`` is high and
-``reg_ack`` low with both halves out of reset.
+memory (see below).
+
+Inside, the port has a ``reg_clk`` half, which holds the request, and a
+``clk`` half, which performs it. The register half passes a request level to
+the ``clk`` half, and the ``clk`` half answers with an acknowledge level once
+the access is done. Both levels return to low before the next transfer, so
+the port takes a transfer while ``reg_req`` is high, ``reg_ack`` is low, both
+levels are low and both halves are out of reset. A transfer whose ``reg_req``
+falls before ``reg_ack`` rises is dropped: it may or may not be performed, it
+is never acknowledged, and the port takes the next transfer once the ``clk``
+half has finished the dropped one. ``reg_req`` must be low at a ``reg_clk``
+edge for the drop to be seen.
 
 Addresses are word addresses. Unlisted addresses read 0 and ignore writes,
 and are acknowledged. Fields not listed read 0. Delays are two's complement,
@@ -399,12 +443,12 @@ Requests that meet
      - The broadcast has priority. The access waits until the last chip has
        been read, then completes.
    * - Register write to ``PILOT`` word 0 or 1 while idle
-     - Takes effect for the next block. Words 0 and 1 are prefetched; the
-       prefetch registers are written together with the memory.
+     - Takes effect for the next block, because the copies of words 0 and 1
+       are written together with the memory.
    * - Register access to ``CORR`` during a drain
      - The drain writes have priority. The access waits until the drain ends,
        then completes, and sees the new bank's data.
-   * - ``pilot_strobe`` while busy, or in the first 4 cycles after reset
+   * - ``pilot_strobe`` while busy, or in cycles 0 to 3 after ``rst_n``
      - Ignored and counted in ``STATUS.missed``. A new block never starts
        before the previous solve and update end.
    * - Write to ``CONTROL`` (set, length) during a block
@@ -424,19 +468,82 @@ Resets
 ------
 
 ``rst_n`` resets the whole ``clk`` domain of both levels: the partitions'
-pipelines, accumulators and offsets, the top's sequencer, registers, solve
-state and both halves of the register-port handshake. ``reg_rst_n`` resets
-only the register-port handshake, again both halves. Assertion is
-asynchronous. Each domain releases its reset through a two-stage
-``reset_sync``, which ``test_mode`` bypasses.
+pipelines, accumulators and offsets, and the top's sequencer, registers,
+solve state and the ``clk`` half of the register port. ``reg_rst_n`` resets
+only the ``reg_clk`` half of the register port. Assertion is asynchronous.
+Each domain releases its reset through a two-stage ``reset_sync``, which
+``test_mode`` bypasses. In the counts below, edge 1 of a clock is its first
+rising edge at which the reset pin is high. A pin that changes within the
+setup or recovery time of an edge can move every count by one edge.
 
-While a reset is asserted, and until both halves of the handshake are
-released, ``reg_ack`` is low and no transfer is taken. A transfer in flight
-when either reset is asserted is dropped: it is never acknowledged, and it may
-or may not have been performed. If ``reg_req`` is still high when both halves
-are released, that is a new transfer and is performed once. While ``rst_n``
-is asserted and until its release reaches the partitions, samples are not
-written (``eq_valid`` is low) and ``pilot_strobe`` is ignored.
+The ``clk`` side is released at ``clk`` edge 2, and cycle 0 after ``rst_n``
+is the cycle that starts there. While ``rst_n`` is asserted and until its
+release reaches the partitions, samples are not written (``eq_valid`` is low)
+and ``pilot_strobe`` is ignored.
+
+Register port
+~~~~~~~~~~~~~
+
+Each half of the register port is cleared at once only by the reset of its
+own clock. The reset of the other clock reaches it as a synchronized copy and
+clears it at an edge of its own clock, so ``reg_ack`` and ``reg_rdata`` only
+change at ``reg_clk`` edges and no ``clk`` register samples a request that is
+changing.
+
+* ``rst_n`` clears a flop on ``reg_clk`` at once, and the next ``reg_clk``
+  edge sets it again, so that even the shortest ``rst_n`` pulse is seen. A
+  two-stage synchronizer passes it to the register half, which is cleared at
+  the third ``reg_clk`` edge after ``rst_n`` falls and released at
+  ``reg_clk`` edge 3.
+* ``reg_rst_n`` lowers the request level at once. The ``clk`` half sees the
+  fall within 3 ``clk`` cycles and drops the transfer in progress. Its access
+  runs to its end but is never acknowledged.
+
+After ``rst_n`` the ``clk`` half starts no access until it has seen the
+request level low, which the clearing of the register half ensures. A
+request that was in flight before the reset therefore never starts an access
+after it, and the two halves rejoin without a transfer of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Register half
+     - ``clk`` half
+     - First transfer taken
+   * - ``rst_n`` alone
+     - Cleared at the third ``reg_clk`` edge after ``rst_n`` falls, released
+       at ``reg_clk`` edge 3
+     - Released at ``clk`` edge 2 and ready at ``clk`` edge 3, or, with a
+       request in flight, at the third ``clk`` edge after the register half
+       is cleared
+     - ``reg_clk`` edge 4
+   * - ``reg_rst_n`` alone
+     - Cleared at once, released at ``reg_clk`` edge 2
+     - Drops the transfer in progress within 3 ``clk`` cycles of
+       ``reg_rst_n`` falling
+     - ``reg_clk`` edge 3
+   * - Both
+     - As for each alone
+     - As for each alone
+     - The later of the two
+
+``reg_ack`` is low while ``reg_rst_n`` is asserted. After ``rst_n`` alone
+falls, ``reg_ack`` can still rise, or stay high, until the register half is
+cleared at the third ``reg_clk`` edge. Such an acknowledge belongs to a
+transfer that the ``clk`` half finished before the reset, and its
+``reg_rdata`` is the value read then. A write acknowledged in this way was
+performed before the reset, so the reset undoes it in a register that
+``rst_n`` resets. ``rst_n`` never changes ``reg_rdata``.
+
+Any other transfer in flight when either reset is asserted is dropped: it is
+not acknowledged, and it may or may not have been performed. If ``reg_req``
+is still high once the port is ready again, the port takes it as a new
+transfer, performs it once and acknowledges it. This includes a request
+whose ``reg_ack`` was high when the register half was cleared. A write
+interrupted by a reset can therefore be performed twice, and a read returns
+the value read by the new transfer. The port never hangs: a request that you hold across either
+reset is always acknowledged.
 
 The SRAMs are not cleared. After ``rst_n`` the pilot memory and the
 correlation memory keep their contents, and the sample buffers are invalid
@@ -453,15 +560,13 @@ until rewritten.
      - Every flop that it clears has an asynchronous reset, so the length
        covers the minimum pulse width of those pins with a margin, and keeps
        the pulse from being lost between the two stages of a synchronizer.
+       The register half needs no longer pulse, because the capture flop
+       holds it until the next ``reg_clk`` edge.
    * - ``reg_rst_n``
      - 2 ``reg_clk`` cycles (66.7 ns)
-     - As for ``rst_n``, counted in the slower clock of the handshake it
-       clears.
-
-After the release, the ``clk`` side is out of reset at the second ``clk``
-edge and the register port at the second ``reg_clk`` edge. An access that you
-start in the first ``reg_clk`` cycle after a reset ends is held off until the
-port is out of reset and then performed normally.
+     - As for ``rst_n``, counted in ``reg_clk``. The request level is then
+       low for at least 4 ``reg_clk`` cycles, which the ``clk`` half samples
+       16 times.
 
 Partition ports
 ---------------

@@ -37,7 +37,7 @@ Top unit           Function
 ``tdu_peak``       Powers from one pair of 20x20 squarers, peak lag, parabolic
                    fit on one iterative divider
 ``tdu_solve``      Least-squares split, smoothing, the four settings
-``tdu_regs``       Register port on ``reg_clk``, toggle handshake into ``clk``
+``tdu_regs``       Register port on ``reg_clk``, level handshake into ``clk``
 ``tdu_seq``        Pilot interval sequencing
 =================  ============================================================
 
@@ -412,7 +412,11 @@ which need about 3 ns of the period.
 The top's port budgets (listed in *Marmoset-TDU integration*) also count from
 the mean clock arrival. Outputs leave 3.88 ns for about 0.5 ns of clock-to-q
 and pin buffer, and inputs 4.43 ns (samples) and 3.98 ns (strobe) from pin to
-register.
+register. Clock insertion therefore does not come out of these budgets,
+and the chip's tree is balanced to the block's registers rather than to the
+``clk`` pin. The minimum input delay of 0 ns also counts from the mean
+arrival, so an input register needs hold delay only for its own offset from
+that mean, which the partition's early budgets already carry.
 
 ``LAGS`` choice
 ~~~~~~~~~~~~~~~

@@ -211,17 +211,26 @@ def setting(base_delay, common, receiver):
 
 # Sample path
 
+# ip_load at the partition pins in cycle c reaches output c + 11 at the top
+LOAD_TO_OUTPUT = 11
+
+
 @dataclass
 class Load:
     """Setting as seen at the eq pins.
 
-    The phase applies from output cycle, and the first offset step shows in
-    output offset_cycle (the same cycle when not given).
+    The new phase and the first offset step both apply from output cycle, so
+    a move of several samples is interpolated at the new phase from its first
+    step on.
     """
     cycle: int
     offset: int
     phase: int
-    offset_cycle: int = None
+
+    @classmethod
+    def from_pins(cls, load_cycle, offset, phase):
+        """Setting loaded by ip_load at the partition pins in load_cycle."""
+        return cls(load_cycle + LOAD_TO_OUTPUT, offset, phase)
 
 
 def interpolate(x_i, x_q, j, phase):
@@ -253,11 +262,8 @@ def sample_path(x_i, x_q, valid, loads=(), cycles=None, first_written=0):
     """
     if cycles is None:
         cycles = len(x_i)
-    phase_events = sorted((load.cycle, n, load.phase) for n, load in enumerate(loads))
-    offset_events = sorted(
-        (load.cycle if load.offset_cycle is None else load.offset_cycle, n,
-         max(OFFSET_MIN, min(OFFSET_MAX, load.offset)))
-        for n, load in enumerate(loads))
+    events = sorted((load.cycle, n, max(OFFSET_MIN, min(OFFSET_MAX, load.offset)), load.phase)
+                    for n, load in enumerate(loads))
     offset = RESET_OFFSET
     target = RESET_OFFSET
     phase = 0
@@ -265,10 +271,8 @@ def sample_path(x_i, x_q, valid, loads=(), cycles=None, first_written=0):
     for n in range(cycles):
 
         # apply loads due at this output
-        while phase_events and phase_events[0][0] <= n:
-            phase = phase_events.pop(0)[2]
-        while offset_events and offset_events[0][0] <= n:
-            target = offset_events.pop(0)[2]
+        while events and events[0][0] <= n:
+            _, _, target, phase = events.pop(0)
 
         # step the offset in use
         if offset < target:

@@ -243,6 +243,20 @@ class SolveAndSmooth(unittest.TestCase):
                     ordered = sorted(path, reverse=start > target)
                     self.assertEqual(path, ordered, f"shift {shift} passes {target}")
 
+    def test_smoothing_full_scale_with_the_slowest_shift(self):
+        common = 0
+        receiver = 0
+        settings = []
+        for _ in range(200):
+            common = model.smooth(common, 3072, 5)
+            receiver = model.smooth(receiver, 1024, 5)
+            self.assertLessEqual(common, 3072)
+            self.assertLessEqual(receiver, 1024)
+            settings.append(model.setting(256, common, receiver))
+        self.assertEqual((common, receiver), (3072, 1024))
+        self.assertEqual(settings[-1], (128, 4, 0))
+        self.assertEqual(min(value for value, _, _ in settings), 128)
+
     def test_smoothing_small_remainder(self):
         self.assertEqual(model.smooth(93, 100, 3), 94)
         self.assertEqual(model.smooth(107, 100, 3), 106)
@@ -374,6 +388,26 @@ class SamplePath(unittest.TestCase):
         self.assertEqual(out[600][1], 16)
         self.assertEqual(out[600][3], model.interpolate(ramp, ramp, 600 - 524, 16)[0])
         self.assertEqual(out[600][3], 8 * (600 - 524) - 4)
+
+    def test_phase_and_offset_show_in_the_same_output(self):
+        cycles = 800
+        ramp = list(range(cycles))
+        out = model.sample_path(ramp, ramp, [1] * cycles, [model.Load(0, 5, 31), model.Load.from_pins(589, 6, 0)])
+
+        # delay of every output in 1/32 sample
+        delays = [32 * (n - 12 - o[0]) + o[1] for n, o in enumerate(out)]
+        self.assertEqual(delays[599:601], [32 * 5 + 31, 32 * 6])
+        self.assertNotIn(32 * 5, delays[1:])
+        self.assertEqual(out[599][:2], (599 - 5 - 12, 31))
+        self.assertEqual(out[600][:2], (600 - 6 - 12, 0))
+        self.assertEqual(out[600][3], ramp[600 - 18])
+
+    def test_phase_changes_at_the_first_step(self):
+        cycles = 800
+        ramp = list(range(cycles))
+        out = model.sample_path(ramp, ramp, [1] * cycles, [model.Load(0, 5, 31), model.Load(600, 8, 8)])
+        self.assertEqual([o[1] for o in out[599:603]], [31, 8, 8, 8])
+        self.assertEqual([n - o[0] - 12 for n, o in enumerate(out)][599:604], [5, 6, 7, 8, 8])
 
     def test_valid_after_reset_and_gaps(self):
         cycles = 900

@@ -81,26 +81,25 @@ module tdu_regs
   localparam logic [5:0] PAGE_SMOOTH = 6'h13;
   localparam logic [7:0] PAGE_INTERP = 8'h50;
 
-  logic        port_rst_n;
-  logic        clk_port_rst_n;
   logic        reg_port_rst_n;
+  logic        clk_reset_capture;
+  logic        clk_side_up;
 
-  logic        req_toggle;
-  logic        in_flight;
+  logic        req_level;
+  logic        dropped;
   logic        take;
+  logic        answer;
   logic        hold_clk;
   logic        hold_write;
   logic [9:0]  hold_addr;
   logic [15:0] hold_wdata;
   logic        ack_sync;
-  logic        ack_seen;
-  logic        ack_edge;
   logic        rdata_clk;
 
   logic        req_sync;
-  logic        req_seen;
+  logic        clk_ready;
   logic        pending;
-  logic        ack_toggle;
+  logic        ack_level;
   logic        start;
   logic        result_clk;
   logic [31:0] read_data;
@@ -130,42 +129,61 @@ module tdu_regs
   logic [23:0] smooth_word [9];
   logic [3:0]  solved_index;
 
-  // release both handshake halves from either reset
-  assign port_rst_n = pin_rst_n & pin_reg_rst_n;
-
-  reset_sync u_clk_port_reset (
-    .clk        (clk),
-    .rst_n      (port_rst_n),
-    .test_mode  (test_mode),
-    .sync_rst_n (clk_port_rst_n)
-  );
-
+  // release the register half from reg_rst_n alone
   reset_sync u_reg_port_reset (
     .clk        (reg_clk),
-    .rst_n      (port_rst_n),
+    .rst_n      (pin_reg_rst_n),
     .test_mode  (test_mode),
     .sync_rst_n (reg_port_rst_n)
   );
 
-  // take a request on reg_clk
-  assign take = reg_req & ~reg_ack & ~in_flight;
-  assign ack_edge = ack_sync ^ ack_seen;
+  // Catch every rst_n pulse on reg_clk, however short. The pin clears this
+  // flop at once, the next reg_clk edge sets it again, and only the
+  // synchronizer below reads it.
+  always_ff @(posedge reg_clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
+      clk_reset_capture <= 1'b0;
+    end else begin
+      clk_reset_capture <= 1'b1;
+    end
+  end
 
+  sync_bit u_clk_reset_sync (
+    .clk      (reg_clk),
+    .rst_n    (1'b1),
+    .data_in  (clk_reset_capture),
+    .data_out (clk_side_up)
+  );
+
+  // take a request on reg_clk
+  assign take = reg_req & ~reg_ack & ~req_level & ~ack_sync & clk_side_up;
+  assign answer = req_level & ack_sync & reg_req & ~dropped & clk_side_up;
+
+  // A reset of the clk half clears this half at a reg_clk edge, so reg_ack
+  // and reg_rdata never change between edges. A request that falls before
+  // its acknowledge is marked dropped, and its late acknowledge only ends
+  // the request level, so that it never answers the next transfer.
   always_ff @(posedge reg_clk or negedge reg_port_rst_n) begin
     if (!reg_port_rst_n) begin
-      req_toggle <= 1'b0;
-      in_flight <= 1'b0;
-      ack_seen <= 1'b0;
+      req_level <= 1'b0;
+      dropped <= 1'b0;
+      reg_ack <= 1'b0;
+    end else if (!clk_side_up) begin
+      req_level <= 1'b0;
+      dropped <= 1'b0;
       reg_ack <= 1'b0;
     end else begin
       if (take) begin
-        req_toggle <= ~req_toggle;
-        in_flight <= 1'b1;
-      end else if (ack_edge) begin
-        in_flight <= 1'b0;
+        req_level <= 1'b1;
+      end else if (ack_sync) begin
+        req_level <= 1'b0;
       end
-      ack_seen <= ack_sync;
-      if (ack_edge) begin
+      if (take || ack_sync) begin
+        dropped <= 1'b0;
+      end else if (req_level && !reg_req) begin
+        dropped <= 1'b1;
+      end
+      if (answer) begin
         reg_ack <= 1'b1;
       end else if (!reg_req) begin
         reg_ack <= 1'b0;
@@ -181,30 +199,24 @@ module tdu_regs
     .gated_clk   (hold_clk)
   );
 
-  always_ff @(posedge hold_clk or negedge reg_port_rst_n) begin
-    if (!reg_port_rst_n) begin
-      hold_write <= 1'b0;
-      hold_addr <= '0;
-      hold_wdata <= '0;
-    end else begin
-      hold_write <= reg_we;
-      hold_addr <= reg_addr;
-      hold_wdata <= reg_wdata[15:0];
-    end
+  always_ff @(posedge hold_clk) begin
+    hold_write <= reg_we;
+    hold_addr <= reg_addr;
+    hold_wdata <= reg_wdata[15:0];
   end
 
-  // bring the acknowledge toggle to reg_clk
+  // bring the acknowledge level to reg_clk
   sync_bit u_ack_sync (
     .clk      (reg_clk),
     .rst_n    (reg_port_rst_n),
-    .data_in  (ack_toggle),
+    .data_in  (ack_level),
     .data_out (ack_sync)
   );
 
   // take read data with the acknowledge
   clock_gate u_rdata_gate (
     .clk         (reg_clk),
-    .enable      (ack_edge),
+    .enable      (answer),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)
   );
@@ -217,54 +229,55 @@ module tdu_regs
     end
   end
 
-  // bring the request toggle to clk
+  // Bring the request level to clk. This synchronizer keeps its value
+  // through rst_n, so that the clk half sees a request left over from before
+  // the reset and waits for the register half to drop it.
   sync_bit u_req_sync (
     .clk      (clk),
-    .rst_n    (clk_port_rst_n),
-    .data_in  (req_toggle),
+    .rst_n    (1'b1),
+    .data_in  (req_level),
     .data_out (req_sync)
   );
 
-  // start an access once the engine is free
-  assign start = (req_sync ^ req_seen) & (engine == ENGINE_IDLE);
+  // rejoin the register half after rst_n
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clk_ready <= 1'b0;
+    end else if (!req_sync) begin
+      clk_ready <= 1'b1;
+    end
+  end
 
-  // A reset of the port alone leaves the engine running. Only an access
-  // started since the last port reset is acknowledged, so a late result of a
-  // dropped transfer never answers a new one.
-  always_ff @(posedge clk or negedge clk_port_rst_n) begin
-    if (!clk_port_rst_n) begin
-      req_seen <= 1'b0;
+  // start an access once the engine is free
+  assign start = req_sync & clk_ready & ~ack_level & (engine == ENGINE_IDLE);
+
+  // The request level only falls before the acknowledge when reg_rst_n has
+  // cleared the register half. The access then runs to its end unanswered,
+  // so its result can never answer a later transfer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       pending <= 1'b0;
-      ack_toggle <= 1'b0;
+      ack_level <= 1'b0;
     end else begin
       if (start) begin
-        req_seen <= req_sync;
-      end
-      if (start) begin
         pending <= 1'b1;
-      end else if (engine_done) begin
+      end else if (engine_done || !req_sync) begin
         pending <= 1'b0;
       end
-      if (engine_done && pending) begin
-        ack_toggle <= ~ack_toggle;
-      end
+      ack_level <= req_sync & (ack_level | (pending & engine_done));
     end
   end
 
   // hold read data for reg_clk
   clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (engine_done & pending),
+    .enable      (pending & engine_done),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
 
-  always_ff @(posedge result_clk or negedge clk_port_rst_n) begin
-    if (!clk_port_rst_n) begin
-      read_data <= '0;
-    end else begin
-      read_data <= engine_result;
-    end
+  always_ff @(posedge result_clk) begin
+    read_data <= engine_result;
   end
 
   // copy the held request into clk

@@ -2,6 +2,10 @@ include = "signoff/tdu.limits.toml"
 design = "designs/tdu.json"
 patience = 3
 
+[vars]
+# partition views: its final ones, or build/tdu/views from its placed database (-D views=...)
+views = "build/tdu_rx/views"
+
 [files]
 synth = "build/tdu/synth.v"
 odb = "build/tdu/final.odb"
@@ -29,23 +33,24 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# receive partition, views of its placed database
+# receive partition, with its own full run as its level
 [[macro]]
 name = "tdu_rx"
-lef = "build/tdu/views/tdu_rx.lef"
+lef = "$views/tdu_rx.lef"
 gds = "build/tdu_rx/final.gds"
-lib = { slow = "build/tdu/views/tdu_rx_slow.lib", typical = "build/tdu/views/tdu_rx_typ.lib", fast = "build/tdu/views/tdu_rx_fast.lib" }
+lib = { slow = "$views/tdu_rx_slow.lib", typical = "$views/tdu_rx_typ.lib", fast = "$views/tdu_rx_fast.lib" }
+report = "build/tdu_rx/signoff_full/report.json"
 
 # register port handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.req_toggle", "u_regs.ack_toggle"]
-reason = "request and acknowledge toggles of the register port, each into a sync_bit"
+from = ["u_regs.req_level", "u_regs.ack_level"]
+reason = "request and acknowledge levels of the register port, each into a sync_bit"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.hold_write", "u_regs.hold_addr", "u_regs.hold_wdata", "u_regs.read_data"]
-reason = "held request and read data, copied through a clock gate opened by the synchronized toggle of the same transfer"
+reason = "held request and read data, copied through a clock gate opened by the synchronized level of the same transfer"
 
 # resets
 [[crossing]]

@@ -1633,9 +1633,11 @@ module tdu_tb;
           @(negedge reg_clk);
           waited++;
           if (done) after_release++;
+          // keep the dropped request low over one reg_clk edge
           if (started && !hold && reg_req) begin
             reg_req = 1'b0;
             if (acks_before == 0 && write) either = 1;
+            continue;
           end
           if (reg_ack && reg_req) begin
             int model_value;

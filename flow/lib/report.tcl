@@ -145,3 +145,76 @@ proc check_supplies {placed} {
   }
   puts "supplies connected"
 }
+
+# Register latency at each corner, and each macro clock pin against the registers' mean
+proc report_clock_tree {dir stage {clock clk}} {
+  set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
+  set times {}
+  dict for {pin corners} $registers {
+    dict for {corner time} $corners {
+      dict lappend times $corner [expr {$time * 1e9}]
+    }
+  }
+  set means {}
+  set text "stage $stage clock $clock\n"
+  dict for {corner values} $times {
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set means $corner $mean
+    append text [format "%-5s registers %d latency %.3f to %.3f mean %.3f ns spread %.3f ns\n" \
+      $corner [llength $values] $low $high $mean [expr {$high - $low}]]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {![string match *CLK $name]} continue
+      set pin [get_pins [$inst getName]/$name]
+      set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      if {![dict exists $arrivals $clock]} continue
+      dict for {corner time} [dict get $arrivals $clock] {
+        set latency [expr {$time * 1e9}]
+        append text [format "%-5s macro %s/%s latency %.3f ns, %+.3f ns from the mean\n" $corner \
+          [$inst getName] $name $latency [expr {$latency - [dict get $means $corner]}]]
+      }
+    }
+  }
+  write_report $dir/${stage}_clock.txt $text
+  puts -nonewline $text
+  report_clock_skew > $dir/${stage}_skew.txt
+}
+
+# Worst hold slack at each corner
+proc report_hold {dir stage} {
+  set text ""
+  foreach corner {slow fast} {
+    append text [format "hold %s wns %.3f ns tns %.3f ns\n" $corner \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+  write_report $dir/${stage}_hold.txt $text
+  puts -nonewline $text
+  report_checks -scenes fast -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap} -digits 3 > $dir/${stage}_hold_paths.txt
+}
+
+# Share of hold buffers in the standard-cell area
+proc report_hold_buffers {path} {
+  set count 0
+  set hold_area 0.0
+  set cell_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match sg13g2_fill* [$master getName]]} continue
+    set area [inst_area $inst]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} {
+      incr count
+      set hold_area [expr {$hold_area + $area}]
+    }
+  }
+  set text [format "hold buffers %d, %.0f um2 of %.0f um2 cell area, %.2f%%" $count $hold_area \
+    $cell_area [expr {100.0 * $hold_area / $cell_area}]]
+  write_report $path $text
+  puts $text
+}

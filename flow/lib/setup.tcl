@@ -7,6 +7,7 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set corner_views {
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+  typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
 }
 
 proc read_views {macros {corners {slow fast}}} {

@@ -9,3 +9,6 @@ file mkdir $report_dir
 
 source flow/lib/setup.tcl
 source flow/lib/report.tcl
+
+# cells that repair must not pick
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}

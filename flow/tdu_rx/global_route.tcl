@@ -1,0 +1,67 @@
+# Receive partition global route
+
+source flow/tdu_rx/setup.tcl
+
+open_stage $macros $build_dir/cts.odb
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_constraints $sdc_files $report_dir/global_route_sdc.log
+free_test_inputs {scan_en test_mode} clk 0.30
+
+# Put a diode beside every input pin, because the top's wires reach the gates behind these pins
+# and the partition's abstract carries no antenna figures for the top's router to repair.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+  regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ name
+  set diode [odb::dbInst_create $block $diode_master port_diode_$name]
+  [$diode findITerm A] connect $net
+  set pin [$bterm getBBox]
+  $diode setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  $diode setPlacementStatus PLACED
+  incr diodes
+}
+puts "port diodes $diodes"
+global_connect
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+# route on Metal2 to Metal5
+# Metal2 carries most pin escapes, so it is derated hardest to keep detailed routing short.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_timing $report_dir global_route_first
+report_hold $report_dir global_route_first
+
+# repair on routed estimates, then legalize and reroute what moved
+# Hold is repaired to 0.1 ns, because the estimates read the short paths into the SRAMs about
+# 0.12 ns slower than extraction does.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+
+# protect gates against long wires
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_antennas -report_file $report_dir/global_route_antennas.txt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_stage_timing $report_dir global_route
+report_hold $report_dir global_route
+report_hold_buffers $report_dir/global_route_hold_buffers.txt
+write_stage $build_dir/global_route.odb

@@ -1,0 +1,48 @@
+# Receive partition timing view of one corner
+
+source flow/tdu_rx/setup.tcl
+
+set corner $::env(CORNER)
+set view_dir $build_dir/views
+file mkdir $view_dir
+
+# Load one corner only, because with several loaded every view gets the slow clock-to-output.
+read_views $macros $corner
+read_db $build_dir/final.odb
+
+# extract the routed wires
+# The kit's rules are nominal, so the corner's spread is applied through the capacitance unit,
+# as sign-off applies it.
+set spread [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+set nominal $build_dir/rx_${corner}_nominal.spef
+write_spef $nominal
+set spef $view_dir/tdu_rx_$corner.spef
+set input [open $nominal]
+set output [open $spef w]
+puts -nonewline $output [regsub {\*C_UNIT 1 PF} [read $input] "*C_UNIT $spread PF"]
+close $input
+close $output
+file delete $nominal
+puts "wrote $spef"
+read_spef $spef
+
+# The model would count the ports' driving cell into every arc, so the functional constraints
+# are read with set_driving_cell turned into a no-op.
+rename set_driving_cell set_driving_cell_kept
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+read_constraints $sdc_files $report_dir/views_${corner}_sdc.log
+rename set_driving_cell ""
+rename set_driving_cell_kept set_driving_cell
+
+# Free the test inputs, so that the view carries the scan paths for the shift mode too.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+write_timing_model -scene $corner -library_name tdu_rx_$corner -cell_name tdu_rx \
+  $view_dir/tdu_rx_$corner.lib
+puts "wrote $view_dir/tdu_rx_$corner.lib"
+
+# keep the constraints as read for this corner
+write_sdc $view_dir/tdu_rx_$corner.sdc
+puts "wrote $view_dir/tdu_rx_$corner.sdc"

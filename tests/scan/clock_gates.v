@@ -1,0 +1,29 @@
+// Clock gate cells
+
+// The latch is open while CLK is low, and GCLK follows CLK while the latched enable is high.
+module sg13g2_slgcp_1 (
+  input  CLK,
+  input  GATE,
+  input  SCE,
+  output GCLK
+);
+  reg enable;
+
+  always @*
+    if (!CLK) enable = GATE | SCE;
+
+  assign GCLK = CLK & enable;
+endmodule
+
+module sg13g2_lgcp_1 (
+  input  CLK,
+  input  GATE,
+  output GCLK
+);
+  reg enable;
+
+  always @*
+    if (!CLK) enable = GATE;
+
+  assign GCLK = CLK & enable;
+endmodule

@@ -1,14 +1,15 @@
 Marmoset-TDU integration
 ========================
 
-Marmoset-TDU is one hard block of 2,222.64 x 2,222.64 um, placed once in the
+Marmoset-TDU is one hard block of 2,218.86 x 2,218.86 um, placed once in the
 modem between the digital front end, which abuts its west edge, and the MIMO
 equalizer across the die to the east. It takes the four receive streams at one
 sample per stream per cycle and returns them deskewed. Every port and
 register is specified in *Marmoset-TDU interface*. The size and the pin
-places come from the placed block (run ``tdu_place_2``). No clock tree or
-routing has been built yet, so the clock delays in these notes are plan
-figures.
+places come from the placed block (run ``tdu_place_4``). The outline is not
+final, because the top does not route in it yet (see *Marmoset-TDU plan*), so
+plan the block's place with room for it to grow. The clock delays in these
+notes are figures from the clock tree before routing.
 
 Clocks and resets
 -----------------
@@ -23,8 +24,9 @@ clock, so the release needs no timing either. The
 minimum lengths and what each reset clears are given in the interface under
 Resets. In scan shift both clock pins carry the tester clock.
 
-Inside the block ``clk`` is planned to reach the registers about 3.2 ns after
-the pin at the slow corner and about 1.6 ns at the fast corner. The port
+Inside the block ``clk`` reaches the registers at most 3.55 ns after the pin
+at the slow corner (run ``tdu_cts_1``, before routing), against a limit of
+5.1 ns. The port
 budgets below count from that mean arrival, so balance your clock tree to the
 block's registers, as the Liberty view will describe them, and not to the
 ``clk`` pin.
@@ -70,8 +72,8 @@ South  ``test_mode``, ``scan_en``, ``scan_in[4:0]``,   12     static and scan
 =====  ==============================================  =====  =================
 
 The west and east pins sit in a band of about 125 um at the middle of their
-edge, within the spine's horizontal arm (166.32 um), and the south pins in a
-band of about 144 um within the vertical arm (168.00 um) at the middle of the
+edge, within the spine's horizontal arm (162.54 um), and the south pins in a
+band of about 144 um within the vertical arm (164.16 um) at the middle of the
 south edge. The north edge has no pins. Every port is registered next to its
 pin inside the block, so the whole budget belongs to your side.
 

@@ -82,12 +82,12 @@ East    ``ring_in_*`` from the inner corner, then ``rst_n``,            53
         ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 ======  ==============================================================  =====
 
-The top is a square die of 2,222.64 um. ``u_rx0`` is north-west (R0),
-``u_rx1`` north-east (MY), ``u_rx2`` south-west (MX) and ``u_rx3`` south-east
-(R180), so that every partition's two pin edges face the cross. The horizontal
-arm is 166.32 um (44 rows) and the vertical arm 168.00 um. The partition is
-0.96 um taller than wide, so the vertical arm is wider by twice that, cut down
-to whole sites, and the die stays square. The specification limits plain
+The top is a square die of 2,218.86 um (run ``tdu_place_4``). ``u_rx0`` is
+north-west (R0), ``u_rx1`` north-east (MY), ``u_rx2`` south-west (MX) and
+``u_rx3`` south-east (R180), so that every partition's two pin edges face the
+cross. The horizontal arm is 162.54 um (43 rows) and the vertical arm
+164.16 um. The odd row count puts the middle of the horizontal arm between two
+rails, where the clock's Metal5 run lies. The specification limits plain
 channels between partitions to 30 um, so every arm must carry cells over its
 whole length. The placed top does not meet this yet (see DR-9 in *Marmoset-TDU
 design review*).
@@ -319,11 +319,17 @@ The spine's synthesis (run ``tdu_synth_1``) gave 12,968 cells without buffers
 and ties and 213,632 um². The arms are sized for the spine's cells after the
 scan swap, with a tenth added for repair and the tree, and for the two top
 SRAMs (98,977 um²), at 50% density. The horizontal arm grows a row at a time,
-and 44 rows (166.32 um) is the first count that covers them. With the
-vertical arm at 168.00 um the die is 2 x 1,028.16 + 166.32 = 2,222.64 um, and
-the cross covers 2,222.64 x (166.32 + 168.00) - 166.32 x 168.00 = 715,130 um².
-After placement (run ``tdu_place_2``) it holds 263,863 um² of cells and the
-98,977 um² of memory, 50.7%.
+and 43 rows (162.54 um) is the first count that covers them after the
+synthesis of the current register port. With the vertical arm at 164.16 um
+the die is 2 x 1,028.16 + 162.54 = 2,218.86 um (run ``tdu_place_4``).
+
+This outline is sized for cell area alone, and it does not route. Global
+routing of run ``tdu_route_2`` overflowed by 54,335, and its first detailed
+pass ended with 146,999 violations, because every partition pin enters through
+the arms and the arms hold the spine's wires as well. The top's outline is
+therefore not fixed yet. It must be derived again from the routing demand of
+the arms, with wider arms or with top-level wires allowed over the partitions
+on TopMetal1.
 
 The east arm was first meant to hold ``tdu_peak`` beside the 256x48. By the
 synthesized areas (``tdu_peak`` alone is 110,096 um² after the scan swap),

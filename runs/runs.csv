@@ -8,6 +8,25 @@ tdu_rx_place_3,tdu_rx,placement,0.504,0.000,,,,331888,57.3,tdu_rx_place.rst
 tdu_rx_place_4,tdu_rx,placement,0.500,0.000,,,,279547,57.4,tdu_rx_place.rst
 tdu_rx_route_trial,tdu_rx,detailed route (trial),,,,,0,,,tdu_rx_bank1.rst
 tdu_rx_flow_checks,tdu_rx,global placement (damaged copies),,,,,,,,tdu_rx_flow_checks.rst
+tdu_rx_cts_1,tdu_rx,clock tree,0.356,0.000,0.050,,,298703,59.3,tdu_rx_cts.rst
+tdu_rx_route_1,tdu_rx,detailed route (stopped),,,,0,,,,tdu_rx_route.rst
+tdu_rx_route_2,tdu_rx,GDS and views,0.340,0.000,0.051,0,,298922,59.3,tdu_rx_route.rst
+tdu_rx_signoff_1,tdu_rx,sign-off (full),0.360,0.000,-0.058,0,0,298922,59.3,tdu_rx_signoff.rst
+tdu_rx_route_3,tdu_rx,detailed route,0.339,0.000,0.101,0,,301475,59.5,tdu_rx_route.rst
+tdu_rx_eco_trial,tdu_rx,hold ECO (trial on tdu_rx_route_2),0.362,0.000,0.025,,,299178,59.3,tdu_rx_eco.rst
+tdu_rx_eco_1,tdu_rx,hold ECO with GDS and views,0.374,0.000,0.033,0,,301530,59.5,tdu_rx_eco.rst
+tdu_rx_signoff_2,tdu_rx,sign-off (full),0.374,0.000,0.033,0,0,301530,59.5,tdu_rx_signoff.rst
+tdu_rx_eco_2,tdu_rx,skew trim and hold ECO with GDS and views,0.374,0.000,0.035,0,,301550,59.5,tdu_rx_eco.rst
+tdu_rx_signoff_3,tdu_rx,sign-off (full),0.374,0.000,0.035,0,0,301550,59.5,tdu_rx_signoff.rst
+tdu_rx_signoff_4,tdu_rx,sign-off (bench and gatesim),,,,,,,,tdu_rx_signoff.rst
 tdu_synth_1,tdu,synthesis,,,,,,213632,,tdu_place.rst
 tdu_place_1,tdu,legalization (failed),,,,,,,,tdu_place.rst
 tdu_place_2,tdu,placement,-0.300,-0.578,,,,263863,50.7,tdu_place.rst
+tdu_place_3,tdu,placement (row-gap filling),-0.314,-0.773,,,,,,tdu_route.rst
+tdu_place_4,tdu,placement,-1.006,-58.279,,,,254441,,tdu_route.rst
+tdu_cts_1,tdu,clock tree,,,,,,,,tdu_route.rst
+tdu_clock_repair_1,tdu,clock tree repair,-0.796,-44.564,-0.006,,,,,tdu_route.rst
+tdu_global_route_1,tdu,global route (stopped),-13.361,,-4.461,174226,,,,tdu_route.rst
+tdu_global_route_2,tdu,global route,-4.722,-236.202,-0.915,54335,,,,tdu_route.rst
+tdu_route_1,tdu,detailed route (stopped),,,,,25916,,,tdu_route.rst
+tdu_route_2,tdu,detailed route (first pass),,,,,146999,,,tdu_route.rst

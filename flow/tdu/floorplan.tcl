@@ -48,8 +48,9 @@ dict for {master inst} $memories {
 }
 
 # Size the arms for the spine's cells and memories at 50% density once repair, ties and the
-# tree have added about a tenth to the cells. The horizontal arm is a whole number of rows.
-# The vertical arm is wider by twice the partitions' excess of height over width, so that the
+# tree have added about a tenth to the cells. The horizontal arm is an odd number of rows, so
+# that its middle, where the H-tree's Metal5 run lies, falls between two rails and clear of the
+# grid's via stacks there. The vertical arm is wider by twice the partitions' excess of height over width, so that the
 # die stays square, and is cut down to whole sites, so that the east partitions' pins stay on
 # the tracks.
 set density 0.50
@@ -63,7 +64,7 @@ while 1 {
   set arm_width [expr {floor(($arm_height + 2 * ($rx_height - $rx_width)) / $site_width) * $site_width}]
   set die [expr {2 * $rx_height + $arm_height}]
   set spine [expr {$die * ($arm_height + $arm_width) - $arm_height * $arm_width}]
-  if {$spine >= $needed} break
+  if {$spine >= $needed && $rows % 2} break
   incr rows
 }
 puts [format "spine cells %.0f um2, memories %.0f um2, spine %.0f um2 needed" \
@@ -101,12 +102,16 @@ dict for {name place} $corners {
 # Place the pilot memory in the west arm and the correlation memory in the east arm, both
 # against the hub and the north side of the arm, with their pins facing south. The 256x48
 # then lies under the ring's last hop, the output of u_rx1 at its inner corner.
+# Both stand two rows below the north partitions. The 256x48 has a Metal4 ground strap right
+# under the clock pin of u_rx1, so the clock leg needs that strip for its via stack and stub,
+# and the signals into u_rx1 above the memory get a channel to reach their pins.
 set memory_gap 3.84
+set memory_drop [expr {2 * $row_height}]
 set pilot [dict get $memories RM_IHPSG13_1P_256x16_c2_bm_bist]
 set collect [dict get $memories RM_IHPSG13_1P_256x48_c2_bm_bist]
 set pilot_width [micron [[$pilot getMaster] getWidth]]
 set memory_height [micron [[$pilot getMaster] getHeight]]
-set memory_y [expr {floor(($north_end - $memory_height) / 0.42) * 0.42}]
+set memory_y [expr {floor(($north_end - $memory_drop - $memory_height) / 0.42) * 0.42}]
 set pilot_x [expr {floor(($west_end - $memory_gap - $pilot_width) / 0.48) * 0.48}]
 set collect_x [expr {ceil(($east_end + $memory_gap) / 0.48) * 0.48}]
 place_macro -macro_name [$pilot getName] -location [list $pilot_x $memory_y] -orientation R0
@@ -128,10 +133,13 @@ set patterns {tau_matrix* delay}
 set owner [assign_units $units [unit_nets rtl/tdu.sv] $patterns]
 
 # Size the end regions for their registers at the target density, and the collector's region
-# for its cells and its memory.
+# for its cells and its memory at 40%. The collector's cells grew by a third in repair, and at
+# 72% in the rows under the memory the legalizer gave up on them (DPL-0017), so the region
+# goes on past the memory. Its cells keep to the memory's pins, so that strip relies on the
+# row-gap filling after placement.
 set areas [unit_areas $owner]
 set collect_width [micron [[$collect getMaster] getWidth]]
-set collect_free [expr {[dict get $areas u_collect] * $growth / $density - ($arm_height - $memory_height - $row_height) * $collect_width}]
+set collect_free [expr {[dict get $areas u_collect] * $growth / 0.40 - ($arm_height - $memory_height - $memory_drop - $row_height) * $collect_width}]
 set collect_end [expr {$collect_x + $collect_width + $memory_gap + max(0.0, ceil($collect_free / $arm_height / $site_width) * $site_width)}]
 set ingress_length [expr {max(40.0, ceil([dict get $areas u_ingress] * $growth / ($density * $arm_height) / $site_width) * $site_width)}]
 set egress_length [expr {max(40.0, ceil([dict get $areas u_egress] * $growth / ($density * $arm_height) / $site_width) * $site_width)}]

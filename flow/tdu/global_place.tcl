@@ -10,13 +10,11 @@ constrain_partition_resets
 
 # Spread the cells of each region evenly over it, so that every arm carries cells over its
 # whole length. Routability is left out, because the partitions block every layer that the
-# placer's congestion estimate counts, which then inflates the spine's cells. The timing-driven
-# passes stop in the resizer (RSZ-2008) when they buffer the synchronized reset, which reaches
-# registers all over the spine, so that net is left alone until repair.
-set reset_net [widest_reset_net]
-set_dont_touch $reset_net
-global_placement -density uniform -timing_driven -pad_left 1 -pad_right 1
-unset_dont_touch $reset_net
+# placer's congestion estimate counts, which then inflates the spine's cells. Timing is left
+# out too, because the resizer's buffering inside the timing-driven passes stops the session
+# (RSZ-2008, wire step options empty), first on the synchronized reset and then on a 16-load
+# pilot address bit that no dont_touch kept out. Repair closes the paths instead.
+global_placement -density uniform -pad_left 1 -pad_right 1
 
 # stitch the top's chains behind the partitions'
 stitch_top_chains $report_dir/scan_chains.txt

@@ -16,6 +16,9 @@ set_parasitics
 
 # The model would count the ports' driving cell into every arc, so the partition's functional
 # constraints are read with set_driving_cell turned into a no-op.
+if {$::env(CLOCK_TREE)} {
+  set ::clock_tree_built 1
+}
 rename set_driving_cell set_driving_cell_kept
 proc set_driving_cell {args} {}
 read_sdc constraints/tdu_rx.func.sdc

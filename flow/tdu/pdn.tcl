@@ -74,9 +74,18 @@ define_pdn_grid -name partitions -macro -instances $partitions -voltage_domains 
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 # The memories' Metal4 supply pins run upright, so Metal5 stripes cross them and meet the
-# TopMetal1 stripes above.
+# TopMetal1 stripes above. A stripe lies every 12.6 um, and the offset (from the memory's lower
+# edge to the first stripe's centre) puts the arm's middle, where the H-tree's Metal5 run
+# crosses both memories, halfway between two stripes.
+set arm_middle [expr {([micron [[[$block findInst u_rx2] getBBox] yMax]] + [micron [[[$block findInst u_rx0] getBBox] yMin]]) / 2}]
+set memory_y [micron [[[$block findInst [lindex $memories 0]] getBBox] yMin]]
+set memory_offset [expr {fmod($arm_middle - $memory_y - 6.3 + 126.0, 12.6)}]
+if {$memory_offset < 3.0} {
+  set memory_offset [expr {$memory_offset + 12.6}]
+}
+puts [format "memory stripes from %.2f um above the memories, arm middle at %.2f um" $memory_offset $arm_middle]
 define_pdn_grid -name memories -macro -instances $memories -halo 2.0 -voltage_domains Core
-add_pdn_stripe -grid memories -layer Metal5 -width 2.2 -pitch 25.2 -offset 6.3
+add_pdn_stripe -grid memories -layer Metal5 -width 2.2 -pitch 25.2 -offset $memory_offset
 add_pdn_connect -grid memories -layers {Metal4 Metal5}
 add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
 

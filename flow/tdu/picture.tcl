@@ -1,6 +1,7 @@
-# Layout picture of the placed top
+# DEF of a top stage for its picture
 
 source flow/tdu/setup.tcl
 
-open_top_stage $build_dir/place.odb
-write_def $build_dir/place.def
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+open_top_stage $build_dir/$stage.odb
+write_def $build_dir/$stage.def

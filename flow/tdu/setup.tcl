@@ -5,7 +5,7 @@ set macros {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 set partition tdu_rx
 set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/reports
-set view_dir $build_dir/views
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build_dir/views"}]
 set sdc_files {constraints/tdu.func.sdc}
 file mkdir $report_dir
 

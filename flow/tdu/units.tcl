@@ -147,39 +147,85 @@ proc join_regions {} {
   dict for {name count} $joined {
     puts "region $name joined $count cells"
   }
+
+  # Move a member that lies outside its fence to the nearest point inside, because repair
+  # clones and resizes cells where their nets lead, and the legalizer gives up on a member
+  # more than its search window away (DPL-0017).
+  set pulled 0
+  foreach inst [$block getInsts] {
+    set group [$inst getGroup]
+    if {$group eq "NULL" || [$inst isFixed]} continue
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set new_x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+    set new_y [expr {min(max($y, [$box yMin]), [$box yMax] - $height)}]
+    if {$new_x != $x || $new_y != $y} {
+      $inst setLocation $new_x $new_y
+      incr pulled
+    }
+  }
+  puts "moved $pulled cells into their fences"
 }
 
-# Move every cell that repair left over a partition to the nearest edge of that partition
-# that faces the spine, because no row lies under a partition.
+# Move every cell that repair left over a partition or memory to the nearest edge of that partition
+# that faces the spine, because no row lies under a partition. Each outline reaches the die's
+# edge where it stops short of it by less than a site, so that a buffer left in that sliver
+# moves too.
 proc pull_into_spine {} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set row_height [ord::microns_to_dbu 3.78]
+  set site [ord::microns_to_dbu 0.48]
   set outlines {}
+  set memories {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq $::partition} {
-      lappend outlines [$inst getBBox]
+      set box [$inst getBBox]
+      set x0 [expr {[$box xMin] - [$die xMin] < $site ? [$die xMin] : [$box xMin]}]
+      set y0 [expr {[$box yMin] - [$die yMin] < $site ? [$die yMin] : [$box yMin]}]
+      set x1 [expr {[$die xMax] - [$box xMax] < $site ? [$die xMax] + 1 : [$box xMax]}]
+      set y1 [expr {[$die yMax] - [$box yMax] < $site ? [$die yMax] + 1 : [$box yMax]}]
+      lappend outlines [list $x0 $y0 $x1 $y1]
+    } elseif {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend memories [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  # Cells over a memory go below it, to the rows along its pins, because the strip above it
+  # has no rows.
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    lassign [$inst getLocation] x y
+    foreach outline $memories {
+      lassign $outline x0 y0 x1 y1
+      if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} continue
+      $inst setLocation $x [expr {$y0 - 2 * $row_height}]
+      break
     }
   }
   set moved 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
     lassign [$inst getLocation] x y
-    foreach box $outlines {
-      if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
+    foreach outline $outlines {
+      lassign $outline x0 y0 x1 y1
+      if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} continue
       set width [[$inst getMaster] getWidth]
       set moves {}
-      if {[$box xMin] > [$die xMin]} {
-        lappend moves [list [expr {$x - [$box xMin] + $width}] [expr {[$box xMin] - $width}] $y]
+      if {$x0 > [$die xMin]} {
+        lappend moves [list [expr {$x - $x0 + $width}] [expr {$x0 - $width}] $y]
       }
-      if {[$box xMax] < [$die xMax]} {
-        lappend moves [list [expr {[$box xMax] - $x}] [$box xMax] $y]
+      if {$x1 < [$die xMax]} {
+        lappend moves [list [expr {$x1 - $x}] $x1 $y]
       }
-      if {[$box yMin] > [$die yMin]} {
-        lappend moves [list [expr {$y - [$box yMin] + $row_height}] $x [expr {[$box yMin] - $row_height}]]
+      if {$y0 > [$die yMin]} {
+        lappend moves [list [expr {$y - $y0 + $row_height}] $x [expr {$y0 - $row_height}]]
       }
-      if {[$box yMax] < [$die yMax]} {
-        lappend moves [list [expr {[$box yMax] - $y}] $x [$box yMax]]
+      if {$y1 < [$die yMax]} {
+        lappend moves [list [expr {$y1 - $y}] $x $y1]
       }
       lassign [lindex [lsort -integer -index 0 $moves] 0] distance new_x new_y
       $inst setLocation $new_x $new_y
@@ -188,4 +234,149 @@ proc pull_into_spine {} {
     }
   }
   puts "moved $moved cells off the partitions"
+}
+
+# Fence group of a point, or NULL outside every fence
+proc fence_at {x y} {
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return [lindex [$region getGroups] 0]
+      }
+    }
+  }
+  return NULL
+}
+
+# Row segments by their lower edge, each as {x0 x1}
+proc row_segments {} {
+  set segments {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  return $segments
+}
+
+# Move cells from nearby rows into every row stretch without cells that is longer than the
+# limit. The spine must carry cells along every arm, and the placer leaves the rows next to the
+# partitions' edges and the middle of the end fences thin. A cell moves only within its own
+# fence, or outside every fence if it has none, and only where its old row keeps no stretch
+# over the limit. Legalization afterwards settles each moved cell on the nearest free sites.
+proc fill_row_gaps {limit {row_reach 6} {x_reach 60.0}} {
+  set block [ord::get_db_block]
+  set limit_dbu [ord::microns_to_dbu $limit]
+  set spacing [ord::microns_to_dbu [expr {0.75 * $limit}]]
+  set x_reach [ord::microns_to_dbu $x_reach]
+  set row_height [ord::microns_to_dbu 3.78]
+  set site [ord::microns_to_dbu 0.48]
+  set segments [row_segments]
+
+  # cells on each row, by lower edge
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  foreach y [dict keys $rows] {
+    dict set rows $y [lsort -integer -index 0 [dict get $rows $y]]
+  }
+
+  set moved 0
+  set missed 0
+  dict for {y spans} $segments {
+    foreach segment $spans {
+      lassign $segment x0 x1
+      set cells {}
+      if {[dict exists $rows $y]} {
+        foreach cell [dict get $rows $y] {
+          if {[lindex $cell 1] > $x0 && [lindex $cell 0] < $x1} {
+            lappend cells $cell
+          }
+        }
+      }
+
+      # stretches of this segment over the limit
+      set edge $x0
+      set gaps {}
+      foreach cell $cells {
+        if {[lindex $cell 0] - $edge > $limit_dbu} {
+          lappend gaps [list $edge [lindex $cell 0]]
+        }
+        set edge [expr {max($edge, [lindex $cell 1])}]
+      }
+      if {$x1 - $edge > $limit_dbu} {
+        lappend gaps [list $edge $x1]
+      }
+
+      foreach gap $gaps {
+        lassign $gap a b
+        set count [expr {int(ceil(double($b - $a) / $spacing)) - 1}]
+        for {set k 1} {$k <= $count} {incr k} {
+          set target [expr {$a + $k * ($b - $a) / ($count + 1)}]
+          set group [fence_at $target $y]
+          set best {}
+          set best_distance 1e18
+          for {set step -$row_reach} {$step <= $row_reach} {incr step} {
+            if {$step == 0} continue
+            set other [expr {$y + $step * $row_height}]
+            if {![dict exists $rows $other]} continue
+            set list [dict get $rows $other]
+            set index 0
+            foreach cell $list {
+              lassign $cell c0 c1 inst
+              if {abs($c0 - $target) <= $x_reach && ![$inst isFixed] && [$inst getGroup] eq $group} {
+                set distance [expr {abs($c0 - $target) + abs($step) * $row_height}]
+                if {$distance < $best_distance} {
+                  set left [expr {$index > 0 ? [lindex $list [expr {$index - 1}] 1] : -1}]
+                  set right [expr {$index < [llength $list] - 1 ? [lindex $list [expr {$index + 1}] 0] : -1}]
+                  if {$left >= 0 && $right >= 0 && $right - $left <= $limit_dbu} {
+                    set best [list $other $index $inst [expr {$c1 - $c0}]]
+                    set best_distance $distance
+                  }
+                }
+              }
+              incr index
+            }
+          }
+          if {$best eq ""} {
+            incr missed
+            continue
+          }
+
+          # move the cell and keep both row lists in order
+          lassign $best other index inst width
+          set new_x [expr {(($target - $width / 2) / $site) * $site}]
+          $inst setLocation $new_x $y
+          dict set rows $other [lreplace [dict get $rows $other] $index $index]
+          set list [expr {[dict exists $rows $y] ? [dict get $rows $y] : {}}]
+          lappend list [list $new_x [expr {$new_x + $width}] $inst]
+          dict set rows $y [lsort -integer -index 0 $list]
+          incr moved
+        }
+      }
+    }
+  }
+  puts "moved $moved cells into row stretches, $missed places found no cell"
+  return $moved
+}
+
+# Drop the fences once the placement is legal. They place the units, but the legalizer's
+# group mode gave up (DPL-0017) on registers of a full fence once the tree's buffers joined
+# it, and every later cell is placed beside its net anyway.
+proc drop_fences {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    incr count
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+  puts "dropped $count fences"
 }

@@ -1,0 +1,48 @@
+# Top level timing repair after the clock tree
+
+source flow/tdu/setup.tcl
+source flow/tdu/units.tcl
+source flow/tdu/clock.tcl
+
+open_top_stage $build_dir/cts.odb
+set ::clock_tree_built 1
+read_constraints $sdc_files $report_dir/clock_repair_sdc.log
+free_test_inputs {scan_en test_mode} clk 0.30
+constrain_partition_resets
+set_dont_touch [get_nets {clk clk_taps}]
+estimate_parasitics -placement
+annotate_pre_routes
+
+# repair slew, load and fanout of the cells that the tree moved
+repair_design
+
+# repair setup in functional mode, because the freed test inputs only matter in shift
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+annotate_pre_routes
+repair_timing -setup -setup_margin 0.05
+free_test_inputs {scan_en test_mode} clk 0.30
+
+# Repair hold with the test inputs free, so that shift paths are repaired too. Both corners are
+# loaded, and the fast one binds.
+estimate_parasitics -placement
+annotate_pre_routes
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+
+# bring new cells into the spine and their fences
+pull_into_spine
+join_regions
+global_connect
+detailed_placement -max_displacement {2000 400}
+check_placement_with_tree
+
+# check constraints, macros and supplies
+estimate_parasitics -placement
+annotate_pre_routes
+check_stage $report_dir 1
+report_stage_timing $report_dir clock_repair
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_stage_timing $report_dir clock_repair_func
+report_hold_timing $report_dir clock_repair_func
+
+write_stage $build_dir/clock_repair.odb

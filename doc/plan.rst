@@ -313,7 +313,22 @@ holds about 567,000 um² of cells and macros, so about 266,000 um² of cells
 fill the area outside the banks at about 37%. The die adds 21 sites
 (10.08 um) and 3 rows (11.34 um) on each side, 1,027.20 x 1,028.16 um. After
 placement (run ``tdu_rx_place_4``) cells and macros take 580,847 um², 57.4%
-of the core.
+of the core, and after the tree, hold repair and routing 59.5% (run
+``tdu_rx_eco_2``).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the register port's level handshake (review finding
+DR-12). From here an RTL change needs a reason from a report, a review or a
+failing test. The partition's RTL has not changed since run
+``tdu_rx_synth_2``, so its outline is fixed by the derivation above: a core of
+1,007.04 x 1,005.48 um at 56% of the measured cell and macro area, in a die of
+1,027.20 x 1,028.16 um. The top's outline is not fixed yet, because the
+outline below is sized for cell area and does not route (run
+``tdu_route_2``). A known failing test stands against the frozen RTL: the
+gate-level runs from random and all-ones starts (``tdu_rx:gatesim`` in
+``signoff/pending``).
 
 The spine's synthesis (run ``tdu_synth_1``) gave 12,968 cells without buffers
 and ties and 213,632 um². The arms are sized for the spine's cells after the

@@ -61,6 +61,7 @@ miss stands in `signoff/pending` with its figure.
 - Gate-level runs of the partition fail from random and all-ones starts. The RTL bench built
   with random initial values fails the same way, so the cause is in a register without reset
   or in the bench's first checks, not in the layout.
+- The top's scan stitcher leaves nets named `scan_out[0..3]` on their old drivers, which the written netlist shorts to the ports (seen by the scan shift simulation).
 - The top's plain channels (DR-9), timing-driven placement at the top (it stops the session
   with RSZ-2008), and the stricter antenna deck on a top GDS.
 - Mutant survivors that change no pin value are listed in `doc/verification.rst`.

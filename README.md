@@ -59,8 +59,9 @@ miss stands in `signoff/pending` with its figure.
 - Skew over the top's registers, from the two `tdu_peak` clock gates whose registers spread
   over three arms.
 - Gate-level runs of the partition fail from random and all-ones starts. The RTL bench built
-  with random initial values fails the same way, so the cause is in a register without reset
-  or in the bench's first checks, not in the layout.
+  with random initial values fails the same way, while the partition's own `eq_valid` rises
+  normally in that run, so the cause lies between the partition's pins and the bench's count
+  (the top's egress or the bench's checker after its first report), not in the layout.
 - The top's scan stitcher leaves nets named `scan_out[0..3]` on their old drivers, which the written netlist shorts to the ports (seen by the scan shift simulation).
 - The top's plain channels (DR-9), timing-driven placement at the top (it stops the session
   with RSZ-2008), and the stricter antenna deck on a top GDS.

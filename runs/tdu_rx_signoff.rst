@@ -155,3 +155,21 @@ DRC ran without the density rules, since the partition has no metal fill of its 
 DRC and LVS take the SRAM as the kit's black box. The stricter copy of the kit's antenna deck
 was not run on the partition. The 97 diodes on the input pins are meant for the top, where the
 partition's pins meet the top's wires, so they can only be judged on the top's GDS.
+
+Gate-level runs
+---------------
+
+gatesim fails on ``synth.v`` and on the final netlist from seeds 1 and 2 and from all ones,
+and passes from seed 3:
+
+.. code-block:: text
+
+   ERROR cycle 0: stream 0: eq_valid 1, I -1, Q -1 fits none of 1 settings; ...
+   case workload: 6676 cycles, output samples per stream 0 0 0 0
+   ERROR cycle 15085: samples_per_kcycle is 0, at least 1000 required
+
+The RTL bench, built as sign-off builds it and run with ``+verilator+rand+reset+1``, fails the
+same way, so the layout is not the cause. A probe of ``u_rx0`` in that RTL run showed its
+``eq_valid`` rising once samples arrive (from about 66 us on) and staying high, so the miss
+lies between the partition's pins and the bench's count, in the top's egress or in the
+bench's checker after its first report. That has not been diagnosed further.

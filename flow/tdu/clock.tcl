@@ -227,17 +227,6 @@ proc spread {values} {
   return [list [expr {$sum / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-# Hold slack and worst paths at the fast corner
-proc report_hold_timing {dir stage} {
-  set wns [sta::worst_slack -min -corner fast]
-  set tns [sta::total_negative_slack -min -corner fast]
-  set text [format "stage %s corner fast\nhold wns %.3f ns\nhold tns %.3f ns\n" $stage $wns $tns]
-  write_report $dir/${stage}_hold_slack.txt $text
-  puts -nonewline $text
-  report_checks -scenes fast -path_delay min -group_path_count 20 -endpoint_path_count 1 \
-    -fields {slew cap fanout} -digits 3 > $dir/${stage}_hold.txt
-}
-
 # The legalizer's check counts the pre-routes' Metal1 via shapes on the tree cells as blocked
 # layers, so it runs with the two nets ordinary for the moment. Every other cell is checked.
 proc check_placement_with_tree {} {

@@ -43,6 +43,6 @@ check_stage $report_dir 1
 report_stage_timing $report_dir clock_repair
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_stage_timing $report_dir clock_repair_func
-report_hold_timing $report_dir clock_repair_func
+report_hold $report_dir clock_repair_func
 
 write_stage $build_dir/clock_repair.odb

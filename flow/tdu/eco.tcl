@@ -19,7 +19,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_stage_timing $report_dir eco_before
 set setup [sta::worst_slack -max -corner slow]
 free_test_inputs {scan_en test_mode} clk 0.30
-report_hold_timing $report_dir eco_before
+report_hold $report_dir eco_before
 set hold [sta::worst_slack -min -corner fast]
 puts [format "routed setup %.3f ns, hold %.3f ns" $setup $hold]
 
@@ -57,7 +57,7 @@ if {$repair && ($setup < 0.0 || $hold < 0.0)} {
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 }
 report_stage_timing $report_dir eco
-report_hold_timing $report_dir eco
+report_hold $report_dir eco
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_stage_timing $report_dir eco_func
 write_stage $build_dir/eco.odb

@@ -65,7 +65,7 @@ global_route -congestion_iterations 5 -allow_congestion \
 estimate_parasitics -global_routing
 annotate_pre_routes
 report_stage_timing $report_dir global_route
-report_hold_timing $report_dir global_route
+report_hold $report_dir global_route
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_stage_timing $report_dir global_route_func
 

@@ -35,11 +35,15 @@ from a report, a review or a failing test. The partition's outline is fixed at 1
 | Partition insertion | | 1.608 ns slow, 0.667 ns fast | `tdu_rx_signoff_3` |
 | Partition DRC, LVS, routing, antenna, IR | clean, 1.5% drop | 0 markers, LVS clean, 0 router violations, 0.04% drop | `tdu_rx_signoff_3` |
 | Partition utilization | 56% | 56.0% at floorplan, 59.5% routed (own check passes within 55.8 to 60.5%) | `tdu_rx_eco_2` |
-| Hold buffers under 8% of cell area | | partition 2.32%, top 1.64% (global route), block 2.18% | `tdu_rx_eco_2`, `tdu_route_2` |
+| Hold buffers under 8% of cell area | | partition 2.32%, top 1.64% (global route), block 2.18%; open until the top is routed | `tdu_rx_eco_2`, `tdu_route_2`, 200d938 |
 | Main clock 120 MHz, slow corner, flat | met after routing | not met: the top does not route (global route overflow 54,335, setup -4.722 ns at global route) | `tdu_route_2`, 200d938 |
 | Insertion 5.1 ns | | 3.55 ns at the top before routing, 4.635 ns flat on global-route estimates | `tdu_cts_1`, `tdu_route_2` |
 | Skew over every register | at most 0.6 ns | not met: 0.74 ns at the top before routing, 1.991 ns flat on global-route estimates | `tdu_cts_1`, `tdu_route_2` |
-| Tap spread | at most 60 ps | 0 ps before routing (estimate) | `tdu_cts_1` |
+| Tap spread | at most 60 ps | 0 ps before routing and at global route (estimates without the last H-tree net); open | `tdu_cts_1`, `tdu_route_2` |
+| Flat timing, both levels extracted | met | not run on a routed top; setup -4.486 ns and hold -0.918 ns (fast) on the top's global-route estimates | `tdu_route_2`, 200d938 |
+| Scan shift through every chain | every chain shifts | partition passes on its final netlist (472 to 473 flops a chain); top fails on its placed netlist (stitcher net short) | `make scan-shift`, e293433 |
+| TopMetal2 spacing | 5 um beside wide lines | passes on the top's global-route DEF (closest 20 um); no top GDS | `tdu_route_2` |
+| Partition gate-level runs | every run from every start | fail from random and all-ones starts (22 items) | `tdu_rx_signoff_3`, b4ae76d |
 | Plain channels at the top | at most 30 um | not met: 30 stretches over 30 um, the longest 71.04 um | `tdu_route_2` |
 | `samples_per_kcycle` | at least 1,000 | 1,000 | `signoff run signoff/tdu.toml --only design,bench`, 6b58cdd |
 | `solve_cycles` | at most 700 | 206 | the same run |

@@ -21,6 +21,49 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 annotate_pre_routes
 repair_timing -setup -setup_margin 0.05
+
+# Take out chains of four or more rebuffer cells in a row and repair again without new buffers.
+# Setup repair strung up to 17 sg13g2_buf_1 on one tdu_peak path and then left it 1.05 ns short
+# at global route (run tdu_global_route_3).
+proc rebuffer_chains {length} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
+      }
+    }
+    if {[string match rebuffer* $driver]} continue
+    set chain [list [$inst getName]]
+    set current $inst
+    while 1 {
+      set loads {}
+      foreach iterm [[[$current findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [$iterm getInst]
+        }
+      }
+      if {[llength $loads] != 1 || ![string match rebuffer* [[lindex $loads 0] getName]]} break
+      set current [lindex $loads 0]
+      lappend chain [$current getName]
+    }
+    if {[llength $chain] >= $length} {
+      lappend names {*}$chain
+    }
+  }
+  return $names
+}
+set chained [rebuffer_chains 4]
+puts "[llength $chained] buffers in rebuffer chains"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  annotate_pre_routes
+  repair_timing -setup -setup_margin 0.05 -skip_buffering
+}
 free_test_inputs {scan_en test_mode} clk 0.30
 
 # Repair hold with the test inputs free, so that shift paths are repaired too. Both corners are

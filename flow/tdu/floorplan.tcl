@@ -47,24 +47,33 @@ dict for {master inst} $memories {
   set memory_area [expr {$memory_area + [inst_area $inst]}]
 }
 
-# Size the arms for the spine's cells and memories at 50% density once repair, ties and the
-# tree have added about a tenth to the cells. The horizontal arm is an odd number of rows, so
-# that its middle, where the H-tree's Metal5 run lies, falls between two rails and clear of the
-# grid's via stacks there. The vertical arm is wider by twice the partitions' excess of height over width, so that the
-# die stays square, and is cut down to whole sites, so that the east partitions' pins stay on
-# the tracks.
+# Size the arms for the wires that run along them, because every partition pin and every wire
+# between the spine's units lies in the arms. In an outline sized for cell area at 50%, the
+# busiest cut of the east arm was crossed by 752 nets and global routing overflowed by 54,335
+# (run tdu_route_2). Each of those nets needs a horizontal track on Metal3 or Metal5, and
+# about half the tracks are left once the cells' own wiring and the grid are in. The arm is
+# also at least tall enough for the spine's cells and memories at 50% density once repair,
+# ties and the tree have added about a tenth to the cells. The horizontal arm is an odd
+# number of rows, so that its middle, where the H-tree's Metal5 run lies, falls between two
+# rails and clear of the grid's via stacks there. The vertical arm is wider by twice the
+# partitions' excess of height over width, so that the die stays square, and is cut down to
+# an even number of sites, so that the east partitions' pins stay on the tracks and the hub,
+# midway between the clock pins, falls on a site.
 set density 0.50
 set growth 1.10
 set row_height 3.78
 set site_width 0.48
 set needed [expr {($spine_cells * $growth + $memory_area) / $density}]
+set crossing_nets 752
+set free_tracks 0.50
+set wire_height [expr {$crossing_nets * 0.42 / 2 / $free_tracks}]
 set rows 20
 while 1 {
   set arm_height [expr {$rows * $row_height}]
-  set arm_width [expr {floor(($arm_height + 2 * ($rx_height - $rx_width)) / $site_width) * $site_width}]
+  set arm_width [expr {floor(($arm_height + 2 * ($rx_height - $rx_width)) / (2 * $site_width)) * 2 * $site_width}]
   set die [expr {2 * $rx_height + $arm_height}]
   set spine [expr {$die * ($arm_height + $arm_width) - $arm_height * $arm_width}]
-  if {$spine >= $needed && $rows % 2} break
+  if {$spine >= $needed && $arm_height >= $wire_height && $rows % 2} break
   incr rows
 }
 puts [format "spine cells %.0f um2, memories %.0f um2, spine %.0f um2 needed" \
@@ -124,29 +133,30 @@ foreach inst [list $pilot $collect] {
 cut_rows -halo_width_x $memory_gap -halo_width_y $row_height
 
 # units and the region that holds each
-# tdu_peak is too large for one arm at the target density. It stays free in the west arm, the
-# hub, the north arm and the east arm between the collector and the egress registers, which no
-# fence covers, together with tdu_pilot, tdu_seq and the reset synchronizer. Its delay registers go south with tdu_solve and tdu_regs, which read all 256
-# bits of them, so that only the narrow write port crosses the hub.
+# tdu_peak, the largest unit, stays free in the west arm, the hub, the north arm and the east
+# arm below the collector, which no fence covers, together with tdu_pilot, tdu_seq and the
+# reset synchronizer, so that every arm carries cells over its whole length. Its delay
+# registers go south with tdu_solve and tdu_regs, which read all 256 bits of them, so that
+# only the narrow write port crosses the hub.
 set units {u_ingress u_egress u_pilot u_collect u_peak u_solve u_regs u_seq u_reset_sync}
 set patterns {tau_matrix* delay}
 set owner [assign_units $units [unit_nets rtl/tdu.sv] $patterns]
 
 # Size the end regions for their registers at the target density, and the collector's region
-# for its cells and its memory at 40%. The collector's cells grew by a third in repair, and at
-# 72% in the rows under the memory the legalizer gave up on them (DPL-0017), so the region
-# goes on past the memory. Its cells keep to the memory's pins, so that strip relies on the
-# row-gap filling after placement.
+# for its cells at 40% in a strip under its memory, as wide as the memory and its halo. At 72%
+# there the legalizer gave up on its cells (DPL-0017, run tdu_place_4). The rest of the arm
+# under the strip stays free for tdu_peak, which reads the memory.
 set areas [unit_areas $owner]
 set collect_width [micron [[$collect getMaster] getWidth]]
-set collect_free [expr {[dict get $areas u_collect] * $growth / 0.40 - ($arm_height - $memory_height - $memory_drop - $row_height) * $collect_width}]
-set collect_end [expr {$collect_x + $collect_width + $memory_gap + max(0.0, ceil($collect_free / $arm_height / $site_width) * $site_width)}]
+set collect_end [expr {$collect_x + $collect_width + $memory_gap}]
+set collect_rows [expr {int(ceil([dict get $areas u_collect] * $growth / 0.40 / ($collect_end - $east_end) / $row_height))}]
+set collect_bottom [expr {$north_end - $memory_drop - ceil($memory_height / $row_height) * $row_height - ($collect_rows + 1) * $row_height}]
 set ingress_length [expr {max(40.0, ceil([dict get $areas u_ingress] * $growth / ($density * $arm_height) / $site_width) * $site_width)}]
 set egress_length [expr {max(40.0, ceil([dict get $areas u_egress] * $growth / ($density * $arm_height) / $site_width) * $site_width)}]
 set regions [dict create \
   ingress [list {u_ingress} [list [list 0 $south_end $ingress_length $north_end]]] \
   south   [list {u_regs u_solve delay} [list [list $west_end 0 $east_end $south_end]]] \
-  collect [list {u_collect} [list [list $east_end $south_end $collect_end $north_end]]] \
+  collect [list {u_collect} [list [list $east_end $collect_bottom $collect_end $north_end]]] \
   egress  [list {u_egress} [list [list [expr {$die - $egress_length}] $south_end $die $north_end]]]]
 
 # Make each region a fence and put its units' cells in it.

@@ -15,13 +15,9 @@ pull_into_spine
 join_regions
 detailed_placement
 
-# Fill the row stretches that the placer left without cells, with a margin under the 30 um
-# limit for the later repair and legalization. Each round reaches farther, for the middle of
-# the egress fence, where the placer leaves several rows nearly empty.
-foreach reach {6 12 20 30 40 40} {
-  if {[fill_row_gaps 26.0 $reach] == 0} break
-  detailed_placement
-}
+# Row stretches are left as placed. Filling them moved cells up to 40 rows and took setup from
+# -0.21 to -2.53 ns in arms sized for routing (run tdu_place_5), and over 2,000 stretches still
+# found no cell.
 optimize_mirroring
 check_placement -verbose
 

@@ -117,6 +117,12 @@ proc stitch_chain {chain units start_net port enable_net} {
     }
   }
   move_port $port $previous
+
+  # Rename the partition's chain end if it still carries the port's name, because
+  # write_verilog writes such a net as the port's bit and shorts it to the new driver.
+  if {[$start_net getName] eq $port} {
+    $start_net rename "[string map {[ _ ] {}} $port]_partition"
+  }
   return [format "chain %d length %d first %s last %s\n" $chain [llength $registers] \
     [[lindex $registers 0] getName] [[lindex $registers end] getName]]
 }

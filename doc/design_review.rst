@@ -6,8 +6,10 @@ concrete cases through it: area and pin counts against the floorplan, budgets
 across boundaries and corners, the clock and power plans, and the design's
 own hazards. Each row gives one failing case, its severity, the fix made in
 the plan and the test or run that covers it. DR-1 to DR-9 come from that
-review, DR-10 and DR-11 from deriving the plan's sizes and budgets, and DR-12
-to DR-16 from a second reading of the plan against the requirements. The
+review, DR-10 and DR-11 from deriving the plan's sizes and budgets, DR-12
+to DR-16 from a second reading of the plan against the requirements, and
+DR-17 to DR-22 from a review of the top outline that was derived again from
+routing demand. The
 fixes describe the design as built through placement. Testbench runs are
 selected with ``+test=NAME`` in ``tb/tdu_tb.sv``, and the four-state
 simulation runs with ``make fourstate``. Neither has a run record yet. Checks
@@ -180,6 +182,59 @@ marked "not yet run" need the clock tree or the routed layout.
      - Testbench run ``collide`` (strobes in the cycles around the end of
        the hold-off, words 0 and 1 rewritten while idle and just after a
        reset, correlations read back)
+   * - DR-17
+     - high
+     - The arm width rests on 752 nets counted across the east arm of the
+       evenly spread placement, which has since been replaced. Counted on the
+       packed placement with the 256x48's Metal3 blockage taken off, the
+       busiest cuts carry 328 and 423 nets, which asks for about 236 um.
+     - A 63-row outline (238.14 um arms, die 2,294.46 um) was placed and
+       routed globally with the same settings. It overflowed by 165 against
+       23, and skew over every register rose to 0.614 ns against 0.6 ns, so
+       the 321.30 um arms stay and the plan states where the count came from.
+     - Runs ``tdu_global_route_5`` and ``tdu_global_route_6``
+   * - DR-18
+     - high
+     - At this fill the channel rule fails. The spine holds about 250,000
+       um² of cells and 98,977 um² of SRAM in 1,427,000 um², so packed at
+       56% over 60% of the spine has no cells. The south arm alone keeps
+       about 101,000 um² empty between ``u_rx2`` and ``u_rx3``.
+     - None that routes: the 43-row outline that the cells could fill
+       overflowed by 54,335 (run ``tdu_route_2``), and spreading the cells
+       over the wide arms still left over 2,000 empty stretches while
+       costing 0.9 ns of setup. The rule stays open.
+     - Own check ``channels`` on the final top, listed in
+       ``signoff/pending``
+   * - DR-19
+     - medium
+     - The horizontal tracks of Metal3 and Metal5 were taken at the
+       platform's 0.48 um pitch, which would give 361 um arms.
+     - No change. The floorplan lays Metal1 to Metal5 tracks at 0.42 um in
+       y and 0.48 um in x on the cells' grid (``make_tracks`` in the top's
+       floorplan script), so 0.42 um is the pitch the routers use.
+     - Tracks of the top's DEF
+   * - DR-20
+     - medium
+     - The pins of ``u_rx0`` and ``u_rx1`` above the SRAMs are reached only
+       through the 7.64 um between the memories and the partitions, or
+       across the memories on Metal5 and TopMetal1.
+     - No change. The routed top has no marker there (run ``tdu_route_4``,
+       every marker at the south pins).
+     - Routing check of the top's sign-off run
+   * - DR-21
+     - medium
+     - The collector's strip covers the middle of the east arm, where leaf
+       buffers of the H-tree would have to stand beside the clock pins.
+     - The H-tree has no leaf buffers. One buffer at the hub drives the
+       four branches, and the Metal5 run and the TopMetal1 legs need no
+       rows. The plan now describes the tree as built.
+     - Tap arrivals of runs ``tdu_cts_3`` and later (``tap_spread``)
+   * - DR-22
+     - low
+     - Coordinates in the plan still came from the 2,218.86 um die (the
+       clock pin of ``u_rx1``, the sample pins of the east partitions).
+     - The plan now gives the coordinates of the 2,377.62 um die.
+     - This document and the plan
 
 These were also worked through without a failing case: the accumulator
 width, the tag and bank size for ``LAGS`` up to 8, the register-map size, the

@@ -82,19 +82,20 @@ East    ``ring_in_*`` from the inner corner, then ``rst_n``,            53
         ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 ======  ==============================================================  =====
 
-The top is a square die of 2,218.86 um (run ``tdu_place_4``). ``u_rx0`` is
-north-west (R0), ``u_rx1`` north-east (MY), ``u_rx2`` south-west (MX) and
-``u_rx3`` south-east (R180), so that every partition's two pin edges face the
-cross. The horizontal arm is 162.54 um (43 rows) and the vertical arm
-164.16 um. The odd row count puts the middle of the horizontal arm between two
-rails, where the clock's Metal5 run lies. The specification limits plain
-channels between partitions to 30 um, so every arm must carry cells over its
-whole length. The placed top does not meet this yet (see DR-9 in *Marmoset-TDU
-design review*).
+The top is a square die of 2,377.62 um. ``u_rx0`` is north-west (R0),
+``u_rx1`` north-east (MY), ``u_rx2`` south-west (MX) and ``u_rx3`` south-east
+(R180), so that every partition's two pin edges face the cross. The horizontal
+arm is 321.30 um (85 rows) and the vertical arm 322.56 um. The arms are sized
+for the wires that run along them, not for the spine's cells (see *Partition
+area, die and arms*), so the spine is about a quarter full. The odd row count
+puts the middle of the horizontal arm between two rails, where the clock's
+Metal5 run lies. The specification limits plain channels between partitions to
+30 um. Every arm carries cells, but at this fill the rows keep empty stretches
+over 30 um (see DR-9 in *Marmoset-TDU design review*).
 
 Both SRAMs lie against the hub along the north side of the horizontal arm, in
 R0 with their pins facing south. The pilot SRAM is in the west arm at
-(786.66, 1,075.62) um and the 256x48 in the east arm at (1,199.46, 1,075.62)
+(786.66, 1,223.04) um and the 256x48 in the east arm at (1,354.02, 1,223.04)
 um, under the ring's last hop from ``u_rx1``. Each fence is one rectangle and
 excludes every other cell.
 
@@ -105,16 +106,20 @@ West arm    ``tdu_ingress`` fenced at the west end, the 256x16 pilot SRAM
             against the hub
 South arm   ``tdu_regs``, ``tdu_solve`` and the delay registers of
             ``tdu_peak``, fenced over the whole arm
-East arm    The 256x48 SRAM at the hub with ``tdu_collect`` fenced around it,
-            ``tdu_egress`` fenced at the east end
+East arm    The 256x48 SRAM at the hub with ``tdu_collect`` fenced in a strip
+            under it, ``tdu_egress`` fenced at the east end
 Unfenced    ``tdu_peak``, ``tdu_pilot``, ``tdu_seq`` and the reset
-            synchronizer, in the rest of the west arm, the hub, the north arm
-            and the middle of the east arm
+            synchronizer, in the rest of the arms and the hub
 ==========  ===================================================================
 
 The delay registers of ``tdu_peak`` sit with ``tdu_solve`` and ``tdu_regs``
 because both read all 256 bits of them, so only the narrow write port crosses
-the hub. Fence sizes follow the units' cell area at 50% density.
+the hub. Fence sizes follow the units' cell area at 50% density, and the
+collector's strip its cells at 40%. The global placer packs every unit at the
+partition's density of 56% rather than spreading it over the arms. Spread
+evenly over arms a quarter full, ``tdu_peak``'s squarers ran from the east end
+back to the hub and setup missed by 0.91 ns at global route (run
+``tdu_global_route_4``), against 0.62 ns packed (run ``tdu_global_route_5``).
 
 The ring runs from ``tdu_seq`` through ``u_rx0``, ``u_rx2``, ``u_rx3`` and
 ``u_rx1`` to ``tdu_collect``. Ring output pins are on the partition edge that
@@ -141,20 +146,21 @@ to the partitions' register latency (tap arrival plus partition insertion).
 ``reg_clk`` has its own small tree from its south pin to ``tdu_regs``.
 
 No tree buffer is placed over an SRAM. The SRAM views obstruct Metal1 to
-Metal4 only, so the Metal5 run and the legs can pass over both SRAMs. The
-root buffer sits on the trunk at the south edge of the hub, and the branches
-split without a buffer. Each leaf buffer is meant to sit beside its
-partition's clock pin, in the same place at all four. Note that the 256x48
-covers the arm under the clock pin of ``u_rx1`` (x = 1,594 um), so no row
-lies beside that pin, and the leaf places must still be chosen so that the
-four branches stay equal.
+Metal4 only. The root buffer (``clk_root``, ``sg13g2_buf_16``) sits on the
+trunk at the south edge of the hub, and one H-tree buffer (``clk_htree``,
+``sg13g2_buf_16``) at the hub drives all four branches without further
+buffers: 560.16 um of Metal5 along the middle of the horizontal arm to each
+side, then a TopMetal1 leg of 158.15 um up or down to each partition's clock
+pin (x = 628.32 and 1,748.64 um). The trunk is 1,028.85 um of TopMetal1. The
+script stops if a Metal5 supply shape comes within 0.6 um of the run.
 
-The spine's TopMetal1 stripes keep 10.38 um from the trunk and the four leg
-lines (run ``tdu_place_2``). Over the SRAMs the spine has Metal5 supply stripes
-(2.2 um every 25.2 um) along the arm, so the Metal5 run keeps to a track
-between two of them there. The SRAM clock pins are balanced with the
-registers, and the SRAMs' input hold is met with delay cells. No clock tree
-has been built yet, so the budget below is the plan's.
+The spine's registers hang on the stock tree builder's trees, one under the
+spine root and one under each of the 14 clock gates. Each gate is moved to the
+centre of its registers first, and each early entry (gate, memory or register
+tree) then gets ``sg13g2_buf_4`` delay buffers ahead of it until its mean
+arrival meets the latest entry or the partitions' register latency. The SRAM
+clock pins are balanced with the registers in this way, and the SRAMs' input
+hold is met with delay cells.
 
 =======================================================  ======================
 Clock budget at the slow corner                          Plan
@@ -324,27 +330,36 @@ DR-12). From here an RTL change needs a reason from a report, a review or a
 failing test. The partition's RTL has not changed since run
 ``tdu_rx_synth_2``, so its outline is fixed by the derivation above: a core of
 1,007.04 x 1,005.48 um at 56% of the measured cell and macro area, in a die of
-1,027.20 x 1,028.16 um. The top's outline is not fixed yet, because the
-outline below is sized for cell area and does not route (run
-``tdu_route_2``). A known failing test stands against the frozen RTL: the
+1,027.20 x 1,028.16 um. The top's outline is fixed at 2,377.62 x 2,377.62 um, with arms derived from
+the wires that run along them (below). A known failing test stands against the frozen RTL: the
 gate-level runs from random and all-ones starts (``tdu_rx:gatesim`` in
 ``signoff/pending``).
 
 The spine's synthesis (run ``tdu_synth_1``) gave 12,968 cells without buffers
-and ties and 213,632 um². The arms are sized for the spine's cells after the
-scan swap, with a tenth added for repair and the tree, and for the two top
-SRAMs (98,977 um²), at 50% density. The horizontal arm grows a row at a time,
-and 43 rows (162.54 um) is the first count that covers them after the
-synthesis of the current register port. With the vertical arm at 164.16 um
-the die is 2 x 1,028.16 + 162.54 = 2,218.86 um (run ``tdu_place_4``).
+and ties and 213,632 um². Sized for the spine's cells after the scan swap, with
+a tenth added for repair and the tree, and for the two top SRAMs (98,977 um²)
+at 50% density, the horizontal arm would be 43 rows (162.54 um) and the die
+2,218.86 um (run ``tdu_place_4``). That outline does not route. Global routing
+overflowed by 54,335 and the first detailed pass ended with 146,999 violations
+(run ``tdu_route_2``), because every partition pin enters through the arms and
+the arms hold the spine's wires as well. The routed wires detoured over the
+partitions, where the router has no tracks.
 
-This outline is sized for cell area alone, and it does not route. Global
-routing of run ``tdu_route_2`` overflowed by 54,335, and its first detailed
-pass ended with 146,999 violations, because every partition pin enters through
-the arms and the arms hold the spine's wires as well. The top's outline is
-therefore not fixed yet. It must be derived again from the routing demand of
-the arms, with wider arms or with top-level wires allowed over the partitions
-on TopMetal1.
+The arms are therefore sized for their wires. In the placed top of run
+``tdu_route_2``, 752 nets had pins on both sides of the busiest cut of the east
+arm, just east of the 256x48. Each needs a horizontal track on Metal3 or Metal5
+(two tracks every 0.42 um), and about half of the tracks are free once the
+cells' own wiring and the grid are in, so the arm must be at least
+752 x 0.42 / 2 / 0.5 = 316 um. The next odd row count is 85 rows, 321.30 um.
+The vertical arm is 322.56 um, the horizontal arm plus twice the partitions'
+excess of height over width, cut to an even number of sites so that the hub
+falls on a site. The die is 2 x 1,028.16 + 321.30 = 2,377.62 um. Global routing
+of this outline overflows by 23 on 176,701 units of demand, 14.8% of the
+resources (run ``tdu_global_route_5``).
+
+The top's outline is fixed at RTL freeze by this derivation. The 752 nets are
+a measured figure of a placement that no longer exists, and the margin is
+carried by the 50% share of free tracks.
 
 The east arm was first meant to hold ``tdu_peak`` beside the 256x48. By the
 synthesized areas (``tdu_peak`` alone is 110,096 um² after the scan swap),
@@ -405,7 +420,7 @@ from the mean clock arrival at the partition's registers, as in sign-off
 timing. The far register's clock is taken within 0.21 ns of that mean (0.15 ns
 spine to partition, 0.06 ns between taps). The longest route runs from the
 ingress fence at the west end (x below 94 um) to the sample pins of ``u_rx1``
-and ``u_rx3`` (x about 1,810 to 1,930 um), about 1.9 mm or 1.0 ns (estimate).
+and ``u_rx3`` (x about 1,969 to 2,089 um), about 2.1 mm or 1.1 ns (estimate).
 Both late budgets are 30% of the period, and one set serves all four
 placements. In shift mode the late budgets are 30% of the 40 ns period and
 the early budgets are unchanged.

@@ -30,3 +30,15 @@ tdu_global_route_1,tdu,global route (stopped),-13.361,,-4.461,174226,,,,tdu_rout
 tdu_global_route_2,tdu,global route,-4.722,-236.202,-0.915,54335,,,,tdu_route.rst
 tdu_route_1,tdu,detailed route (stopped),,,,,25916,,,tdu_route.rst
 tdu_route_2,tdu,detailed route (first pass),,,,,146999,,,tdu_route.rst
+tdu_place_5,tdu,placement (arms 321.30 um, spread evenly),-2.528,-188.066,,,,253784,,tdu_outline.rst
+tdu_cts_2,tdu,clock tree,,,,,,,,tdu_outline.rst
+tdu_global_route_3,tdu,global route,-1.051,-52.345,0.002,28,,,,tdu_outline.rst
+tdu_global_route_4,tdu,global route (rebuffer chains removed),-0.909,-43.366,0.002,17,,,,tdu_outline.rst
+tdu_route_3,tdu,detailed route of tdu_global_route_4,,,,,62,,,tdu_outline.rst
+tdu_place_6,tdu,placement (packed at 56%),-0.043,-0.104,,,,248903,,tdu_outline.rst
+tdu_cts_3,tdu,clock tree,,,,,,,,tdu_outline.rst
+tdu_clock_repair_2,tdu,clock tree repair,0.049,0.000,0.050,,,,,tdu_outline.rst
+tdu_global_route_5,tdu,global route,-0.619,-17.524,0.017,23,,282538,,tdu_outline.rst
+tdu_route_4,tdu,detailed route of tdu_global_route_5,2.064,,-0.212,,50,,,tdu_outline.rst
+tdu_eco_1,tdu,ECO (stopped on GRT-0116),,,,,,,,tdu_outline.rst
+tdu_global_route_6,tdu,global route (trial: arms 238.14 um),-0.691,-25.206,-0.025,165,,,,tdu_outline.rst

@@ -51,7 +51,9 @@ if {$repair && ($setup < 0.0 || $hold < 0.0)} {
   puts "eco changed $changed cells"
   detailed_placement -max_displacement {2000 400}
   global_connect
-  global_route -end_incremental
+  # The outline's few global overflows stay in the guides, so the incremental pass must not
+  # stop on them (GRT-0116). Detailed routing settles them.
+  global_route -end_incremental -allow_congestion
   detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
   puts "router violations [detailed_route_num_drvs]"
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules

@@ -201,7 +201,9 @@ dict for {region count} $counts {
 write_report $report_dir/spine.txt $text
 puts -nonewline $text
 
-# pin rows, one pin name a step
+# Pin rows, one pin name a step. The south pins are as wide as a Metal2 wire, because with
+# 0.3 um pins the router's Via2 pad just above each pin's end left a 0.115 um notch against
+# the pin, 25 spacing markers in run tdu_route_4.
 proc place_pin_row {names edge start step layer} {
   global die
   set position $start
@@ -217,7 +219,7 @@ proc place_pin_row {names edge start step layer} {
       }
       south {
         place_pin -pin_name $name -layer $layer -location [list $position 0] \
-          -pin_size {0.3 1.0} -force_to_die_boundary
+          -pin_size {0.2 1.0} -force_to_die_boundary
       }
     }
     set position [expr {$position + $step}]

@@ -1,0 +1,103 @@
+Top outline from routing demand
+===============================
+
+These runs replace the top's outline, which was sized for cell area and did not route (run
+``tdu_route_2``, see ``tdu_route.rst``), with one sized for the wires that run along the arms.
+Every run starts from the netlist of the level handshake and the partition's final views
+(``build/tdu_rx/views``). Setup is at the slow corner in functional mode, hold at the fast
+corner, both with 5% OCV. Global-route figures use the router's estimates, routed figures the
+kit's extraction rules.
+
+Cause
+-----
+
+In the 43-row outline, 564 nets were routed over the partitions, where the router has no
+tracks, because the arms were full. Counting the nets whose pins lie on both sides of a cut
+through an arm gave 752 across the east arm just east of the 256x48 and 528 across the
+memory itself. Only Metal3 and Metal5 run along the horizontal arm, two tracks every 0.42 um,
+so a 162.54 um arm holds about 770 tracks, fewer than half of them free of the cells' own
+wiring and the grid.
+
+Fix
+---
+
+``floorplan.tcl`` now sizes the arms so that half the tracks across the busiest cut carry its
+752 nets, 316 um, which rounds up to 85 rows (321.30 um). The die becomes 2,377.62 um. The
+vertical arm is cut to an even number of sites (322.56 um), because with 673 sites the hub fell
+between two sites and ``cts.tcl`` stopped:
+
+.. code-block:: text
+
+   Error: cts.tcl, 37 clk pin is not midway between the legs at 1188.72
+
+The collector's fence became a strip under its memory, sized for its cells at 40%.
+
+==========================  =======  ==========  ==========  ========  ==========
+Run                         Arms     WNS (ns)    TNS (ns)    Hold      Overflow
+==========================  =======  ==========  ==========  ========  ==========
+``tdu_global_route_2``      162.54   -4.722      -236.20     -0.915    54,335
+``tdu_global_route_3``      321.30   -1.051      -52.35      0.002     28
+``tdu_global_route_4``      321.30   -0.909      -43.37      0.002     17
+``tdu_global_route_5``      321.30   -0.619      -17.52      0.017     23
+``tdu_global_route_6``      238.14   -0.691      -25.21      -0.025    165
+==========================  =======  ==========  ==========  ========  ==========
+
+Run ``tdu_global_route_3`` still spread the cells evenly over the arms, as the old floorplan
+did to fill its rows. Its worst paths ran through chains of up to 17 ``sg13g2_buf_1`` that
+setup repair had strung on ``tdu_peak`` paths, 1.8 ns of delay on one path. Run
+``tdu_global_route_4`` takes out every chain of four or more rebuffer cells (64 buffers) and
+repairs again without buffering. Its worst path still ran from ``tdu_peak``'s squarer at the
+east end (x = 2,159 um) back to its result register at the hub (x = 1,339 um), because even
+spreading had smeared ``tdu_peak`` over three arms. Spreading also no longer filled the rows:
+2,036 places of the row-gap filling found no cell, and its moves took setup from -0.21 ns
+after repair to -2.53 ns after placement (run ``tdu_place_5``).
+
+Run ``tdu_global_route_5`` places at the partition's density of 56% with no row-gap filling.
+Each unit stays together, the routing demand falls from 273,365 to 176,701, setup after the
+clock-tree repair is +0.049 ns, and skew over every register falls from 0.509 to 0.439 ns
+(run ``tdu_cts_3``). Its global route:
+
+.. code-block:: text
+
+   Metal2          130286         33465           25.69%             0 /  0 /  0
+   Metal3          217809         58148           26.70%             2 /  0 /  4
+   Metal5          433870         39267            9.05%             1 /  0 / 18
+   Total          1193359        176701           14.81%             3 /  1 / 23
+
+Narrower arms
+-------------
+
+Counted again on the packed placement, the busiest cuts carry 328 nets through the 256x48's
+span and 423 across the south arm. With the memory's Metal3 blockage taken off, that asks for
+about 236 um. Run ``tdu_global_route_6`` tried 63 rows (238.14 um, die 2,294.46 um) with the
+same placement settings and seven rows between the memories and the north partitions. It
+overflowed by 165, setup was 0.07 ns worse, and skew over every register rose to 0.614 ns
+against the 0.6 ns limit, so the 321.30 um arms stay.
+
+Routing
+-------
+
+Detailed routing of run ``tdu_global_route_5`` took 15 minutes on eight threads and ended with
+50 markers, every one a Metal2 spacing marker just above a south pin (run ``tdu_route_4``):
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: net:scan_in[2]
+           bbox = (1113.0150, 1.0000) - (1113.2250, 1.1150) on Layer Metal2
+
+The pins were 0.3 um wide and the router's Via2 pad sat 0.115 um above each pin's end, a
+notch narrower than the 0.21 um spacing. The south pins are now 0.2 um wide, as wide as the
+wire. Extracted, the routed top had setup +2.064 ns and hold -0.212 ns at the fast corner, on
+the pilot memory's data inputs. The ECO round stopped in its incremental global route
+(``[ERROR GRT-0116] Global routing finished with congestion``, run ``tdu_eco_1``) and now
+allows the outline's few overflows.
+
+Not met or not checked
+----------------------
+
+- Plain row stretches over 30 um remain in every arm, since the spine's cells fill about a
+  quarter of arms sized for routing (DR-9).
+- The 752 nets that size the arms were counted on a placement that no longer exists. The
+  packed placement's own count gives narrower arms, which did not route as well (run
+  ``tdu_global_route_6``).

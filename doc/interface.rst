@@ -481,6 +481,11 @@ is the cycle that starts there. While ``rst_n`` is asserted and until its
 release reaches the partitions, samples are not written (``eq_valid`` is low)
 and ``pilot_strobe`` is ignored.
 
+The outputs are undefined from power-up until the first reset. ``eq_valid``
+follows these rules from the first assertion of ``rst_n``, and ``reg_ack``
+from the first assertion of ``reg_rst_n``. You must therefore assert both
+resets before you use any output.
+
 Register port
 ~~~~~~~~~~~~~
 

@@ -199,6 +199,10 @@ What the bench does not check
   request up to 40 cycles after its acknowledge, and of a solved setting up
   to 900 cycles after the last sample of its block. The values of every output
   are checked exactly.
+* The pins before the first assertion of ``rst_n``, which each run drives
+  1 ns after its start together with ``reg_rst_n``. Until then the unit holds
+  its start values, which gate-level runs fill at random or with ones, and
+  the bench's cycle loop does not run.
 * Resets and strobes never change within the setup or recovery time of a
   clock edge, which RTL simulation does not model. The reset edges lie 0.3
   to 5.5 ns after a falling edge of ``clk``.

@@ -123,15 +123,19 @@ module tdu_tb;
 
   int cyc;
 
+  // Lower both clocks after time 0, so that a clock that starts at 1 falls
+  // only once the bench has set its own state.
   initial begin
+    #(0.1);
     clk = 1'b0;
-    #(0.25);
+    #(0.15);
     forever #(clk_half) clk = ~clk;
   end
 
   initial begin
+    #(0.1);
     reg_clk = 1'b0;
-    #(reg_phase);
+    #(reg_phase - 0.1);
     forever #(reg_period / 2.0) reg_clk = ~reg_clk;
   end
 
@@ -852,22 +856,23 @@ module tdu_tb;
     if (blk_active && n == blk_last) end_block();
   endfunction
 
+  // Start the loop at the first assertion of rst_n, because until then the
+  // unit holds its start values, which no output rule covers.
   always @(negedge clk) begin
     if (!rst_n) begin
-      if (!core_in_reset && judging) reset_tracking();
+      if (!core_in_reset) reset_tracking();
       core_in_reset = 1;
+      judging = 1;
     end else if (core_in_reset) begin
       core_in_reset = 0;
       release_cycle = cyc - 1;
-      if (!judging) begin
-        judging = 1;
-        reset_tracking();
-      end
       written_from = test_mode ? release_cycle - 3 : release_cycle;
       unsure_until = release_cycle + UNSURE_AFTER_RESET;
     end
-    monitor_outputs();
-    drive_inputs();
+    if (judging) begin
+      monitor_outputs();
+      drive_inputs();
+    end
   end
 
   // Register port
@@ -2715,7 +2720,7 @@ module tdu_tb;
     first_error = "";
     cyc = 0;
     judging = 0;
-    core_in_reset = 1;
+    core_in_reset = 0;
     release_cycle = 0;
     reg_busy = 0;
     port_ticket = 0;
@@ -2799,6 +2804,7 @@ module tdu_tb;
     reg_period = 33.333;
     reg_phase = 0.3 + ((seed * 7) % 31);
     if ($value$plusargs("reg_phase_ns=%f", reg_phase)) begin end
+    if (reg_phase < 0.1) reg_phase = 0.1;
     rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0A3F);
     if (rng_state == 0) rng_state = 1;
     watchdog_cycles = 200000;

@@ -70,7 +70,15 @@ free_test_inputs {scan_en test_mode} clk 0.30
 # loaded, and the fast one binds.
 estimate_parasitics -placement
 annotate_pre_routes
+
+# Ask for 0.8 ns more hold at the memories' clock pins. The placement estimates put up to
+# 0.72 ns more delay on the data paths into the pilot memory than extraction after routing,
+# where its inputs then missed hold by 0.48 ns (run tdu_route_4), and setup there has over
+# 7 ns to spare.
+set memory_clocks [get_pins {u_pilot.u_memory.u_macro/A_CLK u_collect.u_memory.u_macro/A_CLK}]
+set_clock_uncertainty -hold 0.80 $memory_clocks
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+unset_clock_uncertainty -hold $memory_clocks
 
 # bring new cells into the spine and their fences
 pull_into_spine

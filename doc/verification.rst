@@ -206,8 +206,11 @@ What the bench does not check
 * Resets and strobes never change within the setup or recovery time of a
   clock edge, which RTL simulation does not model. The reset edges lie 0.3
   to 5.5 ns after a falling edge of ``clk``.
-* ``scan_en`` stays 0. The scan chains exist only in the layout.
-* Gate-level simulation has not been run.
+* ``scan_en`` stays 0. The scan chains exist only in the layout, and the
+  scan shift simulation (``make scan-shift``) flushes them.
+* Gate-level runs use zero-delay cells, so they show function only. The
+  partition's 22 gate-level items pass on its synthesized and final netlists
+  from three random starts and from all ones (run ``tdu_rx_signoff_5``).
 * The mutants in the table below survive because they change no value at
   the pins.
 

@@ -42,3 +42,4 @@ tdu_global_route_5,tdu,global route,-0.619,-17.524,0.017,23,,282538,,tdu_outline
 tdu_route_4,tdu,detailed route of tdu_global_route_5,2.064,,-0.212,,50,,,tdu_outline.rst
 tdu_eco_1,tdu,ECO (stopped on GRT-0116),,,,,,,,tdu_outline.rst
 tdu_global_route_6,tdu,global route (trial: arms 238.14 um),-0.691,-25.206,-0.025,165,,,,tdu_outline.rst
+tdu_rx_signoff_5,tdu_rx,sign-off (full),0.374,0.000,0.035,0,0,301550,59.5,tdu_rx_signoff.rst

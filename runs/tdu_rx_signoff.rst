@@ -173,3 +173,20 @@ same way, so the layout is not the cause. A probe of ``u_rx0`` in that RTL run s
 ``eq_valid`` rising once samples arrive (from about 66 us on) and staying high, so the miss
 lies between the partition's pins and the bench's count, in the top's egress or in the
 bench's checker after its first report. That has not been diagnosed further.
+
+The cause was the bench. It lowered both clocks at time 0, so a start value of 1 gave a
+falling edge of ``clk`` before any reset, and its cycle loop, which began in the reset state,
+took that edge for a reset release and judged outputs that had never been reset. A stream
+that fails to match stays lost for the rest of the run, hence the empty count. The clocks
+now fall 0.1 ns after the start, and the loop begins at the first assertion of ``rst_n``.
+Nothing in the RTL or the layout changed.
+
+Run ``tdu_rx_signoff_5`` repeats the whole sign-off on the same layout with that bench. Every
+check passes and the run wrote the partition's figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  gatesim      22 of 22 items passed
+   SIGNOFF PASS tdu_rx: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Its timing, layout and power figures equal those of run ``tdu_rx_signoff_3``.

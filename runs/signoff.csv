@@ -1,0 +1,17 @@
+name,figure,value
+tdu_rx,bench_sample_latency_cycles,12
+tdu_rx,bench_samples_per_kcycle,1000
+tdu_rx,bench_solve_cycles,206
+tdu_rx,cell_area_um2,301550
+tdu_rx,core_area_um2,1.01256e+06
+tdu_rx,die_area_um2,1.05613e+06
+tdu_rx,excepted_endpoints,1718
+tdu_rx,exceptions,8
+tdu_rx,hold_slack_ns,0.035034
+tdu_rx,max_delays_ns,48.333
+tdu_rx,period_ns,8.333
+tdu_rx,power_mw,19.4285
+tdu_rx,setup_slack_ns,0.373873
+tdu_rx,synth_cells,18335
+tdu_rx,timed_endpoints,9621
+tdu_rx,wire_length_um,817756

@@ -319,7 +319,8 @@ hold them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is
 high after a read. You then lower ``reg_req``, the unit lowers ``reg_ack``,
 and you may start the next transfer once ``reg_ack`` is low. A transfer takes
 at least 3 ``reg_clk`` cycles to acknowledge and longer when it waits for a
-memory (see below).
+memory (see below). No writable field is wider than 16 bits, so a write uses
+``reg_wdata[15:0]`` and ignores bits 31 to 16.
 
 Inside, the port has a ``reg_clk`` half, which holds the request, and a
 ``clk`` half, which performs it. The register half passes a request level to

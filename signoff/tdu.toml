@@ -41,6 +41,15 @@ gds = "build/tdu_rx/final.gds"
 lib = { slow = "$views/tdu_rx_slow.lib", typical = "$views/tdu_rx_typ.lib", fast = "$views/tdu_rx_fast.lib" }
 report = "build/tdu_rx/signoff_full/report.json"
 
+# register port
+[[allow]]
+what = "unread_input"
+names = [
+  "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]",
+  "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]",
+]
+reason = "no writable field is wider than 16 bits, so writes ignore reg_wdata[31:16] (doc/interface.rst, register port)"
+
 # register port handshake
 [[crossing]]
 scheme = "synchroniser"
@@ -60,10 +69,25 @@ modes = ["shift"]
 reason = "in shift test_mode takes the pin resets past the synchronizers to every register, and the tester holds them deasserted"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_rx0.rst_n", "u_rx1.rst_n", "u_rx2.rst_n", "u_rx3.rst_n"]
+modes = ["func"]
+reason = "each partition releases rst_n through its own reset_sync, which the partition's own sign-off run judges"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "outside pins, asserted asynchronously and released through reset_sync in each domain and in each partition"
+
+# end of the reg_clk chain
+[[crossing]]
+scheme = "static"
+from = ["u_regs.clk_reset_capture"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "cleared by rst_n and set at the first reg_clk edge after its release, then held; scan_out[4] carries it only as the last bit of the reg_clk chain, which is read in shift mode"
 
 # scan
 [[inserted]]

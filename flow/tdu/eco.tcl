@@ -3,6 +3,12 @@
 source flow/tdu/setup.tcl
 source flow/tdu/clock.tcl
 
+# Extract in a session of its own, because extract_parasitics drops the router's patches from
+# the database in memory, and a database written after it had 8,238 Metal2 minimum-area
+# markers at sign-off (run tdu_route_6).
+exec env ROUTED_DB=$build_dir/route.odb BUILD_DIR=$build_dir openroad -no_init -exit \
+  flow/tdu/extract.tcl > $build_dir/eco_extract.log 2>@1
+
 open_top_stage $build_dir/route.odb
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set ::clock_tree_built 1
@@ -11,10 +17,10 @@ free_test_inputs {scan_en test_mode} clk 0.30
 constrain_partition_resets
 set_dont_touch [get_nets {clk clk_taps}]
 set block [ord::get_db_block]
+read_spef -corner slow $build_dir/eco_slow.spef
+read_spef -corner fast $build_dir/eco_fast.spef
 
-# time the routed wires on the kit's nominal rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+# time the routed wires
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_stage_timing $report_dir eco_before
 set setup [sta::worst_slack -max -corner slow]
@@ -23,43 +29,77 @@ report_hold $report_dir eco_before
 set hold [sta::worst_slack -min -corner fast]
 puts [format "routed setup %.3f ns, hold %.3f ns" $setup $hold]
 
-# Repair what is left on the extracted wires. Only the nets on new or resized cells lose their
-# wires, and the trunk and H-tree stay special, so the router keeps everything else.
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-# ECO_REPAIR=0 passes the routed database on unchanged, for a routing that is not clean yet.
-set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
-if {$repair && ($setup < 0.0 || $hold < 0.0)} {
-  global_route -start_incremental
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-  repair_timing -setup -setup_margin 0.02 -skip_pin_swap -skip_gate_cloning
-  free_test_inputs {scan_en test_mode} clk 0.30
-  repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
-    incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
+# Repair slew, load, setup and hold on the extracted wires, with sign-off's slew limit of
+# 1 ns, which is tighter than the cells' own. Setup keeps a margin for the wires that the
+# repair adds.
+global_route -start_incremental
+
+# The reg_clk chain ends on the register port's reset capture flop, the first stage of a
+# reset synchronizer, whose output then also reaches scan_out[4]. Move that flop to just
+# ahead of the stage that it feeds, and end the chain on the stage before it instead.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
     }
   }
-  puts "eco changed $changed cells"
-  detailed_placement -max_displacement {2000 400}
-  global_connect
-  # The outline's few global overflows stay in the guides, so the incremental pass must not
-  # stop on them (GRT-0116). Detailed routing settles them.
-  global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-  puts "router violations [detailed_route_num_drvs]"
-  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  error "net [$net getName] has no driver"
 }
-report_stage_timing $report_dir eco
-report_hold $report_dir eco
+set port_buffer [net_driver [[$block findBTerm {scan_out[4]}] getNet]]
+set last [net_driver [[$port_buffer findITerm A] getNet]]
+set last_output [[$last findITerm Q] getNet]
+set next NULL
+foreach iterm [$last_output getITerms] {
+  if {[[$iterm getMTerm] getName] eq "D" && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+    set next [$iterm getInst]
+  }
+}
+if {$next ne "NULL"} {
+  set previous [net_driver [[$last findITerm SCD] getNet]]
+  set ahead [[[$next findITerm SCD] getNet] getName]
+  [$next findITerm SCD] disconnect
+  [$next findITerm SCD] connect $last_output
+  [$last findITerm SCD] disconnect
+  [$last findITerm SCD] connect [$block findNet $ahead]
+  [$port_buffer findITerm A] disconnect
+  [$port_buffer findITerm A] connect [[$previous findITerm Q] getNet]
+  puts "moved [$last getName] ahead of [$next getName], chain 4 now ends on [$previous getName]"
+}
+set_max_transition 1.0 [current_design]
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-report_stage_timing $report_dir eco_func
+repair_timing -setup -setup_margin 0.10 -skip_pin_swap -skip_gate_cloning
+free_test_inputs {scan_en test_mode} clk 0.30
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+report_stage_timing $report_dir eco_repair
+report_hold $report_dir eco_repair
+detailed_placement -max_displacement {2000 400}
+global_connect
+global_route -end_incremental -allow_congestion
+
+# Route every signal net again along its guides. Read back into the router, its own
+# off-track accesses to the partitions', memories' and ports' pins came out as diagonal
+# wires and stopped it (DRT-1010, run tdu_eco_2).
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
+}
+puts "cleared the wires of $cleared nets"
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set route_args [list -output_drc $report_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
+
+# Repair antennas with a margin, because sign-off's checker read 217.6 on one net that the
+# router's own check let pass (run tdu_route_6).
+foreach round {1 2} {
+  puts "antenna repair round $round"
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  detailed_route {*}$route_args
+  if {[check_antennas -report_file $report_dir/eco_antennas_$round.txt] == 0} break
+}
+puts "antenna violations [check_antennas -report_file $report_dir/eco_antennas.txt]"
+puts "router violations [detailed_route_num_drvs]"
+
 write_stage $build_dir/eco.odb

@@ -6,6 +6,23 @@ source flow/tdu/clock.tcl
 open_top_stage $build_dir/eco.odb
 set block [ord::get_db_block]
 
+# The legs of two partitions leave the Metal5 run at one point, and each drew its own TopVia1
+# there. Keep one of each, because two equal cuts read as a cut short at sign-off (run
+# tdu_route_6).
+foreach swire [[$block findNet clk_taps] getSWires] {
+  set seen {}
+  foreach box [$swire getWires] {
+    if {![$box isVia]} continue
+    set key [list [[$box getTechVia] getName] {*}[$box getViaXY]]
+    if {$key in $seen} {
+      odb::dbSBox_destroy $box
+      puts "removed a second [lindex $key 0] at [micron [lindex $key 1]] [micron [lindex $key 2]]"
+    } else {
+      lappend seen $key
+    }
+  }
+}
+
 # make the pre-routed nets ordinary routed wires for extraction
 foreach name {clk clk_taps} {
   special_to_wire [$block findNet $name]

@@ -27,9 +27,12 @@ mkdir -p "$out/netlist"
 
 # copy the netlists, damaged when asked
 netlists=""
+# Number the copies, because both levels' final netlists are named final.v.
+index=0
 for source in "${sources[@]}"; do
   [ -f "$source" ] || { echo "scan: no netlist $source"; echo "SCAN FAIL $level"; exit 1; }
-  copy=$out/netlist/$(basename "$source")
+  index=$((index + 1))
+  copy=$out/netlist/${index}_$(basename "$source")
   if [ -n "${DAMAGE:-}" ]; then
     echo "scan: damaging $source with $DAMAGE"
     sed -f "$DAMAGE" "$source" > "$copy"

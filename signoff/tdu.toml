@@ -84,10 +84,10 @@ reason = "outside pins, asserted asynchronously and released through reset_sync 
 # end of the reg_clk chain
 [[crossing]]
 scheme = "static"
-from = ["u_regs.clk_reset_capture"]
+from = ["u_regs.clk_side_up"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "cleared by rst_n and set at the first reg_clk edge after its release, then held; scan_out[4] carries it only as the last bit of the reg_clk chain, which is read in shift mode"
+reason = "the synchronized release of rst_n into reg_clk, cleared by rst_n and then held high; scan_out[4] carries it only as the last bit of the reg_clk chain, which is read in shift mode"
 
 # scan
 [[inserted]]

@@ -30,8 +30,9 @@ set hold [sta::worst_slack -min -corner fast]
 puts [format "routed setup %.3f ns, hold %.3f ns" $setup $hold]
 
 # Repair slew, load, setup and hold on the extracted wires, with sign-off's slew limit of
-# 1 ns, which is tighter than the cells' own. Setup keeps a margin for the wires that the
-# repair adds.
+# 1 ns. Slew and setup keep wide margins, because routing every net again after a repair
+# with margins of 10% and 0.1 ns left 16 slews over the limit and setup at -0.405 ns at
+# sign-off (run tdu_signoff_2).
 global_route -start_incremental
 
 # The reg_clk chain ends on the register port's reset capture flop, the first stage of a
@@ -65,10 +66,9 @@ if {$next ne "NULL"} {
   [$port_buffer findITerm A] connect [[$previous findITerm Q] getNet]
   puts "moved [$last getName] ahead of [$next getName], chain 4 now ends on [$previous getName]"
 }
-set_max_transition 1.0 [current_design]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.10 -skip_pin_swap -skip_gate_cloning
+repair_timing -setup -setup_margin 0.50 -skip_pin_swap -skip_gate_cloning
 free_test_inputs {scan_en test_mode} clk 0.30
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
 report_stage_timing $report_dir eco_repair
@@ -98,6 +98,51 @@ foreach round {1 2} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
   detailed_route {*}$route_args
   if {[check_antennas -report_file $report_dir/eco_antennas_$round.txt] == 0} break
+}
+
+# Put a diode beside each gate pin that still breaks a ratio, because repair_antennas left
+# the scan input of one tdu_peak register at 217.6 on Metal2 (run tdu_eco_5).
+proc violating_pins {report} {
+  set handle [open $report]
+  set pins {}
+  set net ""
+  set pin ""
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> net]} continue
+    if {[regexp {^\s+Pin:\s+(\S+)/(\S+)} $line -> inst pin_name]} {
+      set pin [list $net $inst $pin_name]
+      continue
+    }
+    if {[string match *VIOLATED* $line] && $pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  close $handle
+  return $pins
+}
+if {[check_antennas -report_file $report_dir/eco_antennas_left.txt]} {
+  global_route -start_incremental
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  foreach pin [violating_pins $report_dir/eco_antennas_left.txt] {
+    lassign $pin net_name inst_name pin_name
+    set net [$block findNet [string map {\\ {}} $net_name]]
+    set gate [$block findInst [string map {\\ {}} $inst_name]]
+    if {$net eq "NULL" || $gate eq "NULL"} {
+      error "antenna report names $net_name at $inst_name, which the database does not hold"
+    }
+    set diode [odb::dbInst_create $block $diode_master eco_diode_$count]
+    lassign [$gate getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    puts "diode eco_diode_$count on [$net getName] beside [$gate getName]/$pin_name"
+    incr count
+  }
+  detailed_placement -max_displacement {200 20}
+  global_connect
+  global_route -end_incremental -allow_congestion
+  detailed_route {*}$route_args
 }
 puts "antenna violations [check_antennas -report_file $report_dir/eco_antennas.txt]"
 puts "router violations [detailed_route_num_drvs]"

@@ -101,3 +101,53 @@ Not met or not checked
 - The 752 nets that size the arms were counted on a placement that no longer exists. The
   packed placement's own count gives narrower arms, which did not route as well (run
   ``tdu_global_route_6``).
+
+Routed top and ECO
+------------------
+
+With the south pins narrowed and 0.8 ns of extra hold asked at the memories' clock pins in
+the clock-tree repair, detailed routing ended with no marker (run ``tdu_route_6``). The first
+sign-off of that layout (run ``tdu_signoff_1``) showed what the flow's own reports had missed:
+
+.. code-block:: text
+
+   fail rules/Min_Area/Metal2: 8238 in .../routing/violations.txt
+   fail rules/Cut_Short/TopVia1: 2 ... clk_taps at 1748.640 1188.810 um, clk_taps at 628.320 1188.810 um
+   fail setup/func/slow_1p08V_125C: -0.26489 ns ... 24 of 4085 endpoints miss
+   fail slew/func/slow_1p08V_125C: 111 pins over; worst u_rx2/ip_offset[6] 1.422 ns (at most 1)
+   fail nets: 1 nets break an antenna rule: u_peak.power[30] on Metal2 ... (ratio 217.63, at most 200.00)
+
+The ECO had extracted in the session that wrote its database, which drops the router's
+patches, so every minimum-area patch was lost. Its extraction had also not reached the
+slow and fast scenes, so it read setup +1.421 ns where sign-off read -0.265 ns. Two legs of
+the H-tree each drew a TopVia1 at the same point of the Metal5 run.
+
+The ECO (``eco.tcl``) now extracts in a session of its own (``extract.tcl``), scales the
+capacitance by 1.12 and 0.88 as sign-off does, and reads the result back; it then read
+-0.263 ns. It repairs slew, load, setup and hold, moves the register port's reset capture
+flop ahead of the synchronizer stage that it feeds in the reg_clk chain (crossings rejected
+the chain's end there), and routes every signal net again along its guides. An incremental
+route of only the changed nets stopped on wires that the router read back from its own
+database:
+
+.. code-block:: text
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(339.84, 1028.16) end=(340.32, 1034.88), layer Metal3 on net sample_i\[33\]
+
+==================  =========================  ==========  ========  =====================
+Run                 ECO margins (slew, setup)  Setup (ns)  Hold      Sign-off misses
+==================  =========================  ==========  ========  =====================
+``tdu_signoff_1``   none                       -0.265      0.063     routing, drc, slack,
+                                                                     electrical, antenna
+``tdu_signoff_2``   10%, 0.10 ns               -0.405      0.063     slack, 16 slews,
+                                                                     antenna, one Metal4
+                                                                     area, a crossing
+``tdu_signoff_3``   30%, 0.50 ns               +0.151      0.063     26 slews (worst
+                                                                     1.103 ns), Metal4
+                                                                     off grid
+==================  =========================  ==========  ========  =====================
+
+Setup and hold are sign-off's, at the slow and fast corners in both modes. Each reroute
+lengthens some of the wires that the repair had buffered on estimates, which is why the
+slews come back. A second ECO round on the extracted wires of the first (``ECO_ROUND=2``)
+repairs them.

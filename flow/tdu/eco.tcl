@@ -3,16 +3,26 @@
 source flow/tdu/setup.tcl
 source flow/tdu/clock.tcl
 
+# ECO_ROUND=2 repairs the first round's routed database again
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round == 1} {
+  set eco_in $build_dir/route.odb
+  set tag eco
+} else {
+  set eco_in $build_dir/eco.odb
+  set tag eco_$round
+}
+
 # Extract in a session of its own, because extract_parasitics drops the router's patches from
 # the database in memory, and a database written after it had 8,238 Metal2 minimum-area
 # markers at sign-off (run tdu_route_6).
-exec env ROUTED_DB=$build_dir/route.odb BUILD_DIR=$build_dir openroad -no_init -exit \
-  flow/tdu/extract.tcl > $build_dir/eco_extract.log 2>@1
+exec env ROUTED_DB=$eco_in BUILD_DIR=$build_dir openroad -no_init -exit \
+  flow/tdu/extract.tcl > $build_dir/${tag}_extract.log 2>@1
 
-open_top_stage $build_dir/route.odb
+open_top_stage $eco_in
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set ::clock_tree_built 1
-read_constraints $sdc_files $report_dir/eco_sdc.log
+read_constraints $sdc_files $report_dir/${tag}_sdc.log
 free_test_inputs {scan_en test_mode} clk 0.30
 constrain_partition_resets
 set_dont_touch [get_nets {clk clk_taps}]
@@ -22,10 +32,10 @@ read_spef -corner fast $build_dir/eco_fast.spef
 
 # time the routed wires
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-report_stage_timing $report_dir eco_before
+report_stage_timing $report_dir ${tag}_before
 set setup [sta::worst_slack -max -corner slow]
 free_test_inputs {scan_en test_mode} clk 0.30
-report_hold $report_dir eco_before
+report_hold $report_dir ${tag}_before
 set hold [sta::worst_slack -min -corner fast]
 puts [format "routed setup %.3f ns, hold %.3f ns" $setup $hold]
 
@@ -55,7 +65,7 @@ foreach iterm [$last_output getITerms] {
     set next [$iterm getInst]
   }
 }
-if {$next ne "NULL"} {
+if {$round == 1 && $next ne "NULL"} {
   set previous [net_driver [[$last findITerm SCD] getNet]]
   set ahead [[[$next findITerm SCD] getNet] getName]
   [$next findITerm SCD] disconnect
@@ -71,8 +81,8 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.50 -skip_pin_swap -skip_gate_cloning
 free_test_inputs {scan_en test_mode} clk 0.30
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
-report_stage_timing $report_dir eco_repair
-report_hold $report_dir eco_repair
+report_stage_timing $report_dir ${tag}_repair
+report_hold $report_dir ${tag}_repair
 detailed_placement -max_displacement {2000 400}
 global_connect
 global_route -end_incremental -allow_congestion
@@ -88,16 +98,16 @@ foreach net [$block getNets] {
 }
 puts "cleared the wires of $cleared nets"
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set route_args [list -output_drc $report_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
+set route_args [list -output_drc $report_dir/${tag}_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
 # Repair antennas with a margin, because sign-off's checker read 217.6 on one net that the
 # router's own check let pass (run tdu_route_6).
-foreach round {1 2} {
-  puts "antenna repair round $round"
+foreach pass {1 2} {
+  puts "antenna repair pass $pass"
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
   detailed_route {*}$route_args
-  if {[check_antennas -report_file $report_dir/eco_antennas_$round.txt] == 0} break
+  if {[check_antennas -report_file $report_dir/${tag}_antennas_$pass.txt] == 0} break
 }
 
 # Put a diode beside each gate pin that still breaks a ratio, because repair_antennas left
@@ -120,23 +130,23 @@ proc violating_pins {report} {
   close $handle
   return $pins
 }
-if {[check_antennas -report_file $report_dir/eco_antennas_left.txt]} {
+if {[check_antennas -report_file $report_dir/${tag}_antennas_left.txt]} {
   global_route -start_incremental
   set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
   set count 0
-  foreach pin [violating_pins $report_dir/eco_antennas_left.txt] {
+  foreach pin [violating_pins $report_dir/${tag}_antennas_left.txt] {
     lassign $pin net_name inst_name pin_name
     set net [$block findNet [string map {\\ {}} $net_name]]
     set gate [$block findInst [string map {\\ {}} $inst_name]]
     if {$net eq "NULL" || $gate eq "NULL"} {
       error "antenna report names $net_name at $inst_name, which the database does not hold"
     }
-    set diode [odb::dbInst_create $block $diode_master eco_diode_$count]
+    set diode [odb::dbInst_create $block $diode_master ${tag}_diode_$count]
     lassign [$gate getLocation] x y
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
-    puts "diode eco_diode_$count on [$net getName] beside [$gate getName]/$pin_name"
+    puts "diode ${tag}_diode_$count on [$net getName] beside [$gate getName]/$pin_name"
     incr count
   }
   detailed_placement -max_displacement {200 20}
@@ -144,7 +154,7 @@ if {[check_antennas -report_file $report_dir/eco_antennas_left.txt]} {
   global_route -end_incremental -allow_congestion
   detailed_route {*}$route_args
 }
-puts "antenna violations [check_antennas -report_file $report_dir/eco_antennas.txt]"
+puts "antenna violations [check_antennas -report_file $report_dir/${tag}_antennas.txt]"
 puts "router violations [detailed_route_num_drvs]"
 
-write_stage $build_dir/eco.odb
+write_stage $build_dir/$tag.odb

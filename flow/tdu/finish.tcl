@@ -3,7 +3,7 @@
 source flow/tdu/setup.tcl
 source flow/tdu/clock.tcl
 
-open_top_stage $build_dir/eco.odb
+open_top_stage $build_dir/eco_2.odb
 set block [ord::get_db_block]
 
 # The legs of two partitions leave the Metal5 run at one point, and each drew its own TopVia1
@@ -25,13 +25,14 @@ foreach swire [[$block findNet clk_taps] getSWires] {
 
 # The H-tree buffer's output finger lies on the line of the Metal5 run, so the Metal4 piece
 # between them is shorter than the kit's minimum area of 0.144 um2 (one marker at sign-off,
-# run tdu_signoff_2). Stretch each such piece to 0.76 um along Metal4.
+# run tdu_signoff_2). Stretch each such piece to 0.76 um along Metal4, centred on the
+# manufacturing grid.
 set metal4 [[ord::get_db_tech] findLayer Metal4]
 foreach swire [[$block findNet clk_taps] getSWires] {
   foreach box [$swire getWires] {
     if {[$box isVia] || [$box getTechLayer] ne $metal4} continue
     if {[$box getDX] * [$box getDY] >= 144000} continue
-    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    set middle [expr {(([$box yMin] + [$box yMax]) / 20) * 10}]
     odb::dbSBox_create $swire $metal4 [$box xMin] [expr {$middle - 380}] [$box xMax] \
       [expr {$middle + 380}] NONE
     puts "stretched a Metal4 piece at [micron [$box xMin]] [micron $middle]"

@@ -9,66 +9,71 @@ squares into common, per-receiver and per-transmitter parts, smooths them and mo
 interpolators. The four receive chains are one hardened partition (`tdu_rx`) placed four times
 around a cross-shaped spine (`tdu`).
 
-![Routed partition](doc/images/tdu_rx_final.png)
+![Routed top](doc/images/tdu_final.png)
 
-The picture is the routed partition `tdu_rx` (run `tdu_rx_eco_2`), with bank 0 along the north
-edge and bank 1 rotated along the west edge. The placed top, with the four partitions as
-abstracts around the spine (run `tdu_place_4`), is in `doc/images/tdu_place.png`.
+The picture is the routed top (run `tdu_signoff_4`): the four partitions as abstracts around
+the cross-shaped spine, with the two top SRAMs along the north side of the horizontal arm. The
+routed partition alone is in `doc/images/tdu_rx_final.png`.
 
-**The design is not signed off.** The partition is routed to GDS, and every layout and timing
-check of its sign-off run passes, but its gate-level runs fail from random and all-ones starts.
-The top does not route in its current outline, so it has no GDS and no sign-off run yet.
+**The design is not signed off.** The partition's sign-off run passes every check (`SIGNOFF
+PASS`, run `tdu_rx_signoff_5`). The top is routed to GDS and its sign-off run is open on one
+check, slew at 26 partition input pins up to 1.103 ns against 1 ns (`SIGNOFF OPEN`, run
+`tdu_signoff_4`). Flat timing of the assembled block meets setup and hold in both modes at
+both corners, but skew over every register is 0.766 ns against 0.6 ns, and the spine's rows
+keep plain stretches over 30 um.
 
 The RTL is frozen (see *RTL freeze* in `doc/plan.rst`). From here an RTL change needs a reason
 from a report, a review or a failing test. The partition's outline is fixed at 1,027.20 x
-1,028.16 um. The top's outline is not fixed yet.
+1,028.16 um and the top's at 2,377.62 x 2,377.62 um, with arms sized for the wires along them.
 
 ## Targets and results
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
+| Cells, all levels | about 77,000 | 76,408 placed (sign-off's `all_levels_cells`) | `tdu_signoff_4` |
 | Partition size | about 16,000 cells | 15,859 cells without buffers and ties, LAGS = 4 | `tdu_rx_synth_2`, 4cb7b58 |
-| Top size | about 13,000 cells | 12,972 cells without buffers and ties | synthesis of the level handshake, 6b58cdd |
-| Partition setup, slow corner, 5% OCV, 250 ps | met | +0.374 ns, TNS 0, extracted | `tdu_rx_signoff_3`, b4ae76d |
-| Partition hold, fast corner | met | +0.035 ns, both modes | `tdu_rx_signoff_3` |
-| Partition skew | at most 0.35 ns | 0.336 ns | `tdu_rx_signoff_3` |
-| Partition insertion | | 1.608 ns slow, 0.667 ns fast | `tdu_rx_signoff_3` |
-| Partition DRC, LVS, routing, antenna, IR | clean, 1.5% drop | 0 markers, LVS clean, 0 router violations, 0.04% drop | `tdu_rx_signoff_3` |
-| Partition utilization | 56% | 56.0% at floorplan, 59.5% routed (own check passes within 55.8 to 60.5%) | `tdu_rx_eco_2` |
-| Hold buffers under 8% of cell area | | partition 2.32%, top 1.64% (global route), block 2.18%; open until the top is routed | `tdu_rx_eco_2`, `tdu_route_2`, 200d938 |
-| Main clock 120 MHz, slow corner, flat | met after routing | not met: the top does not route (global route overflow 54,335, setup -4.722 ns at global route) | `tdu_route_2`, 200d938 |
-| Insertion 5.1 ns | | 3.55 ns at the top before routing, 4.635 ns flat on global-route estimates | `tdu_cts_1`, `tdu_route_2` |
-| Skew over every register | at most 0.6 ns | not met: 0.74 ns at the top before routing, 1.991 ns flat on global-route estimates | `tdu_cts_1`, `tdu_route_2` |
-| Tap spread | at most 60 ps | 0 ps before routing and at global route (estimates without the last H-tree net); open | `tdu_cts_1`, `tdu_route_2` |
-| Flat timing, both levels extracted | met | not run on a routed top; setup -4.486 ns and hold -0.918 ns (fast) on the top's global-route estimates | `tdu_route_2`, 200d938 |
-| Scan shift through every chain | every chain shifts | partition passes on its final netlist (472 to 473 flops a chain); top fails on its placed netlist (stitcher net short) | `make scan-shift`, e293433 |
-| TopMetal2 spacing | 5 um beside wide lines | passes on the top's global-route DEF (closest 20 um); no top GDS | `tdu_route_2` |
-| Partition gate-level runs | every run from every start | fail from random and all-ones starts (22 items) | `tdu_rx_signoff_3`, b4ae76d |
-| Plain channels at the top | at most 30 um | not met: 30 stretches over 30 um, the longest 71.04 um | `tdu_route_2` |
-| `samples_per_kcycle` | at least 1,000 | 1,000 | `signoff run signoff/tdu.toml --only design,bench`, 6b58cdd |
-| `solve_cycles` | at most 700 | 206 | the same run |
-| `sample_latency_cycles` | at most 13 | 12 | the same run |
-| Coverage, lines and branches | 90% each | top 100% and 99.7%, partition 100% and 100% | `--only coverage` at both levels, 6b58cdd |
-| Mutants, top | 26 of 30 and 14 of 20 in control | 27 of 30, 16 of 20 | `--only mutants`, 6b58cdd |
-| Mutants, partition | 26 of 30 and 14 of 20 in control | 30 of 30, 15 of 20 | `--only mutants`, 6b58cdd |
+| Top size | about 13,000 cells | 12,972 cells without buffers and ties | `tdu_signoff_4` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `tdu_rx_signoff_5`, d98113d |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: every check but `electrical` passes | `tdu_signoff_4`, 5fc3570 |
+| Partition setup, slow corner, 5% OCV, 250 ps | met | +0.374 ns, TNS 0, extracted | `tdu_rx_signoff_5` |
+| Partition hold, fast corner | met | +0.035 ns, both modes | `tdu_rx_signoff_5` |
+| Partition skew | at most 0.35 ns | 0.336 ns | `tdu_rx_signoff_5` |
+| Top setup and hold, partitions by their views | met | +0.151 ns and +0.063 ns | `tdu_signoff_4` |
+| Main clock 120 MHz, flat, both levels extracted | met | setup +0.151 ns (slow), hold +0.027 ns (fast), both modes, no net unannotated | own check `flat_timing` on `tdu_signoff_4` |
+| Tap spread | at most 60 ps | 4.8 ps slow (taps 1.153 to 1.158 ns), 3.4 ps fast | own check `tap_spread` on `tdu_signoff_4` |
+| Insertion | at most 5.1 ns | 2.981 ns slow, 1.256 ns fast | own check `clock_insertion` on `tdu_signoff_4` |
+| Skew over every register | at most 0.6 ns | not met: 0.766 ns slow (top registers 2.216 to 2.586 ns, partition registers 2.620 to 2.981 ns), 0.314 ns fast | own check `clock_insertion` on `tdu_signoff_4` |
+| Slew | at most 1 ns | not met at the top: 26 pins up to 1.103 ns (slow) | `tdu_signoff_4` |
+| DRC, LVS, routing, antenna | clean | clean at both levels | `tdu_rx_signoff_5`, `tdu_signoff_4` |
+| IR drop | 1.5% a level | partition 0.04%, top 0.10% | `tdu_rx_signoff_5`, `tdu_signoff_4` |
+| Power, workload | | partition 19.4 mW each, top 85.8 mW with the four partitions | `tdu_rx_signoff_5`, `tdu_signoff_4` |
+| Partition utilization | 56% | 56.0% at floorplan, 59.5% routed (own check within 55.8 to 60.5%) | `tdu_rx_eco_2` |
+| Hold buffers | under 8% of cell area | partition 2.32%, top 2.99%, block 2.45% | own check `hold_share` on `tdu_signoff_4` |
+| Plain channels at the top | at most 30 um | not met: 1,003 empty row stretches over 30 um, the longest 812.16 um | own check `channels` on `tdu_signoff_4` |
+| TopMetal2 spacing | 5 um beside wide lines | met, closest pair 20 um | own check `tm2_spacing` on `tdu_signoff_4` |
+| Scan shift through every chain | every chain shifts | met: partition chains of 472 to 473 flops, top chains of 2,327 to 2,332 and 69 | `make scan-shift` on the final netlists |
+| `samples_per_kcycle` | at least 1,000 | 1,000 | `tdu_signoff_4` |
+| `solve_cycles` | at most 700 | 206 | `tdu_signoff_4` |
+| `sample_latency_cycles` | at most 13 | 12 | `tdu_signoff_4` |
+| Coverage, lines and branches | 90% each | top 100% and 99.7%, partition 100% and 100% | `tdu_signoff_4`, `tdu_rx_signoff_5` |
+| Gate-level runs | every run from every start | pass at both levels from three random starts and all ones | `tdu_signoff_4`, `tdu_rx_signoff_5` |
 
-The run records are in `runs/` (`runs/runs.csv` and one `.rst` for each deciding run). Every
-miss stands in `signoff/pending` with its figure.
+The run records are in `runs/` (`runs/runs.csv` and one `.rst` for each deciding run).
+`runs/signoff.csv` is written by `signoff run --record`. Every miss stands in
+`signoff/pending` with its figure. The own checks are described in `doc/checks.rst`.
 
 ## What is open
 
-- The top's outline is sized for cell area and does not route, because every partition pin
-  enters through the arms. It must be derived again from the arms' routing demand, with wider
-  arms or top-level wires over the partitions on TopMetal1.
-- Skew over the top's registers, from the two `tdu_peak` clock gates whose registers spread
-  over three arms.
-- Gate-level runs of the partition fail from random and all-ones starts. The RTL bench built
-  with random initial values fails the same way, while the partition's own `eq_valid` rises
-  normally in that run, so the cause lies between the partition's pins and the bench's count
-  (the top's egress or the bench's checker after its first report), not in the layout.
-- The top's scan stitcher leaves nets named `scan_out[0..3]` on their old drivers, which the written netlist shorts to the ports (seen by the scan shift simulation).
-- The top's plain channels (DR-9), timing-driven placement at the top (it stops the session
-  with RSZ-2008), and the stricter antenna deck on a top GDS.
+- Slew at 26 partition input pins at the top, after the ECO's reroute lengthened wires that its
+  repair had buffered on estimates. A second ECO round on the extracted wires (`ECO_ROUND=2`)
+  is in the flow; its sign-off run is recorded in `runs/tdu_outline.rst`.
+- Skew over every register of the assembled block (0.766 ns). The spine's trees were matched to
+  the partitions' register latency on placement estimates, and after routing the top's
+  registers arrive about 0.34 ns ahead of the partitions' at the slow corner.
+- The top's plain channels (DR-9, DR-18). Arms sized for routing are about a quarter full, and
+  no outline that routes lets the spine's cells fill them.
+- The stricter antenna deck has not been run on the top's GDS. Timing-driven placement at the
+  top stops the session (RSZ-2008), so placement runs without it.
 - Mutant survivors that change no pin value are listed in `doc/verification.rst`.
 
 ## Using the repository

@@ -43,3 +43,16 @@ tdu_route_4,tdu,detailed route of tdu_global_route_5,2.064,,-0.212,,50,,,tdu_out
 tdu_eco_1,tdu,ECO (stopped on GRT-0116),,,,,,,,tdu_outline.rst
 tdu_global_route_6,tdu,global route (trial: arms 238.14 um),-0.691,-25.206,-0.025,165,,,,tdu_outline.rst
 tdu_rx_signoff_5,tdu_rx,sign-off (full),0.374,0.000,0.035,0,0,301550,59.5,tdu_rx_signoff.rst
+tdu_route_5,tdu,detailed route (south pins 0.2 um),,,,,0,,,tdu_outline.rst
+tdu_eco_2,tdu,ECO (stopped on DRT-1010),,,,,,,,tdu_outline.rst
+tdu_eco_3,tdu,ECO rerouting the pin nets (stopped),,,,,129205,,,tdu_outline.rst
+tdu_route_6,tdu,detailed route (memory hold margin),,,,,0,,,tdu_outline.rst
+tdu_signoff_1,tdu,sign-off (full),-0.265,-1.872,0.063,,18101,,,tdu_outline.rst
+tdu_eco_5,tdu,ECO (10% slew and 0.10 ns setup margin),,,,,0,,,tdu_outline.rst
+tdu_signoff_2,tdu,sign-off (full),-0.405,-2.406,0.063,,1,,,tdu_outline.rst
+tdu_eco_7,tdu,ECO (30% slew and 0.50 ns setup margin),,,,,0,,,tdu_outline.rst
+tdu_signoff_3,tdu,sign-off (full),0.151,0.000,0.063,,4,288208,,tdu_outline.rst
+tdu_signoff_4,tdu,sign-off (full),0.151,0.000,0.063,,0,288208,,tdu_outline.rst
+tdu_eco_8,tdu,ECO second round,0.152,0.000,0.063,,0,,,tdu_outline.rst
+tdu_signoff_5,tdu,sign-off (stopped on a stale pending row),,,,,,,,tdu_outline.rst
+tdu_signoff_6,tdu,sign-off (full),0.275,0.000,0.063,,0,288354,,tdu_outline.rst

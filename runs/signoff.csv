@@ -2,19 +2,19 @@ name,figure,value
 tdu,bench_sample_latency_cycles,12
 tdu,bench_samples_per_kcycle,1000
 tdu,bench_solve_cycles,206
-tdu,cell_area_um2,288208
+tdu,cell_area_um2,288354
 tdu,core_area_um2,5.65265e+06
 tdu,die_area_um2,5.65308e+06
 tdu,excepted_endpoints,1550
 tdu,exceptions,16
-tdu,hold_slack_ns,0.062881
+tdu,hold_slack_ns,0.063307
 tdu,max_delays_ns,48.333
 tdu,period_ns,8.333
-tdu,power_mw,85.7951
-tdu,setup_slack_ns,0.151277
+tdu,power_mw,85.7894
+tdu,setup_slack_ns,0.275228
 tdu,synth_cells,15527
 tdu,timed_endpoints,9695
-tdu,wire_length_um,1.30472e+06
+tdu,wire_length_um,1.30425e+06
 tdu_rx,bench_sample_latency_cycles,12
 tdu_rx,bench_samples_per_kcycle,1000
 tdu_rx,bench_solve_cycles,206

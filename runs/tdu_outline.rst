@@ -151,3 +151,33 @@ Setup and hold are sign-off's, at the slow and fast corners in both modes. Each 
 lengthens some of the wires that the repair had buffered on estimates, which is why the
 slews come back. A second ECO round on the extracted wires of the first (``ECO_ROUND=2``)
 repairs them.
+
+The first round left 26 slews up to 1.103 ns at the partitions' inputs, every other check
+passing (run ``tdu_signoff_4``, ``SIGNOFF OPEN``). The second round read setup +0.152 ns on its
+own extraction, as sign-off had read +0.151 ns, repaired the slews and routed the top again
+with no marker (run ``tdu_eco_8``). Run ``tdu_signoff_5`` was stopped once its electrical
+items had passed, because the pending row for the slews then failed it. Run
+``tdu_signoff_6`` passes every check:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS tdu: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=========================  ==================  ==================
+Figure                     ``tdu_signoff_4``   ``tdu_signoff_6``
+=========================  ==================  ==================
+Setup, slow (ns)           +0.151              +0.275
+Hold, fast (ns)            +0.063              +0.063
+Slews over 1 ns            26                  0
+Flat setup, slow (ns)      +0.151              +0.275
+Flat hold, fast (ns)       +0.027              +0.027
+Skew over every register   0.766 ns            0.774 ns
+=========================  ==================  ==================
+
+The flat figures come from the own checks (``make own-checks``) on each run's extracted
+netlists. Skew over every register still misses 0.6 ns, because the spine's registers arrive
+about 0.34 ns ahead of the partitions' at the slow corner: their trees were matched to the
+partitions on placement estimates. The stricter antenna deck was not run on the top's GDS.

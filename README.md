@@ -11,16 +11,15 @@ around a cross-shaped spine (`tdu`).
 
 ![Routed top](doc/images/tdu_final.png)
 
-The picture is the routed top (run `tdu_signoff_4`): the four partitions as abstracts around
+The picture is the routed top (run `tdu_signoff_6`): the four partitions as abstracts around
 the cross-shaped spine, with the two top SRAMs along the north side of the horizontal arm. The
 routed partition alone is in `doc/images/tdu_rx_final.png`.
 
-**The design is not signed off.** The partition's sign-off run passes every check (`SIGNOFF
-PASS`, run `tdu_rx_signoff_5`). The top is routed to GDS and its sign-off run is open on one
-check, slew at 26 partition input pins up to 1.103 ns against 1 ns (`SIGNOFF OPEN`, run
-`tdu_signoff_4`). Flat timing of the assembled block meets setup and hold in both modes at
-both corners, but skew over every register is 0.766 ns against 0.6 ns, and the spine's rows
-keep plain stretches over 30 um.
+**Both levels pass the sign-off command** (`SIGNOFF PASS`, runs `tdu_rx_signoff_5` and
+`tdu_signoff_6`), and flat timing of the assembled block meets setup and hold in both modes at
+both corners. **The design is not handed off**, because two targets that the project's own
+checks measure are missed: skew over every register of the block is 0.774 ns against 0.6 ns,
+and the spine's rows keep plain stretches over 30 um.
 
 The RTL is frozen (see *RTL freeze* in `doc/plan.rst`). From here an RTL change needs a reason
 from a report, a review or a failing test. The partition's outline is fixed at 1,027.20 x
@@ -30,33 +29,33 @@ from a report, a review or a failing test. The partition's outline is fixed at 1
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Cells, all levels | about 77,000 | 76,408 placed (sign-off's `all_levels_cells`) | `tdu_signoff_4` |
+| Cells, all levels | about 77,000 | 76,408 placed (sign-off's `all_levels_cells`) | `tdu_signoff_6` |
 | Partition size | about 16,000 cells | 15,859 cells without buffers and ties, LAGS = 4 | `tdu_rx_synth_2`, 4cb7b58 |
-| Top size | about 13,000 cells | 12,972 cells without buffers and ties | `tdu_signoff_4` |
+| Top size | about 13,000 cells | 12,972 cells without buffers and ties | `tdu_signoff_6` |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `tdu_rx_signoff_5`, d98113d |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: every check but `electrical` passes | `tdu_signoff_4`, 5fc3570 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `tdu_signoff_6`, 39aa1a3 |
 | Partition setup, slow corner, 5% OCV, 250 ps | met | +0.374 ns, TNS 0, extracted | `tdu_rx_signoff_5` |
 | Partition hold, fast corner | met | +0.035 ns, both modes | `tdu_rx_signoff_5` |
 | Partition skew | at most 0.35 ns | 0.336 ns | `tdu_rx_signoff_5` |
-| Top setup and hold, partitions by their views | met | +0.151 ns and +0.063 ns | `tdu_signoff_4` |
-| Main clock 120 MHz, flat, both levels extracted | met | setup +0.151 ns (slow), hold +0.027 ns (fast), both modes, no net unannotated | own check `flat_timing` on `tdu_signoff_4` |
-| Tap spread | at most 60 ps | 4.8 ps slow (taps 1.153 to 1.158 ns), 3.4 ps fast | own check `tap_spread` on `tdu_signoff_4` |
-| Insertion | at most 5.1 ns | 2.981 ns slow, 1.256 ns fast | own check `clock_insertion` on `tdu_signoff_4` |
-| Skew over every register | at most 0.6 ns | not met: 0.766 ns slow (top registers 2.216 to 2.586 ns, partition registers 2.620 to 2.981 ns), 0.314 ns fast | own check `clock_insertion` on `tdu_signoff_4` |
-| Slew | at most 1 ns | not met at the top: 26 pins up to 1.103 ns (slow) | `tdu_signoff_4` |
-| DRC, LVS, routing, antenna | clean | clean at both levels | `tdu_rx_signoff_5`, `tdu_signoff_4` |
-| IR drop | 1.5% a level | partition 0.04%, top 0.10% | `tdu_rx_signoff_5`, `tdu_signoff_4` |
-| Power, workload | | partition 19.4 mW each, top 85.8 mW with the four partitions | `tdu_rx_signoff_5`, `tdu_signoff_4` |
+| Top setup and hold, partitions by their views | met | +0.275 ns and +0.063 ns | `tdu_signoff_6` |
+| Main clock 120 MHz, flat, both levels extracted | met | setup +0.275 ns (slow), hold +0.027 ns (fast), both modes, no net unannotated | own check `flat_timing` on `tdu_signoff_6` |
+| Tap spread | at most 60 ps | 4.9 ps slow (taps 1.156 to 1.160 ns), 3.4 ps fast | own check `tap_spread` on `tdu_signoff_6` |
+| Insertion | at most 5.1 ns | 2.984 ns slow, 1.257 ns fast | own check `clock_insertion` on `tdu_signoff_6` |
+| Skew over every register | at most 0.6 ns | not met: 0.774 ns slow (top registers 2.210 to 2.589 ns, partition registers 2.623 to 2.984 ns), 0.314 ns fast | own check `clock_insertion` on `tdu_signoff_6` |
+| Slew | at most 1 ns | met at both levels, every corner and mode | `tdu_rx_signoff_5`, `tdu_signoff_6` |
+| DRC, LVS, routing, antenna | clean | clean at both levels | `tdu_rx_signoff_5`, `tdu_signoff_6` |
+| IR drop | 1.5% a level | partition 0.04%, top 0.10% | `tdu_rx_signoff_5`, `tdu_signoff_6` |
+| Power, workload | | partition 19.4 mW each, top 85.8 mW with the four partitions | `tdu_rx_signoff_5`, `tdu_signoff_6` |
 | Partition utilization | 56% | 56.0% at floorplan, 59.5% routed (own check within 55.8 to 60.5%) | `tdu_rx_eco_2` |
-| Hold buffers | under 8% of cell area | partition 2.32%, top 2.99%, block 2.45% | own check `hold_share` on `tdu_signoff_4` |
-| Plain channels at the top | at most 30 um | not met: 1,003 empty row stretches over 30 um, the longest 812.16 um | own check `channels` on `tdu_signoff_4` |
-| TopMetal2 spacing | 5 um beside wide lines | met, closest pair 20 um | own check `tm2_spacing` on `tdu_signoff_4` |
+| Hold buffers | under 8% of cell area | partition 2.32%, top 2.99%, block 2.45% | own check `hold_share` on `tdu_signoff_6` |
+| Plain channels at the top | at most 30 um | not met: 1,003 empty row stretches over 30 um, the longest 812.16 um | own check `channels` on `tdu_signoff_6` |
+| TopMetal2 spacing | 5 um beside wide lines | met, closest pair 20 um | own check `tm2_spacing` on `tdu_signoff_6` |
 | Scan shift through every chain | every chain shifts | met: partition chains of 472 to 473 flops, top chains of 2,327 to 2,332 and 69 | `make scan-shift` on the final netlists |
-| `samples_per_kcycle` | at least 1,000 | 1,000 | `tdu_signoff_4` |
-| `solve_cycles` | at most 700 | 206 | `tdu_signoff_4` |
-| `sample_latency_cycles` | at most 13 | 12 | `tdu_signoff_4` |
-| Coverage, lines and branches | 90% each | top 100% and 99.7%, partition 100% and 100% | `tdu_signoff_4`, `tdu_rx_signoff_5` |
-| Gate-level runs | every run from every start | pass at both levels from three random starts and all ones | `tdu_signoff_4`, `tdu_rx_signoff_5` |
+| `samples_per_kcycle` | at least 1,000 | 1,000 | `tdu_signoff_6` |
+| `solve_cycles` | at most 700 | 206 | `tdu_signoff_6` |
+| `sample_latency_cycles` | at most 13 | 12 | `tdu_signoff_6` |
+| Coverage, lines and branches | 90% each | top 100% and 99.7%, partition 100% and 100% | `tdu_signoff_6`, `tdu_rx_signoff_5` |
+| Gate-level runs | every run from every start | pass at both levels from three random starts and all ones | `tdu_signoff_6`, `tdu_rx_signoff_5` |
 
 The run records are in `runs/` (`runs/runs.csv` and one `.rst` for each deciding run).
 `runs/signoff.csv` is written by `signoff run --record`. Every miss stands in
@@ -64,12 +63,10 @@ The run records are in `runs/` (`runs/runs.csv` and one `.rst` for each deciding
 
 ## What is open
 
-- Slew at 26 partition input pins at the top, after the ECO's reroute lengthened wires that its
-  repair had buffered on estimates. A second ECO round on the extracted wires (`ECO_ROUND=2`)
-  is in the flow; its sign-off run is recorded in `runs/tdu_outline.rst`.
-- Skew over every register of the assembled block (0.766 ns). The spine's trees were matched to
-  the partitions' register latency on placement estimates, and after routing the top's
-  registers arrive about 0.34 ns ahead of the partitions' at the slow corner.
+- Skew over every register of the assembled block (0.774 ns at the slow corner). The spine's
+  trees were matched to the partitions' register latency on placement estimates, and after
+  routing the top's registers arrive about 0.34 ns ahead of the partitions'. The fix is to
+  match them again on extracted wires, with delay buffers ahead of the spine's tree entries.
 - The top's plain channels (DR-9, DR-18). Arms sized for routing are about a quarter full, and
   no outline that routes lets the spine's cells fill them.
 - The stricter antenna deck has not been run on the top's GDS. Timing-driven placement at the

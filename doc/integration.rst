@@ -1,7 +1,7 @@
 Marmoset-TDU integration
 ========================
 
-Marmoset-TDU is one hard block of 2,218.86 x 2,218.86 um, placed once in the
+Marmoset-TDU is one hard block of 2,377.62 x 2,377.62 um, placed once in the
 modem between the digital front end, which abuts its west edge, and the MIMO
 equalizer across the die to the east. It takes the four receive streams at one
 sample per stream per cycle and returns them deskewed. Every port and
@@ -72,8 +72,8 @@ South  ``test_mode``, ``scan_en``, ``scan_in[4:0]``,   12     static and scan
 =====  ==============================================  =====  =================
 
 The west and east pins sit in a band of about 125 um at the middle of their
-edge, within the spine's horizontal arm (162.54 um), and the south pins in a
-band of about 144 um within the vertical arm (164.16 um) at the middle of the
+edge, within the spine's horizontal arm (321.30 um), and the south pins in a
+band of about 144 um within the vertical arm (322.56 um) at the middle of the
 south edge. The north edge has no pins. Every port is registered next to its
 pin inside the block, so the whole budget belongs to your side.
 

@@ -39,10 +39,6 @@ report_hold $report_dir ${tag}_before
 set hold [sta::worst_slack -min -corner fast]
 puts [format "routed setup %.3f ns, hold %.3f ns" $setup $hold]
 
-# Repair slew, load, setup and hold on the extracted wires, with sign-off's slew limit of
-# 1 ns. Slew and setup keep wide margins, because routing every net again after a repair
-# with margins of 10% and 0.1 ns left 16 slews over the limit and setup at -0.405 ns at
-# sign-off (run tdu_signoff_2).
 global_route -start_incremental
 
 # The reg_clk chain ends on the register port's reset capture flop, the first stage of a
@@ -76,6 +72,11 @@ if {$round == 1 && $next ne "NULL"} {
   [$port_buffer findITerm A] connect [[$previous findITerm Q] getNet]
   puts "moved [$last getName] ahead of [$next getName], chain 4 now ends on [$previous getName]"
 }
+
+# Repair slew, load, setup and hold on the extracted wires, with sign-off's slew limit of
+# 1 ns. Slew and setup keep wide margins, because routing every net again after a repair
+# with margins of 10% and 0.1 ns left 16 slews over the limit and setup at -0.405 ns at
+# sign-off (run tdu_signoff_2).
 repair_design -slew_margin 30 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.50 -skip_pin_swap -skip_gate_cloning

@@ -71,3 +71,8 @@ max = 700
 [[goal]]
 figure = "bench_sample_latency_cycles"
 max = 13
+
+# square outline fixed at RTL freeze, 2,377.62 um a side; it may shrink, never grow
+[[goal]]
+figure = "die_area_um2"
+max = 5653100

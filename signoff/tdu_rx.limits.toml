@@ -27,3 +27,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# outline fixed at RTL freeze: 1,027.20 x 1,028.16 um, the frozen cells and banks at 56%
+[[goal]]
+figure = "die_area_um2"
+min = 1056000
+max = 1056200

@@ -34,17 +34,26 @@ include flow/tdu/Makefile.inc
 include tests/Makefile.inc
 include tests/scan/Makefile.inc
 
+
 # Rebuild both levels to GDS, run the sign-off command on each, then the project's own checks.
+# The partition's sign-off runs beside the top's flow, which needs only the partition's views.
 # Every step runs even after a failure, so one run lists every miss.
 .PHONY: signoff
-SIGNOFF_STEPS := signoff-rx signoff-top own-checks scan-shift fourstate
+SIGNOFF_STEPS := own-checks scan-shift fourstate
+SIGNOFF_THREADS := THREADS=5 TOP_THREADS=8
 
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	@failed=""; start=$$(date +%s); \
+	echo "signoff: final-rx"; $(MAKE) --no-print-directory $(SIGNOFF_THREADS) final-rx || failed="$$failed final-rx"; \
+	echo "signoff: signoff-rx beside final-top"; \
+	$(MAKE) --no-print-directory $(SIGNOFF_THREADS) signoff-rx > build/signoff_rx.log 2>&1 & rx=$$!; \
+	$(MAKE) --no-print-directory $(SIGNOFF_THREADS) final-top || failed="$$failed final-top"; \
+	wait $$rx || failed="$$failed signoff-rx"; tail -n 40 build/signoff_rx.log; \
+	for step in signoff-top $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  $(MAKE) --no-print-directory $(SIGNOFF_THREADS) $$step || failed="$$failed $$step"; \
 	done; \
+	echo "signoff: $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

@@ -41,36 +41,16 @@ puts [format "routed setup %.3f ns, hold %.3f ns" $setup $hold]
 
 global_route -start_incremental
 
-# The reg_clk chain ends on the register port's reset capture flop, the first stage of a
-# reset synchronizer, whose output then also reaches scan_out[4]. Move that flop to just
-# ahead of the stage that it feeds, and end the chain on the stage before it instead.
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  error "net [$net getName] has no driver"
-}
-set port_buffer [net_driver [[$block findBTerm {scan_out[4]}] getNet]]
-set last [net_driver [[$port_buffer findITerm A] getNet]]
-set last_output [[$last findITerm Q] getNet]
-set next NULL
-foreach iterm [$last_output getITerms] {
-  if {[[$iterm getMTerm] getName] eq "D" && [[$iterm getInst] findITerm SCD] ne "NULL"} {
-    set next [$iterm getInst]
-  }
-}
-if {$round == 1 && $next ne "NULL"} {
-  set previous [net_driver [[$last findITerm SCD] getNet]]
-  set ahead [[[$next findITerm SCD] getNet] getName]
-  [$next findITerm SCD] disconnect
-  [$next findITerm SCD] connect $last_output
-  [$last findITerm SCD] disconnect
-  [$last findITerm SCD] connect [$block findNet $ahead]
-  [$port_buffer findITerm A] disconnect
-  [$port_buffer findITerm A] connect [[$previous findITerm Q] getNet]
-  puts "moved [$last getName] ahead of [$next getName], chain 4 now ends on [$previous getName]"
+# Bring the spine's trees to the partitions' registers on the extracted wires, because the
+# placement estimates left the partitions' registers 0.36 ns later than the clock stage
+# expected (run tdu_signoff_6), and only the spine can move.
+source flow/tdu/clock_balance.tcl
+write_verilog $build_dir/${tag}_netlist.v
+file delete $report_dir/${tag}_clock_balance.txt
+flat_clock_arrivals $tag
+report_flat_clocks $tag before
+if {$round == 1} {
+  balance_spine_entries $tag
 }
 
 # Repair slew, load, setup and hold on the extracted wires, with sign-off's slew limit of

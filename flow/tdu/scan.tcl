@@ -35,43 +35,56 @@ proc iterm_point {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Scan registers that a register's output reaches through buffers
+proc register_loads {inst} {
+  set loads {}
+  set nets [list [output_net $inst]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match sg13g2_sdf* $master]} {
+        lappend loads $load
+      } elseif {[string match sg13g2_buf_* $master]} {
+        lappend nets [output_net $load]
+      }
+    }
+  }
+  return $loads
+}
+
 # Group registers into units that stay together in a chain. A synchronizer's first stage is
 # followed at once by the register that it feeds, through any buffer, which takes the net's
-# name in the flat netlist rather than the name of the second stage.
+# name in the flat netlist rather than the name of the second stage. A register of the same
+# clock that feeds only a first stage goes just ahead of it, because its output is
+# asynchronous too: the register port's reset capture flop, cleared by the pin, is one.
 proc synchronizer_units {registers} {
   set follower {}
   foreach inst $registers {
-    if {![string match {*.stage1$*} [$inst getName]]} continue
-    set next {}
-    set nets [list [output_net $inst]]
-    while {[llength $nets]} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set load [$iterm getInst]
-        set master [[$load getMaster] getName]
-        if {[string match sg13g2_sdf* $master]} {
-          lappend next $load
-        } elseif {[string match sg13g2_buf_* $master]} {
-          lappend nets [output_net $load]
-        }
+    set loads [register_loads $inst]
+    if {[string match {*.stage1$*} [$inst getName]]} {
+      if {[llength $loads] != 1} {
+        error "synchronizer stage [$inst getName] feeds [llength $loads] registers"
       }
+      dict set follower $inst [lindex $loads 0]
+    } elseif {[llength $loads] == 1 && [string match {*.stage1$*} [[lindex $loads 0] getName]] \
+                && [lindex $loads 0] in $registers} {
+      dict set follower $inst [lindex $loads 0]
+      puts "[$inst getName] goes ahead of [[lindex $loads 0] getName]"
     }
-    if {[llength $next] != 1} {
-      error "synchronizer stage [$inst getName] feeds [llength $next] registers"
-    }
-    dict set follower $inst [lindex $next 0]
   }
   set followers [dict values $follower]
   set units {}
   foreach inst $registers {
     if {$inst in $followers} continue
-    if {[dict exists $follower $inst]} {
-      lappend units [list $inst [dict get $follower $inst]]
-    } else {
-      lappend units [list $inst]
+    set unit [list $inst]
+    while {[dict exists $follower [lindex $unit end]]} {
+      lappend unit [dict get $follower [lindex $unit end]]
     }
+    lappend units $unit
   }
   return $units
 }

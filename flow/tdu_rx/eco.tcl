@@ -139,10 +139,9 @@ if {[llength $changed]} {
   set route_args [list -output_drc $report_dir/eco_drc.rpt -output_maze $build_dir/eco_maze.log \
     -drc_report_iter_step 5 -verbose 1]
   detailed_route {*}$route_args
-  if {[check_antennas -report_file $report_dir/eco_antennas_0.txt]} {
-    repair_antennas sg13g2_antennanp
-    detailed_route {*}$route_args
-  }
+  check_antennas -report_file $report_dir/eco_antennas_0.txt
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  detailed_route {*}$route_args
   set violations [detailed_route_num_drvs]
 } else {
   global_route -end_incremental

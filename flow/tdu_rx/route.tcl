@@ -13,6 +13,12 @@ set route_args [list -output_drc $report_dir/route_drc.rpt -output_maze $build_d
   -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
+# Repair antennas with a margin once, because the kit's deck adds the ratios of the layers
+# below and read 212 on a net whose Metal3 ratio of 188 the router's own check passed (run
+# tdu_rx_signoff_5, stricter antenna deck).
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+detailed_route {*}$route_args
+
 # Repair antennas and reroute, at most three rounds, because each round reruns the first passes.
 set round 0
 while {[check_antennas -report_file $report_dir/route_antennas_$round.txt] && $round < 3} {

@@ -34,13 +34,16 @@ include flow/tdu/Makefile.inc
 include tests/Makefile.inc
 include tests/scan/Makefile.inc
 
+# hand-off views of both levels
+include flow/views/Makefile.inc
 
 # Rebuild both levels to GDS, run the sign-off command on each, then the project's own checks.
 # The partition's sign-off runs beside the top's flow, which needs only the partition's views.
 # Every step runs even after a failure, so one run lists every miss.
 .PHONY: signoff
-SIGNOFF_STEPS := own-checks scan-shift fourstate
+SIGNOFF_STEPS := own-checks scan-shift fourstate views views-check views-check-bad tables
 SIGNOFF_THREADS := THREADS=5 TOP_THREADS=8
+SIGNOFF_RUN ?= make_signoff
 
 signoff:
 	@failed=""; start=$$(date +%s); \
@@ -51,7 +54,7 @@ signoff:
 	wait $$rx || failed="$$failed signoff-rx"; tail -n 40 build/signoff_rx.log; \
 	for step in signoff-top $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
-	  $(MAKE) --no-print-directory $(SIGNOFF_THREADS) $$step || failed="$$failed $$step"; \
+	  $(MAKE) --no-print-directory $(SIGNOFF_THREADS) TABLES_RUN=$(SIGNOFF_RUN) $$step || failed="$$failed $$step"; \
 	done; \
 	echo "signoff: $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

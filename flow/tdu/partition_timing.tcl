@@ -14,16 +14,21 @@ read_views {RM_IHPSG13_2P_512x32_c2_bm_bist} $corner
 read_db $::env(PARTITION_DB)
 set_parasitics
 
-# The model would count the ports' driving cell into every arc, so the partition's functional
-# constraints are read with set_driving_cell turned into a no-op.
+# Read the functional constraints with set_driving_cell and set_load turned into no-ops,
+# because the model would count the ports' driving cell and load into every arc, and the top
+# then counts its own a second time (0.02 pF put 44 to 48 ps on every output at the slow corner).
+foreach command {set_driving_cell set_load} {
+  rename $command ${command}_kept
+  proc $command {args} {}
+}
 if {$::env(CLOCK_TREE)} {
   set ::clock_tree_built 1
 }
-rename set_driving_cell set_driving_cell_kept
-proc set_driving_cell {args} {}
 read_sdc constraints/tdu_rx.func.sdc
-rename set_driving_cell ""
-rename set_driving_cell_kept set_driving_cell
+foreach command {set_driving_cell set_load} {
+  rename $command ""
+  rename ${command}_kept $command
+}
 
 # Free the test inputs, so that the view carries the scan paths for the shift mode too.
 unset_case_analysis [get_ports {scan_en test_mode}]

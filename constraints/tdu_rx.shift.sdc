@@ -45,10 +45,16 @@ set input_budget [expr {0.30 * $period}]
 set output_budget [expr {0.30 * $period}]
 set inputs [get_ports {rx_valid rx_i[*] rx_q[*] pl_start pl_valid pl_chip[*]
                        ring_in_valid ring_in_last ring_in_data[*]
-                       ip_load ip_offset[*] ip_phase[*] scan_in[*]}]
+                       ip_load ip_offset[*] ip_phase[*]}]
 set outputs [get_ports {eq_valid eq_i[*] eq_q[*] ring_out_valid ring_out_last ring_out_data[*]
                         scan_out[*]}]
 set_input_delay {*}$outside -max $input_budget $inputs
 set_input_delay {*}$outside -min -0.2 $inputs
+
+# Give scan_in 45% of the period outside, because in u_rx0 it comes straight from the top's
+# port, which keeps 30% for the chip, and the top's wire from the south edge adds 0.59 ns
+# (run tdu_signoff_6). Each scan input reaches only the first flop of its chain.
+set_input_delay {*}$outside -max [expr {0.45 * $period}] [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -0.2 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $output_budget $outputs
 set_output_delay {*}$outside -min -0.3 $outputs

@@ -111,14 +111,28 @@ proc violating_pins {report} {
   close $handle
   return $pins
 }
+
+# Find a net or instance by the report's name. The database keeps the escaped brackets of
+# flattened names (u_peak.power\[30\]), and plain names pass unchanged.
+proc find_named {kind name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set object [$block find$kind $candidate]
+    if {$object ne "NULL"} {
+      return $object
+    }
+  }
+  return NULL
+}
+
 if {[check_antennas -report_file $report_dir/${tag}_antennas_left.txt]} {
   global_route -start_incremental
   set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
   set count 0
   foreach pin [violating_pins $report_dir/${tag}_antennas_left.txt] {
     lassign $pin net_name inst_name pin_name
-    set net [$block findNet [string map {\\ {}} $net_name]]
-    set gate [$block findInst [string map {\\ {}} $inst_name]]
+    set net [find_named Net $net_name]
+    set gate [find_named Inst $inst_name]
     if {$net eq "NULL" || $gate eq "NULL"} {
       error "antenna report names $net_name at $inst_name, which the database does not hold"
     }

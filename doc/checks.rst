@@ -57,6 +57,13 @@ Checks
        clock-path limit (``set_max_transition -clock_path``)
      - The SDC's limit
      - Both levels' netlists and SPEF
+   * - ``port_budgets``
+     - The top's side of every partition pin at each of the four placements,
+       against that pin's budget in the partition SDC of the same mode, at
+       the slow and the fast corner (see *Port budgets of the partition* in
+       ``doc/integration.rst``)
+     - Inside the late and early budget
+     - Both levels' netlists and SPEF
 
 Running the checks
 ------------------

@@ -9,7 +9,8 @@ the plan and the test or run that covers it. DR-1 to DR-9 come from that
 review, DR-10 and DR-11 from deriving the plan's sizes and budgets, DR-12
 to DR-16 from a second reading of the plan against the requirements, and
 DR-17 to DR-22 from a review of the top outline that was derived again from
-routing demand. The
+routing demand, and DR-23 to DR-27 from a review of the narrower outline of run
+``tdu_channels_8`` before it was routed (see ``runs/tdu_channels.rst``). The
 fixes describe the design as built through placement. Testbench runs are
 selected with ``+test=NAME`` in ``tb/tdu_tb.sv``, and the four-state
 simulation runs with ``make fourstate``. Neither has a run record yet. Checks
@@ -235,8 +236,132 @@ marked "not yet run" need the clock tree or the routed layout.
        clock pin of ``u_rx1``, the sample pins of the east partitions).
      - The plan now gives the coordinates of the 2,377.62 um die.
      - This document and the plan
+   * - DR-23
+     - high
+     - The vertical arm is not sized for its wires. Only the horizontal
+       arm's count (229 nets) enters the 37-row outline, and the vertical
+       arm keeps the 322.56 um of the square die. On the placed top of run
+       ``tdu_channels_9`` (``cut_count.tcl``) the cut at y = 1,628 um beside the
+       256x48 is crossed by 470 nets (240 of them on the memory's pins and
+       206 of ``tdu_peak``'s own), and every cut from y = 1,580 to 1,640 um
+       by 439 to 452. The memory leaves Metal2 and Metal4 only the 199.94 um
+       from x = 1,149.82 to 1,349.76 um, 416 tracks on each layer. With half
+       the tracks free, as the outline's own sizing assumes, that holds 416
+       nets, and 470 nets need 225.6 um. The five TopMetal1 stripes in that
+       width also carry a Metal1 to TopMetal1 via stack at every rail, which
+       takes about six tracks of each layer per stripe. Global routing
+       reports no overflow, but 391 Metal4 guides cross that row (286 of
+       them longer than a gcell on each side) against 416 tracks.
+     - Open, and the outline is not adopted. Fence ``tdu_collect`` with the ``tdu_peak`` registers that read the
+       256x48 in a strip along the memory's pin edge, so that its bus ends
+       beside its pins, and count the north arm again. If a cut along the
+       memory still carries more than 416 nets, widen the vertical arm to
+       348.48 um (726 sites), which gives a die of 2,402.88 x 2,196.18 um
+       and 5,277,157 um², within the area goal (see DR-25 for the goal's
+       comment). ``floorplan.tcl`` should size the vertical arm from the
+       north arm's count, in the same way as the horizontal arm.
+     - ``cut_count.tcl`` on the placed top (every cut at most half the free
+       Metal2 and Metal4 tracks), then detailed routing of the outline (not
+       yet run)
+   * - DR-24
+     - medium
+     - The channel rule still fails. After global routing (run
+       ``tdu_channels_9``) 323 stretches exceed 30 um and the longest is
+       1,000.32 um (y = 1,050.84 um, from x = 110.88 um), against 782 and
+       1,114.08 um for the square outline at the same stage (run
+       ``tdu_channels_1``). Once the sample registers' fences are cut to 110.88 um
+       at each end, the horizontal arm has no cells between them and the
+       hub, so 27 of its rows hold single stretches of over 900 um, which
+       ``even_rows`` cannot fill (142 segments with too few cells).
+     - No change to the outline, because no outline sized for routing can
+       meet the rule with the spine's cells (DR-18). The ``channels`` row in
+       ``signoff/pending`` should give the new figures, and the outline must
+       not be counted as closing the rule.
+     - Own check ``channels`` (``channels_global_route.txt``, then the final
+       top)
+   * - DR-25
+     - medium
+     - The integration notes and the plan describe the square outline of
+       2,377.62 um. The new outline changes the east edge (x = 2,376.96 um),
+       all 200 sample pin positions (now y = 1,035.30 to 1,160.04 um), the
+       Metal1 rail ends on the west edge, the TopMetal2 strap positions, the
+       leg lengths (67.43 um, not 158.15 um), and the plan's SRAM, fence and
+       power tables. The die-area goal in ``signoff/tdu.limits.toml`` is
+       commented as a square of 2,377.62 um a side that may shrink but never
+       grow, and ``floorplan.tcl`` takes that side as a limit on width
+       (``die_limit``). The checked figure itself passes (5,220,232 um²
+       against 5,653,100 um²).
+     - Open, with the outline. Before it is adopted, regenerate the integration notes'
+       outline, pin, strap and clock figures from the new layout, and
+       rewrite the plan's floorplan, arm derivation, power table and RTL
+       freeze paragraph. Restate the goal's comment as an area limit. The
+       run record must give the reason for changing an outline fixed at RTL
+       freeze.
+     - This document, the plan and the integration notes, and the die-area
+       goal at sign-off
+   * - DR-26
+     - low
+     - The register port's pin registers are no longer beside their pins.
+       The pilot's fence fills the foot of the south arm (y = 0 to
+       270.82 um), so the 86 registers of the ``reg_*`` ports stand at
+       y = 272.16 to 430.92 um, while the integration notes say that every
+       port is registered beside its pin. The 28 south pins from
+       ``scan_in[0]`` to ``reg_wdata[8]`` (x = 1,110.24 to 1,149.12 um) lie
+       under the 256x16, so their wires leave through the 30.24 um below
+       it, where 103 ties and repair buffers also stand.
+     - Open, with the outline. Give ``tdu_regs`` a fence of its own at the foot of the arm, east of
+       the 256x16 and beside its pins, and narrow the pilot's fence to the
+       east, or state the distance in the integration notes. Timing does
+       not require the move, since hold at the register inputs is
+       +0.088 ns at the fast corner at global route.
+     - Register-port timing at sign-off, and the integration notes
+   * - DR-27
+     - low
+     - Upright, the memories' Metal2 signal pins (0.26 um squares on the
+       east edge) follow their own pitch across the Metal3 tracks. No Metal3
+       track passes through 101 of the 256x48's 266 pins or 42 of the
+       256x16's 106 pins, so the router must reach them off the track. No
+       1P memory has been routed in R90, since bank 1's trial used the 2P
+       macro.
+     - Open, with the outline. Run pin access on the top with the
+       upright memories, and make sure that every memory pin has an access
+       point before detailed routing. Bank 1 of the partition in R90 had
+       access points on every pin (run ``tdu_rx_route_trial``).
+     - Pin access and detailed routing of the outline (not yet run)
 
-These were also worked through without a failing case: the accumulator
+For the outline of run ``tdu_channels_8``, reviewed before detailed routing,
+these were also worked through without a failing case. At the hub ends
+of the horizontal arm (x = 974 and 1,352 um) 227 nets cross, against 333
+Metal3 and 333 Metal5 tracks. The grid's via stacks take about 3 of every 9
+tracks on both layers, which leaves about 444, and global routing puts only 89
+Metal3 and 140 Metal5 guides across. The south arm carries 412 nets at y = 832
+um against 672 tracks on each of Metal2 and Metal4, and 145 to 218 nets beside
+the 256x16 against 416. The 100 sample pins at each end fill 124.74 um, 7.14
+and 7.98 um inside the arm, and the 94 south pins lie within the vertical arm.
+No memory covers a partition pin row. The 53 pins on each partition's
+vertical-arm edge end 67.20 um below the 256x48 (north) and 427.64 um above
+the 256x16 (south), and the 115 pins on each horizontal-arm edge face an arm
+that holds no memory. The clock legs stand in the horizontal arm at x = 628.32
+and 1,748.64 um, 67.43 um long and far from both memories, the trunk at x =
+1,188.48 um is about 38 um from the nearest memory stripe, the spine's stripes
+keep 12.04 um from every clock line, and the Metal5 run passed the script's
+0.6 um check. With placement parasitics at the fast corner, the worst hold
+through the partition pins is +0.88 ns at the ring inputs, +0.60 ns at the
+sample inputs, +0.35 ns from the sample outputs to the egress registers, +0.73
+ns at the pilot inputs, +0.84 ns at the settings and +0.90 ns at the scan
+inputs (the same in shift mode with the partitions' functional views). Each of
+these is within 0.09 ns of the square outline (run ``tdu_channels_1``). Hold at
+global route is +0.042 ns at the fast corner, on a path inside the spine. The
+spine's registers arrive at 2.412 to 2.696 ns and the partitions' at 2.423 to
+2.762 ns, which gives the 0.349 ns skew estimate. Every one of the 152 supply
+pin shapes of the 256x48 and the 56 of the 256x16 has a Via4 stack to a memory
+TopMetal1 stripe. The stripes reach the TopMetal2 straps through 95 and 40
+TopVia2 arrays, and the supply check finds both nets connected. One VSS stripe
+ends 0.55 um inside a strap at (1,092.9, 1,565.0) um without a via (PDN-0110),
+which leaves only a short unused overlap. Detailed routing, pin access, IR
+analysis and extraction were not run on this outline.
+
+For the earlier plan, these were also worked through without a failing case: the accumulator
 width, the tag and bank size for ``LAGS`` up to 8, the register-map size, the
 least-squares split and the sign of the applied delay, the fit's sign and
 denominator for an interior peak, ring order and pin edges in all four

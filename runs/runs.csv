@@ -30,7 +30,7 @@ tdu_global_route_1,tdu,global route (stopped),-13.361,,-4.461,174226,,,,tdu_rout
 tdu_global_route_2,tdu,global route,-4.722,-236.202,-0.915,54335,,,,tdu_route.rst
 tdu_route_1,tdu,detailed route (stopped),,,,,25916,,,tdu_route.rst
 tdu_route_2,tdu,detailed route (first pass),,,,,146999,,,tdu_route.rst
-tdu_place_5,tdu,placement (arms 321.30 um, spread evenly),-2.528,-188.066,,,,253784,,tdu_outline.rst
+tdu_place_5,tdu,"placement (arms 321.30 um, spread evenly)",-2.528,-188.066,,,,253784,,tdu_outline.rst
 tdu_cts_2,tdu,clock tree,,,,,,,,tdu_outline.rst
 tdu_global_route_3,tdu,global route,-1.051,-52.345,0.002,28,,,,tdu_outline.rst
 tdu_global_route_4,tdu,global route (rebuffer chains removed),-0.909,-43.366,0.002,17,,,,tdu_outline.rst
@@ -56,3 +56,17 @@ tdu_signoff_4,tdu,sign-off (full),0.151,0.000,0.063,,0,288208,,tdu_outline.rst
 tdu_eco_8,tdu,ECO second round,0.152,0.000,0.063,,0,,,tdu_outline.rst
 tdu_signoff_5,tdu,sign-off (stopped on a stale pending row),,,,,,,,tdu_outline.rst
 tdu_signoff_6,tdu,sign-off (full),0.275,0.000,0.063,,0,288354,,tdu_outline.rst
+tdu_place_7,tdu,placement (timing-driven trial: pilot_addr[0] held; test inputs free),0.589,0.000,,,,247212,,tdu_rsz2008.rst
+tdu_place_8,tdu,placement (timing-driven trial: every net over 8 loads held),-0.054,-0.195,,,,261546,,tdu_rsz2008.rst
+tdu_place_9,tdu,placement (timing-driven trial: pilot_addr[0] and test inputs held),0.498,0.000,,,,247286,,tdu_rsz2008.rst
+tdu_eco_9,tdu,ECO round 1 with spine clock balance (trial on the route of tdu_signoff_6),0.494,,0.033,,0,,,tdu_clock_balance.rst
+tdu_channels_1,tdu,global route (trial: upright memories; units along the data flow),-0.386,-19.35,-0.005,0,,,,tdu_channels.rst
+tdu_channels_2,tdu,global route (trial: 37-row horizontal arm),-0.620,-35.70,-0.002,0,,,,tdu_channels.rst
+tdu_channels_3,tdu,placement (trial: row spreading without a limit; stopped),-1.667,,,,,,,tdu_channels.rst
+tdu_channels_4,tdu,global route (trial: spreading capped at 40 um),-0.510,-26.08,-0.027,0,,,,tdu_channels.rst
+tdu_channels_5,tdu,global route (trial: sample fences at the arm ends),-1.013,-37.33,0.002,54,,,,tdu_channels.rst
+tdu_channels_6,tdu,global route (trial: fences cut after placement; own sample trees),-0.492,-18.80,0.053,0,,,,tdu_channels.rst
+tdu_channels_7,tdu,global route (trial: density 0.60 with padding),-0.591,-30.67,0.021,0,,,,tdu_channels.rst
+tdu_channels_8,tdu,global route (trial: spreading cap 120 um; 323 stretches),-0.585,-22.80,0.042,0,,,,tdu_channels.rst
+tdu_channels_9,tdu,global route (repeat of tdu_channels_8),-0.585,-22.80,0.042,0,,,,tdu_channels.rst
+tdu_channels_10,tdu,global route (tdu_channels_8 on the current flow and partition views),-0.539,-22.31,0.044,0,,,,tdu_channels.rst

@@ -162,6 +162,16 @@ arrival meets the latest entry or the partitions' register latency. The SRAM
 clock pins are balanced with the registers in this way, and the SRAMs' input
 hold is met with delay cells.
 
+The clock stage sees the trunk and the H-tree only through a lumped model of
+their shapes, and the partitions' insertion only as their views give it, so
+its estimate of the partitions' register latency falls short by about
+0.36 ns. The first ECO round therefore balances the spine again on the routed
+layout. It times the block flat, with the partitions as netlists and every
+wire extracted, and puts ``sg13g2_buf_4`` buffers ahead of each tree entry
+until the middle of the entry's register range meets the middle of the
+partitions' range at the slow corner (``clock_balance.tcl``). Hold is repaired
+after it in the same round.
+
 =======================================================  ======================
 Clock budget at the slow corner                          Plan
 =======================================================  ======================

@@ -91,7 +91,7 @@ a fault of the tool, which could add buffer options at a junction or split coinc
 The flow can only keep such a net out of the rebuffering.
 
 Trial workaround and choice
---------------------------
+---------------------------
 
 A trial copy of ``flow/tdu/global_place.tcl`` made two changes:
 

@@ -37,6 +37,9 @@ include tests/scan/Makefile.inc
 # hand-off views of both levels
 include flow/views/Makefile.inc
 
+# stricter antenna deck
+include flow/antenna/Makefile.inc
+
 # Rebuild both levels to GDS, run the sign-off command on each, then the project's own checks.
 # The partition's sign-off runs beside the top's flow, which needs only the partition's views.
 # Every step runs even after a failure, so one run lists every miss.

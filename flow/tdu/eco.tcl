@@ -58,6 +58,10 @@ if {$round == 1} {
 # with margins of 10% and 0.1 ns left 16 slews over the limit and setup at -0.405 ns at
 # sign-off (run tdu_signoff_2).
 repair_design -slew_margin 30 -cap_margin 20
+
+# Strengthen the repeaters between partitions
+source flow/tdu/hops.tcl
+strengthen_partition_hops
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.50 -skip_pin_swap -skip_gate_cloning
 free_test_inputs {scan_en test_mode} clk 0.30

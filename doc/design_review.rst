@@ -9,8 +9,11 @@ the plan and the test or run that covers it. DR-1 to DR-9 come from that
 review, DR-10 and DR-11 from deriving the plan's sizes and budgets, DR-12
 to DR-16 from a second reading of the plan against the requirements, and
 DR-17 to DR-22 from a review of the top outline that was derived again from
-routing demand, and DR-23 to DR-27 from a review of the narrower outline of run
-``tdu_channels_8`` before it was routed (see ``runs/tdu_channels.rst``). The
+routing demand, DR-23 to DR-27 from a review of the narrower outline of run
+``tdu_channels_8`` before it was routed, and DR-28 to DR-31 from a review of
+the same outline with the fixes of DR-23, DR-26 and DR-27, on its global route
+(run ``tdu_channels_13``) and its routed layout (run ``tdu_channels_14``). See
+``runs/tdu_channels.rst``. The
 fixes describe the design as built through placement. Testbench runs are
 selected with ``+test=NAME`` in ``tb/tdu_tb.sv``, and the four-state
 simulation runs with ``make fourstate``. Neither has a run record yet. Checks
@@ -252,7 +255,8 @@ marked "not yet run" need the clock tree or the routed layout.
        takes about six tracks of each layer per stripe. Global routing
        reports no overflow, but 391 Metal4 guides cross that row (286 of
        them longer than a gcell on each side) against 416 tracks.
-     - Open, and the outline is not adopted. Fence ``tdu_collect`` with the ``tdu_peak`` registers that read the
+     - Fixed in the outline of runs ``tdu_channels_12`` to ``_14``, which is
+       not adopted yet. Fence ``tdu_collect`` with the ``tdu_peak`` registers that read the
        256x48 in a strip along the memory's pin edge, so that its bus ends
        beside its pins, and count the north arm again. If a cut along the
        memory still carries more than 416 nets, widen the vertical arm to
@@ -260,9 +264,10 @@ marked "not yet run" need the clock tree or the routed layout.
        and 5,277,157 um², within the area goal (see DR-25 for the goal's
        comment). ``floorplan.tcl`` should size the vertical arm from the
        north arm's count, in the same way as the horizontal arm.
-     - ``cut_count.tcl`` on the placed top (every cut at most half the free
-       Metal2 and Metal4 tracks), then detailed routing of the outline (not
-       yet run)
+     - ``cut_count.tcl`` on the placed top of run ``tdu_channels_12``: 268
+       nets beside the 256x48 against 343 free tracks a layer, 289 at global
+       route. Run ``tdu_channels_14`` routed it with no violation, and 98
+       Metal2 and 185 Metal4 wires cross that cut.
    * - DR-24
      - medium
      - The channel rule still fails. After global routing (run
@@ -309,7 +314,8 @@ marked "not yet run" need the clock tree or the routed layout.
        ``scan_in[0]`` to ``reg_wdata[8]`` (x = 1,110.24 to 1,149.12 um) lie
        under the 256x16, so their wires leave through the 30.24 um below
        it, where 103 ties and repair buffers also stand.
-     - Open, with the outline. Give ``tdu_regs`` a fence of its own at the foot of the arm, east of
+     - Fixed in the outline of runs ``tdu_channels_12`` to ``_14``, where the
+       registers stand 32 to 126 um from their pins. Give ``tdu_regs`` a fence of its own at the foot of the arm, east of
        the 256x16 and beside its pins, and narrow the pilot's fence to the
        east, or state the distance in the integration notes. Timing does
        not require the move, since hold at the register inputs is
@@ -323,11 +329,62 @@ marked "not yet run" need the clock tree or the routed layout.
        256x16's 106 pins, so the router must reach them off the track. No
        1P memory has been routed in R90, since bank 1's trial used the 2P
        macro.
-     - Open, with the outline. Run pin access on the top with the
+     - Fixed in the outline of runs ``tdu_channels_12`` to ``_14``, where
+       no memory pin lacks an access point (``#macroNoAp`` 0). Run pin access on the top with the
        upright memories, and make sure that every memory pin has an access
        point before detailed routing. Bank 1 of the partition in R90 had
        access points on every pin (run ``tdu_rx_route_trial``).
-     - Pin access and detailed routing of the outline (not yet run)
+     - Pin access and detailed routing of run ``tdu_channels_14``, with no
+       router violation
+   * - DR-28
+     - medium
+     - The strip for ``tdu_collect`` and the memory readers is full after
+       hold repair. It holds 28,771 um² of rows and was sized for its
+       16,158 um² of members at 56%, but at global route it carries
+       22,896 um² (80%), with 271 of the 507 delay cells that the clock
+       repair adds for the 0.8 ns memory hold margin, 2,642 um² of clock
+       tree cells and 2,076 um² of single-load ties. After the first ECO
+       the legalizer moved memory ties 38 to 49 um along the pin edge. The
+       memory inputs keep 0.703 ns (256x48) and 0.595 ns (256x16) of hold
+       slack on extracted wires, so most of the margin is surplus.
+     - Open, with the outline. Cut the memory hold margin to about 0.3 ns,
+       drive tied memory pins from shared ties, and size the strip for its
+       ties, tree cells and hold cells as well as its members.
+     - Strip density of at most 65% at global route and after each ECO, no
+       strip cell moved more than 10 um by an ECO, and no hold miss at the
+       memory inputs on extracted wires
+   * - DR-29
+     - low
+     - The 256x48's clock chain stands about 270 um from its clock pin.
+       ``cts.tcl`` places an entry's delay buffers beside the entry cell's
+       origin, which for the upright memory is its lower-left corner, so
+       the last buffer drives 284.7 um of wire up the pin edge and across
+       the busiest cut to ``A_CLK`` at (1,149.56, 1,861.10) um. ``A_CLK``
+       arrives at 2.875 ns (slow, extracted), inside the spine's range of
+       2.716 to 2.903 ns.
+     - Open, with the outline. Place a memory entry's chain at its
+       ``A_CLK`` pin.
+     - Every memory clock driver within 20 um of ``A_CLK`` after the clock
+       stage
+   * - DR-30
+     - low
+     - The longest clock leg, ``clk_hub``, is an ordinary routed net. The
+       clock stage put the west and east spine roots at x = 60.00 and
+       2,297.76 um, so ``clk_root`` drives 1,104 um west and 1,133 um east,
+       and ``clk_east_root/A`` sees 0.251 ns of slew. Skew over every
+       register is 0.351 ns after the ECO, so this is a risk to the 0.5 ns
+       aim, not a miss.
+     - Open, with the outline. Fix both roots beside the hub, so that the
+       tree builder buffers the legs.
+     - Both roots within 30 um of the hub after the clock stage
+   * - DR-31
+     - low
+     - ``cut_count.tcl`` still assigns units by the old name patterns, so
+       its class table counts the memory readers as ``tdu_peak``'s own
+       wiring and the register port's nets as register wiring. The totals
+       are right.
+     - Open. Take the unit patterns from ``units.tcl``.
+     - Class table with reader and port rows and unchanged totals
 
 For the outline of run ``tdu_channels_8``, reviewed before detailed routing,
 these were also worked through without a failing case. At the hub ends

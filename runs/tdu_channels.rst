@@ -108,6 +108,61 @@ flow scripts against commit a0f5c0d, with ``flow/tdu/cut_count.tcl`` committed b
 detailed routing, extraction or sign-off was run on it. The rule stays open in
 ``signoff/pending``.
 
+Outline with the review's fixes
+-------------------------------
+
+Runs ``tdu_channels_11`` to ``_14`` take the outline of ``tdu_channels_8`` with the fixes of
+DR-23, DR-26 and DR-27. The memories' ties and the cells over an upright memory now stand at its
+pin edge rather than its foot, ``tdu_collect`` and ``tdu_peak``'s operand registers are fenced in
+a 48.48 um strip along the 256x48's pin edge, and the register port has a fence of its own at
+the foot of the south arm beside its pins. ``floorplan.tcl`` sizes the vertical arm as the
+largest of four needs: 268 nets beside the 256x48 (261.87 um), 442 nets at the busiest cut away
+from the memories (229.66 um), and the north and south arms' cells at 50% (295.31 and
+224.51 um). Each net is given half the free Metal2 and Metal4 tracks, less about six tracks for
+each TopMetal1 stripe's via stacks. The die is 2,350.08 x 2,196.18 um (5,161,199 um2, 8.7% under
+the square), with arms of 139.86 and 295.68 um.
+
+======================  ===========  ========  ===============  =========  =========  ============
+Run                     Change       Overflow  WNS / TNS (ns)   Hold (ns)  Skew (ns)  Stretches
+======================  ===========  ========  ===============  =========  =========  ============
+``tdu_channels_11``     strip at     0         -0.578 / -21.38  0.035      0.334      293, 970 um
+                        40%
+``tdu_channels_12``     strip at     0         -0.507 / -17.92  0.060      0.334      251, 984 um
+                        56%
+``tdu_channels_13``     as 12        0         -0.507 / -17.92  0.060      0.334      251, 984 um
+======================  ===========  ========  ===============  =========  =========  ============
+
+The figures are at global route, as in the first table. At 40% the placer packed the strip's
+cells into its lower 350 um, which left 45 long stretches at its top. Run ``tdu_channels_13``
+changed only comments and constants and repeats run 12 exactly. The cut beside the 256x48 now
+carries 268 nets on the placed top and 289 at global route, against 343 free tracks on each of
+Metal2 and Metal4 (470 against 416 before), with 201 Metal4 guides across it. The busiest cut of
+the south arm (y = 962 um) carries 464 nets against 565 tracks a layer.
+
+Run ``tdu_channels_14`` took the same files from the floorplan to GDS at six threads on the
+partition's views of run ``make_signoff_2``. Detailed routing ended with no violation, and the
+first ECO round read functional setup at -0.586 ns on extracted wires and +0.493 ns after its
+repair, with skew over every register at 0.351 ns. A sign-off run of that layout (without the
+partition's own sign-off report, so DRC, LVS, power and IR could not run) failed four checks:
+
+.. code-block:: text
+
+   FAIL  crossings    6 of 8 items passed
+         fail static/u_regs.clk_side_up: u_regs.clk_side_up, scan_out: matches no crossing ...
+   FAIL  electrical   9 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 2 pins over; worst _19313_/A2 1.021 ns (at most 1)
+         fail capacitance/func/slow_1p08V_125C: 3 pins over; worst u_collect.u_memory.u_macro/A_DOUT[38] 66.42 fF
+         fail fanout/func/slow_1p08V_125C: 3 pins over; worst clkbuf_0_clk_east/X 16 (at most 8)
+   FAIL  routing      5 of 6 items passed
+         fail rules/Metal_Spacing/Metal4: 2 ...: clk_taps and net2649 at 1175.040 1097.630 um, ...
+
+A second review on the global route and the routed layout raised DR-28 to DR-31: the strip is
+80% full after hold repair, the 256x48's clock chain stands about 270 um from its clock pin, the
+spine's two end roots stand 1.1 mm from the hub on an ordinary net, and ``cut_count.tcl`` still
+classes nets by the old unit patterns. The outline is therefore not adopted in this release.
+What it needs is listed in those findings and in the four failing checks above. It keeps 141 of
+its 251 stretches in the horizontal arm, so it would not close the rule either.
+
 Levers not run
 --------------
 

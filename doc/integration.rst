@@ -553,7 +553,12 @@ output driver is a buffer beside the pin, so the short wire between either
 and the pin is charged to the top. Between two partitions (ring and scan) the
 far register lies inside the other partition. An output's figure then holds
 the next partition's path from its pin to its register, and an input's figure
-holds the previous partition's path from its register to its pin.
+holds the previous partition's path from its register to its pin. The next
+partition's path includes the hold cells in front of its port register, which
+its early input budget needs (about 1.7 ns at the slow corner on the ring
+inputs). The top therefore drives every wire between two partitions with
+``sg13g2_buf_4`` or a stronger buffer, so that the ring hops across the
+horizontal arm stay inside the 2.5 ns output budget.
 
 The check prints the worst pin of each group on each side for every mode,
 corner and placement, and fails when any pin lies outside its budget. Pins
@@ -707,24 +712,21 @@ reader must honour that line.
 What is not signed off
 ----------------------
 
-Each missed target is listed with its reason in ``signoff/pending``. The file
-holds two rows, both for targets that the project's own checks measure
-(``doc/checks.rst``).
-
-Skew over every register of the block (check ``clock_insertion``)
-   The insertion is within its 5.1 ns limit, but at the slow corner the spread
-   of clock arrival over all registers of the block exceeds the limit of
-   0.6 ns. In run ``tdu_signoff_6`` the spine registers arrived earlier than
-   the partition registers, because the trees of the spine had been matched to
-   the partitions on placement estimates rather than on routed wires. The fast
-   corner meets the limit. The port budgets count from the spine registers, so
-   the miss does not change what you see at the pins. The figures are in the
-   block tables under *Clock insertion and skew*.
+Both levels pass the sign-off command, and every own check of the assembled
+block passes except one. That target is listed with its reason in
+``signoff/pending``.
 
 Empty row stretches in the spine (check ``channels``)
    The specification allows at most 30 um of row without cells between the
-   partitions, and the rows of the spine keep many longer stretches. The arms
-   are sized for routing and are about a quarter full, and the units are
-   packed at 56% to meet timing, so no outline that routes lets its cells fill
-   the rows (DR-18 in *Marmoset-TDU design review*). The empty stretches hold
-   fill cells.
+   partitions, and the rows of the spine keep many longer stretches (the
+   figures are in the README). The arms are sized for routing and are about a
+   quarter full, and the units are packed at 56% to meet timing, so no outline
+   that routes lets its cells fill the rows (DR-18 and DR-24 in *Marmoset-TDU
+   design review*). The empty stretches hold fill cells. A narrower outline
+   with fewer stretches has been routed but is not adopted in this release,
+   and adopting it would change the outline and pin positions in this guide.
+
+Two nets inside the partition also read antenna ratios of 219.8 and 205.7 on
+a stricter copy of the kit's antenna deck, which ignores the driver's
+diffusion, against the kit's limit of 200. Both are SRAM inputs, and the kit's
+own deck, which sign-off runs, passes them.

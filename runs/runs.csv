@@ -70,3 +70,13 @@ tdu_channels_7,tdu,global route (trial: density 0.60 with padding),-0.591,-30.67
 tdu_channels_8,tdu,global route (trial: spreading cap 120 um; 323 stretches),-0.585,-22.80,0.042,0,,,,tdu_channels.rst
 tdu_channels_9,tdu,global route (repeat of tdu_channels_8),-0.585,-22.80,0.042,0,,,,tdu_channels.rst
 tdu_channels_10,tdu,global route (tdu_channels_8 on the current flow and partition views),-0.539,-22.31,0.044,0,,,,tdu_channels.rst
+tdu_channels_11,tdu,global route (trial: collector strip at 40%; register port fence; ties at memory pins),-0.578,-21.38,0.035,0,,,,tdu_channels.rst
+tdu_channels_12,tdu,global route (trial: collector strip at 56%; 251 stretches),-0.507,-17.92,0.060,0,,,,tdu_channels.rst
+tdu_channels_13,tdu,global route (repeat of tdu_channels_12),-0.507,-17.92,0.060,0,,,,tdu_channels.rst
+tdu_channels_14,tdu,final and sign-off trial of tdu_channels_12 (crossings; electrical; routing failed),0.493,,0.035,,,,,tdu_channels.rst
+make_signoff_1,both,clean make signoff (stopped by machine shutdown in top detailed routing),,,,,,,,make_signoff.rst
+make_signoff_2,both,clean make signoff (both built; record; port_budgets and views failed),0.385,0.000,0.039,,0,288967,,make_signoff.rst
+tdu_rx_signoff_6,tdu_rx,sign-off with --record on the layout of make_signoff_2,0.364,0.000,0.029,,0,303558,59.74,make_signoff.rst
+antenna_strict_1,both,stricter antenna deck on the GDS of make_signoff_2 (2 partition nets over 200),,,,,,,,antenna_strict.rst
+tdu_eco_10,tdu,final (top of make_signoff_2 from its floorplan with the partition hop repeaters),0.358,,0.039,,0,,,make_signoff.rst
+tdu_signoff_7,tdu,sign-off with --record on the layout of tdu_eco_10 (port_budgets passes),0.391,0.000,0.039,,0,288981,,make_signoff.rst

@@ -2,32 +2,32 @@ name,figure,value
 tdu,bench_sample_latency_cycles,12
 tdu,bench_samples_per_kcycle,1000
 tdu,bench_solve_cycles,206
-tdu,cell_area_um2,288354
+tdu,cell_area_um2,288981
 tdu,core_area_um2,5.65265e+06
 tdu,die_area_um2,5.65308e+06
-tdu,excepted_endpoints,1550
+tdu,excepted_endpoints,1552
 tdu,exceptions,16
-tdu,hold_slack_ns,0.063307
+tdu,hold_slack_ns,0.038719
 tdu,max_delays_ns,48.333
 tdu,period_ns,8.333
-tdu,power_mw,85.7894
-tdu,setup_slack_ns,0.275228
+tdu,power_mw,89.4855
+tdu,setup_slack_ns,0.390989
 tdu,synth_cells,15527
-tdu,timed_endpoints,9695
-tdu,wire_length_um,1.30425e+06
+tdu,timed_endpoints,9696
+tdu,wire_length_um,1.30436e+06
 tdu_rx,bench_sample_latency_cycles,12
 tdu_rx,bench_samples_per_kcycle,1000
 tdu_rx,bench_solve_cycles,206
-tdu_rx,cell_area_um2,301550
+tdu_rx,cell_area_um2,303558
 tdu_rx,core_area_um2,1.01256e+06
 tdu_rx,die_area_um2,1.05613e+06
 tdu_rx,excepted_endpoints,1718
 tdu_rx,exceptions,8
-tdu_rx,hold_slack_ns,0.035034
+tdu_rx,hold_slack_ns,0.028675
 tdu_rx,max_delays_ns,48.333
 tdu_rx,period_ns,8.333
-tdu_rx,power_mw,19.4285
-tdu_rx,setup_slack_ns,0.373873
+tdu_rx,power_mw,20.2994
+tdu_rx,setup_slack_ns,0.364394
 tdu_rx,synth_cells,18335
 tdu_rx,timed_endpoints,9621
-tdu_rx,wire_length_um,817756
+tdu_rx,wire_length_um,822428

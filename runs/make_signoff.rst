@@ -1,0 +1,73 @@
+Clean make signoff
+==================
+
+Each run starts from a fresh clone with an empty ``build/`` linked to a folder under
+``/var/cache``, and runs ``make signoff SIGNOFF_RUN=<run>``. That builds the partition to GDS
+and its views at five threads, then the top to GDS at eight threads beside the partition's
+sign-off run, then the top's sign-off run, the own checks, the scan shift simulation, the
+four-state simulation, the hand-off views with their read-back and the block tables.
+
+Run ``make_signoff_1``
+----------------------
+
+Commit 6f7686b. The machine was shut down while the top was in detailed routing, about
+50 minutes in, so the run has no verdict. Its partition reached GDS with the same figures as
+run ``make_signoff_2`` (ECO setup +0.364 ns, hold +0.029 ns at the fast corner, 440 hold
+buffers).
+
+Run ``make_signoff_2``
+----------------------
+
+Commit 18ccc7d, 4,413 s on a new machine (partition to GDS in 22 minutes, top to GDS in
+24 minutes). Both layouts were built and every layout, timing and function check of the
+sign-off command passed, but neither level was signed off:
+
+.. code-block:: text
+
+   FAIL  record       17 of 18 items passed
+         fail power_mw: 20.299, recorded as 19.428 (within 0.389)
+   SIGNOFF FAIL tdu_rx (not signed off): 29 passed; failed: record
+   FAIL  record       16 of 18 items passed
+         fail excepted_endpoints: 1552, recorded as 1550 (within 0.02)
+         fail power_mw: 89.489, recorded as 85.789 (within 1.72)
+   SIGNOFF FAIL tdu (not signed off): 29 passed; failed: levels, record
+
+   channels      FAIL channels: 1010 empty row stretches over 30 um, longest 812.16 um
+   port_budgets  FAIL port_budgets: pins outside the late budget: func slow
+                 u_rx0/ring_out_data[23] -0.321 ns, func slow u_rx3/ring_out_data[27] -0.202 ns
+   views         Error: abstract.tcl, 5 cannot read file build/views/tdu_rx/tdu_rx_typ.lib.
+
+The causes, and what changed for the next run:
+
+- ``runs/signoff.csv`` still held the figures of runs ``tdu_rx_signoff_5`` and
+  ``tdu_signoff_6``. The partition's power rose by 4.5% with the later changes to its flow
+  (the scan input budget and the antenna margin), and the top's with them and with the 40
+  clock balance buffers. The partition's figures were recorded again from this run's layout
+  by ``signoff run --record`` (run ``tdu_rx_signoff_6``, SIGNOFF PASS), and the top's from
+  the layout with the hop repeaters below (run ``tdu_signoff_7``).
+- The top's abstract session reads the partition's typical view, which the rule for
+  ``tdu.lef`` in ``flow/views/Makefile.inc`` did not list as a prerequisite. ``make views``
+  builds the top's views before the partition's, so in a clean build that file was missing. The rule now names it, and ``make views
+  views-check views-check-bad`` then passed on this run's data.
+- The two ring hops that cross the horizontal arm (``u_rx0`` to ``u_rx2`` and ``u_rx3`` to
+  ``u_rx1``) are driven across it by one ``sg13g2_buf_1`` each, with a slew of 0.61 ns at the
+  receiving pin. Behind that pin the receiving partition's port register has two hold cells
+  (1.66 ns at the slow corner), which its early input budget of -0.2 ns needs. Both count
+  against the sending partition's output budget of 2.5 ns. The hops themselves meet setup
+  by 3.97 ns. The top's ECO now puts ``sg13g2_buf_4`` in place of any weaker buffer on a
+  wire from one partition to another (``flow/tdu/hops.tcl``).
+- The plain-channel rule stays open (``runs/tdu_channels.rst``).
+
+The clock balance of the ECO brought the skew over every register to 0.356 ns at the slow
+corner and 0.169 ns at the fast corner (``runs/tdu_clock_balance.rst``).
+
+Run ``tdu_eco_10`` rebuilt the top of this run from its floorplan with the hop step, on the same
+partition views. The first ECO round resized four repeaters and the second one more. Its
+sign-off run ``tdu_signoff_7`` passed and recorded the top's figures, and ``port_budgets`` then
+passed on it, the worst pin being the ring hop that failed before:
+
+.. code-block:: text
+
+   SIGNOFF PASS tdu: 30 passed; not applicable: frozen, rebuilt, faults, record
+   func   slow    u_rx0  ring out      ring_out_data[23]   2.292   2.500   0.207
+   PASS port_budgets

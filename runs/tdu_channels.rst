@@ -163,6 +163,10 @@ classes nets by the old unit patterns. The outline is therefore not adopted in t
 What it needs is listed in those findings and in the four failing checks above. It keeps 141 of
 its 251 stretches in the horizontal arm, so it would not close the rule either.
 
+The flow scripts of these runs are kept as ``runs/tdu_channels_14.patch``. It applies to the
+top's flow at commit a0f5c0d, with ``flow/tdu/cut_count.tcl`` taken from commit 240b21c, and
+leaves out the partition hop step that the release's ECO has since gained.
+
 Levers not run
 --------------
 

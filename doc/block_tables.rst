@@ -1,7 +1,7 @@
 Marmoset-TDU block tables
 =========================
 
-These tables describe the assembled block, the top with its four receive partitions, on the final data of run ``tdu_signoff_6``. They are written by ``tests/tables/block_tables.py`` from the own checks' outputs and the ``signoff`` reports of both levels, so do not edit them by hand. To write them again, run ``make tables TABLES_RUN=<run>``.
+These tables describe the assembled block, the top with its four receive partitions, on the final data of run ``make_signoff_3``. They are written by ``tests/tables/block_tables.py`` from the own checks' outputs and the ``signoff`` reports of both levels, so do not edit them by hand. To write them again, run ``make tables TABLES_RUN=<run>``.
 
 Flat timing
 -----------
@@ -23,15 +23,15 @@ Setup:
      - Unannotated nets
    * - func
      - slow
-     - 0.275
+     - 0.356
      - 0.000
      - 0
-     - ``corr_entry[1]$_DFF_P_``
-     - ``u_regs.read_data[8]$_DFF_P_``
+     - ``u_rx0/u_buffer.u_bank1.u_macro``
+     - ``u_rx0/u_buffer.bank1_word[7]$_DFF_P_``
      - 0
    * - func
      - fast
-     - 3.656
+     - 3.472
      - 0.000
      - 0
      - ``eq_valid[3]$_DFF_PN0_``
@@ -39,19 +39,19 @@ Setup:
      - 0
    * - shift
      - slow
-     - 25.052
+     - 24.947
      - 0.000
      - 0
      - ``scan_in[3]``
-     - ``u_rx0/corr_word[637]$_DFF_PN0_``
+     - ``u_rx0/corr_word[639]$_DFF_PN0_``
      - 0
    * - shift
      - fast
-     - 26.642
+     - 26.590
      - 0.000
      - 0
      - ``scan_in[3]``
-     - ``u_rx0/corr_word[637]$_DFF_PN0_``
+     - ``u_rx0/corr_word[639]$_DFF_PN0_``
      - 0
 
 Hold:
@@ -69,35 +69,35 @@ Hold:
      - Unannotated nets
    * - func
      - slow
-     - 0.095
+     - 0.092
      - 0.000
      - 0
-     - ``eq_i[3]$_DFF_P_``
-     - ``eq_i[3]``
+     - ``u_rx0/sample_i[1]$_DFF_P_``
+     - ``u_rx0/u_buffer.u_bank1.u_macro``
      - 0
    * - func
      - fast
-     - 0.027
+     - 0.020
      - 0.000
      - 0
-     - ``u_rx0/sample_q[8]$_DFF_P_``
-     - ``u_rx0/u_buffer.u_bank1.u_macro``
+     - ``u_rx1/sample_q[7]$_DFF_P_``
+     - ``u_rx1/u_buffer.u_bank1.u_macro``
      - 0
    * - shift
      - slow
-     - 0.095
+     - 0.092
      - 0.000
      - 0
-     - ``eq_i[3]$_DFF_P_``
-     - ``eq_i[3]``
+     - ``u_rx1/sample_i[1]$_DFF_P_``
+     - ``u_rx1/u_buffer.u_bank1.u_macro``
      - 0
    * - shift
      - fast
-     - 0.027
+     - 0.020
      - 0.000
      - 0
-     - ``u_rx0/sample_q[8]$_DFF_P_``
-     - ``u_rx0/u_buffer.u_bank1.u_macro``
+     - ``u_rx1/sample_q[7]$_DFF_P_``
+     - ``u_rx1/u_buffer.u_bank1.u_macro``
      - 0
 
 
@@ -115,35 +115,35 @@ Clock arrival from the ``clk`` port at the four partition clock pins, in the fun
      - Fast late
      - Fast early
    * - ``u_rx0/clk``
-     - 1155.6
-     - 1033.0
-     - 481.1
-     - 425.3
+     - 1162.4
+     - 1040.7
+     - 484.0
+     - 429.0
    * - ``u_rx1/clk``
-     - 1160.4
-     - 1037.5
-     - 484.6
-     - 428.5
+     - 1166.6
+     - 1044.6
+     - 487.0
+     - 431.8
    * - ``u_rx2/clk``
-     - 1155.6
-     - 1033.1
-     - 481.2
-     - 425.3
+     - 1162.4
+     - 1040.7
+     - 484.1
+     - 429.0
    * - ``u_rx3/clk``
-     - 1160.4
-     - 1037.5
-     - 484.6
-     - 428.5
+     - 1166.6
+     - 1044.6
+     - 487.0
+     - 431.7
    * - Spread
-     - 4.9
-     - 4.5
-     - 3.4
-     - 3.2
+     - 4.3
+     - 3.9
+     - 3.0
+     - 2.8
 
 Clock insertion and skew
 ------------------------
 
-Clock arrival from the ``clk`` port at every clock pin of the block, in the functional mode, in ns. Spine registers are the top's own flip-flops, partition registers those of all four copies, and the SRAM clock pins those of every memory at both levels. A range is the maximum less the minimum. Insertion is the latest arrival and skew the larger range over every register, SRAMs aside. The ``clock_insertion`` check fails (skew 0.774 ns at slow).
+Clock arrival from the ``clk`` port at every clock pin of the block, in the functional mode, in ns. Spine registers are the top's own flip-flops, partition registers those of all four copies, and the SRAM clock pins those of every memory at both levels. A range is the maximum less the minimum. Insertion is the latest arrival and skew the larger range over every register, SRAMs aside. The ``clock_insertion`` check passes.
 
 .. list-table::
    :header-rows: 1
@@ -160,75 +160,75 @@ Clock arrival from the ``clk`` port at every clock pin of the block, in the func
    * - Slow
      - Spine registers
      - 1757
-     - 2.210
-     - 2.589
-     - 0.379
-     - 2.000
-     - 2.342
-     - 0.343
+     - 2.677
+     - 2.964
+     - 0.287
+     - 2.422
+     - 2.682
+     - 0.260
    * - Slow
      - Partition registers
      - 7564
-     - 2.623
-     - 2.984
-     - 0.362
-     - 2.373
-     - 2.700
-     - 0.327
+     - 2.633
+     - 2.989
+     - 0.356
+     - 2.382
+     - 2.704
+     - 0.322
    * - Slow
      - SRAM clock pins
      - 18
-     - 2.452
-     - 2.868
-     - 0.417
-     - 2.218
-     - 2.595
-     - 0.377
+     - 2.728
+     - 2.910
+     - 0.182
+     - 2.468
+     - 2.633
+     - 0.165
    * - Slow
      - Every register
      - 9321
-     - 2.210
-     - 2.984
-     - 0.774
-     - 2.000
-     - 2.700
-     - 0.700
+     - 2.633
+     - 2.989
+     - 0.356
+     - 2.382
+     - 2.704
+     - 0.322
    * - Fast
      - Spine registers
      - 1757
-     - 0.943
-     - 1.083
-     - 0.139
-     - 0.854
-     - 0.980
-     - 0.126
+     - 1.138
+     - 1.282
+     - 0.144
+     - 1.029
+     - 1.160
+     - 0.130
    * - Fast
      - Partition registers
      - 7564
-     - 1.106
-     - 1.257
-     - 0.151
-     - 1.001
-     - 1.137
-     - 0.137
+     - 1.110
+     - 1.259
+     - 0.149
+     - 1.004
+     - 1.139
+     - 0.135
    * - Fast
      - SRAM clock pins
      - 18
-     - 1.015
-     - 1.188
-     - 0.173
-     - 0.919
-     - 1.075
-     - 0.156
+     - 1.133
+     - 1.199
+     - 0.066
+     - 1.025
+     - 1.085
+     - 0.060
    * - Fast
      - Every register
      - 9321
-     - 0.943
-     - 1.257
-     - 0.314
-     - 0.854
-     - 1.137
-     - 0.284
+     - 1.110
+     - 1.282
+     - 0.172
+     - 1.004
+     - 1.160
+     - 0.155
 
 .. list-table::
    :header-rows: 1
@@ -240,15 +240,15 @@ Clock arrival from the ``clk`` port at every clock pin of the block, in the func
      - Limit
      - Result
    * - Slow
-     - 2.984
+     - 2.989
      - 5.1
-     - 0.774
+     - 0.356
      - 0.6
-     - **missed**
+     - met
    * - Fast
-     - 1.257
+     - 1.282
      - 5.1
-     - 0.314
+     - 0.172
      - 0.6
      - met
 
@@ -268,22 +268,22 @@ Hold cells (named ``hold<n>`` or of a ``sg13g2_dlygate*`` master) as a share of 
      - Share
    * - Partition (``tdu_rx``)
      - 4
-     - 428
-     - 6985
-     - 301550
-     - 2.32%
+     - 440
+     - 7185
+     - 303558
+     - 2.37%
    * - Top (``tdu``)
      - 1
-     - 529
-     - 8622
-     - 288354
+     - 530
+     - 8646
+     - 288981
      - 2.99%
    * - Block
      -
-     - 2241
-     - 36564
-     - 1494552
-     - 2.45%
+     - 2290
+     - 37386
+     - 1503214
+     - 2.49%
 
 Static IR drop
 --------------
@@ -302,20 +302,20 @@ Worst static drop on each rail at the workload's power, from each level's sign-o
      - Sum share
      - Result
    * - VDD
-     - 0.913
-     - 0.076%
-     - 0.509
-     - 0.042%
-     - 1.422
-     - 0.118%
+     - 0.880
+     - 0.073%
+     - 0.427
+     - 0.036%
+     - 1.307
+     - 0.109%
      - met
    * - VSS
      - 1.210
      - 0.101%
-     - 0.465
-     - 0.039%
-     - 1.675
-     - 0.140%
+     - 0.843
+     - 0.070%
+     - 2.053
+     - 0.171%
      - met
 
 Sign-off timing of each level
@@ -336,36 +336,36 @@ Worst slack of each level on its own, in ns, from the ``signoff`` command's timi
      - Fast hold
    * - ``tdu``
      - func
-     - 0.275
-     - 0.212
-     - 3.375
-     - 0.114
-     - 3.550
-     - 0.063
+     - 0.391
+     - 0.193
+     - 3.317
+     - 0.108
+     - 3.507
+     - 0.039
    * - ``tdu``
      - shift
-     - 25.433
-     - 0.212
-     - 26.306
-     - 0.114
-     - 26.796
-     - 0.063
+     - 24.992
+     - 0.193
+     - 26.028
+     - 0.108
+     - 26.606
+     - 0.039
    * - ``tdu_rx``
      - func
-     - 0.374
-     - 0.116
-     - 3.496
-     - 0.070
-     - 4.762
-     - 0.035
+     - 0.364
+     - 0.100
+     - 3.082
+     - 0.058
+     - 3.513
+     - 0.029
    * - ``tdu_rx``
      - shift
-     - 25.727
-     - 0.116
-     - 26.497
-     - 0.071
-     - 26.929
-     - 0.035
+     - 19.719
+     - 0.100
+     - 20.499
+     - 0.058
+     - 20.930
+     - 0.029
 
 Own check verdicts
 ------------------
@@ -382,15 +382,15 @@ The verdicts of every own check on the same data, with the reason of each failur
    * - ``flat_timing``
      - PASS
      -
-     - 129
+     - 102
    * - ``tap_spread``
      - PASS
      -
-     - 73
+     - 48
    * - ``clock_insertion``
-     - FAIL
-     - skew 0.774 ns at slow
-     - 67
+     - PASS
+     -
+     - 54
    * - ``hold_share``
      - PASS
      -
@@ -398,10 +398,10 @@ The verdicts of every own check on the same data, with the reason of each failur
    * - ``utilization``
      - PASS
      -
-     - 4
+     - 3
    * - ``channels``
      - FAIL
-     - 1003 empty row stretches over 30 um, longest 812.16 um in row ROW_315
+     - 1009 empty row stretches over 30 um, longest 812.16 um in row ROW_315
      - 4
    * - ``tm2_spacing``
      - PASS
@@ -410,4 +410,8 @@ The verdicts of every own check on the same data, with the reason of each failur
    * - ``clock_slew``
      - PASS
      -
-     - 53
+     - 44
+   * - ``port_budgets``
+     - PASS
+     -
+     - 133

@@ -262,9 +262,9 @@ table, and the SDC views name the register nearest the mean in
 
 ``reg_clk`` enters through its Metal2 pin at x = 1,197.60 um and has a small
 tree of its own from the pin to the 69 registers of the register port in the
-south arm. It reaches them 0.77 to 0.82 ns after the pin at the slow corner and
-0.33 to 0.35 ns at the fast corner (run ``tdu_signoff_6``, sign-off timing of
-the top). Its budgets count from the mean of those arrivals in the same way.
+south arm. It reaches them 0.79 ns after the pin on average at the slow corner
+and 0.34 ns at the fast corner (run ``make_signoff_3``, sign-off timing of the
+top). Its budgets count from the mean of those arrivals in the same way.
 
 In scan shift both clock pins carry the 25 MHz tester clock.
 

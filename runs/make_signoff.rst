@@ -18,8 +18,8 @@ buffers).
 Run ``make_signoff_2``
 ----------------------
 
-Commit 18ccc7d, 4,413 s on a new machine (partition to GDS in 22 minutes, top to GDS in
-24 minutes). Both layouts were built and every layout, timing and function check of the
+Commit 18ccc7d, 4,413 s (the partition's GDS was written 22 minutes in, the top's 46 minutes
+in). Both layouts were built and every layout, timing and function check of the
 sign-off command passed, but neither level was signed off:
 
 .. code-block:: text
@@ -71,3 +71,52 @@ passed on it, the worst pin being the ring hop that failed before:
    SIGNOFF PASS tdu: 30 passed; not applicable: frozen, rebuilt, faults, record
    func   slow    u_rx0  ring out      ring_out_data[23]   2.292   2.500   0.207
    PASS port_budgets
+
+Run ``make_signoff_3``
+----------------------
+
+Commit a94a0da, 4,980 s at the same thread counts. Both levels are signed off, and every step passed except the own
+check ``channels``:
+
+.. code-block:: text
+
+   SIGNOFF PASS tdu_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tdu: 31 passed; not applicable: frozen, rebuilt, faults
+
+   flat_timing         102 s  PASS flat_timing
+   tap_spread           48 s  PASS tap_spread
+   clock_insertion      54 s  PASS clock_insertion
+   hold_share            7 s  PASS hold_share
+   utilization           3 s  PASS utilization
+   channels              4 s  FAIL channels: 1009 empty row stretches over 30 um, longest 812.16 um in row ROW_315
+   tm2_spacing           2 s  PASS tm2_spacing
+   clock_slew           44 s  PASS clock_slew
+   port_budgets        133 s  PASS port_budgets
+
+   SCAN PASS tdu_rx, SCAN PASS tdu
+   PASS views-check (17 read-backs), every damaged view rejected
+   signoff: 4980 s
+   signoff: failed: own-checks
+
+The partition's DEF and netlist equal those of run ``make_signoff_2`` byte for byte, and the
+top's those of run ``tdu_eco_10``, so the flow repeats exactly at these thread counts and the
+recorded figures hold. The miss in ``channels`` is open in ``signoff/pending``
+(``runs/tdu_channels.rst``).
+
+The main figures, from the sign-off reports and the own checks:
+
+=============================================  =============  =============
+Figure                                         ``tdu_rx``     ``tdu``
+=============================================  =============  =============
+Setup slack, slow, extracted (ns)              +0.364         +0.391
+Hold slack, fast (ns)                          +0.029         +0.039
+Flat setup and hold of the block (ns)          \-             +0.356, +0.020
+Skew over every register, slow and fast (ns)   0.332 (own)    0.356, 0.172
+Tap spread, slow and fast (ps)                 \-             4.3, 3.0
+Hold cells of standard-cell area               2.37%          2.99%
+Power, workload (mW)                           20.3           89.5
+Static IR drop                                 0.07%          0.10%
+Worst port budget margin (ns)                  \-             0.207 late, 0.263 early
+=============================================  =============  =============
+
+The block tables in ``doc/block_tables.rst`` were written by this run.

@@ -76,7 +76,7 @@ keeps. The lookup now tries the name as reported first.
 Clean run
 ---------
 
-Run ``make_signoff_2`` built both levels from a clean checkout with the clock balance in the
+Run ``make_signoff_3`` built both levels from a clean checkout with the clock balance in the
 top's first ECO round, which put 40 buffers ahead of the spine's tree entries. The own check
 ``clock_insertion`` then read, from sign-off's parasitics of both levels:
 
@@ -85,52 +85,54 @@ top's first ECO round, which put 40 buffers ahead of the spine's tree entries. T
 
    * - Late arrival (ns)
      - ``tdu_signoff_6``, slow
-     - ``make_signoff_2``, slow
+     - ``make_signoff_3``, slow
      - ``tdu_signoff_6``, fast
-     - ``make_signoff_2``, fast
+     - ``make_signoff_3``, fast
    * - Spine registers
      - 2.210 to 2.589
-     - 2.681 to 2.958
+     - 2.677 to 2.964
      - 0.943 to 1.083
-     - 1.140 to 1.280
+     - 1.138 to 1.282
    * - Partition registers
      - 2.623 to 2.984
-     - 2.635 to 2.991
+     - 2.633 to 2.989
      - 1.106 to 1.257
-     - 1.111 to 1.260
+     - 1.110 to 1.259
    * - SRAM clock pins, both levels
      - 2.452 to 2.868
-     - 2.731 to 2.931
+     - 2.728 to 2.910
      - 1.015 to 1.188
-     - 1.133 to 1.206
+     - 1.133 to 1.199
    * - Skew, late / early
      - 0.774 / 0.700
      - 0.356 / 0.322
      - 0.314 / 0.284
-     - 0.169 / 0.153
+     - 0.172 / 0.155
    * - Insertion
      - 2.984
-     - 2.991
+     - 2.989
      - 1.257
-     - 1.280
+     - 1.282
 
-The tap spread is 4.4 ps at the slow corner and 3.1 ps at the fast corner, and hold cells take
-2.99% of the top's standard-cell area and 2.49% of the block's.
+The tap spread is 4.3 ps at the slow corner and 3.0 ps at the fast corner, and hold cells take
+2.99% of the top's standard-cell area and 2.49% of the block's. Run ``make_signoff_2``, without
+the partition hop repeaters, read the same skew at the slow corner and 0.169 ns at the fast
+corner.
 
 Hold across the partitions' pins, flat at the fast corner in the functional mode with both
 levels' parasitics (``tests/tables/interface_slack.tcl``), in ns:
 
 =====================  ==================  ==================
-Pin group              ``tdu_signoff_6``   ``make_signoff_2``
+Pin group              ``tdu_signoff_6``   ``make_signoff_3``
 =====================  ==================  ==================
-Ring in                0.496               0.746
-Ring out               not read            0.336
-Pilot broadcast        0.404               0.603
-Interpolator settings  0.586               0.757
+Ring in                0.496               0.741
+Ring out               not read            0.334
+Pilot broadcast        0.404               0.597
+Interpolator settings  0.586               0.751
 Samples in             0.380               0.578
-Samples out            0.539               0.316
+Samples out            0.539               0.309
 =====================  ==================  ==================
 
 The spine now clocks 0.1 to 0.4 ns later, so hold into the partitions gains and hold from the
 partitions into the spine's registers loses about as much. The worst, the samples out at
-0.316 ns, keeps a wide margin.
+0.309 ns, keeps a wide margin.

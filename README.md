@@ -9,68 +9,72 @@ squares into common, per-receiver and per-transmitter parts, smooths them and mo
 interpolators. The four receive chains are one hardened partition (`tdu_rx`) placed four times
 around a cross-shaped spine (`tdu`).
 
-![Routed top](doc/images/tdu_final.png)
+<img src="doc/images/tdu_final.png" alt="Routed top" width="360">
 
-The picture is the routed top (run `tdu_signoff_6`): the four partitions as abstracts around
+The picture is the routed top of run `make_signoff_3`: the four partitions as abstracts around
 the cross-shaped spine, with the two top SRAMs along the north side of the horizontal arm. The
 routed partition alone is in `doc/images/tdu_rx_final.png`.
 
-**Both levels pass the sign-off command** (`SIGNOFF PASS`, runs `tdu_rx_signoff_5` and
-`tdu_signoff_6`), and flat timing of the assembled block meets setup and hold in both modes at
-both corners. **The design is not handed off**, because two targets that the project's own
-checks measure are missed: skew over every register of the block is 0.774 ns against 0.6 ns,
-and the spine's rows keep plain stretches over 30 um.
-
-The RTL is frozen (see *RTL freeze* in `doc/plan.rst`). From here an RTL change needs a reason
-from a report, a review or a failing test. The partition's outline is fixed at 1,027.20 x
-1,028.16 um and the top's at 2,377.62 x 2,377.62 um, with arms sized for the wires along them.
+**Both levels are signed off** (`SIGNOFF PASS` at `tdu_rx` and at `tdu` in the clean run
+`make_signoff_3`, commit a94a0da), and every own check of the assembled block passes but one:
+the spine's rows keep plain stretches over 30 um, which the specification does not allow. That
+miss is open in `signoff/pending` with its figure and cause, so the block is handed off as
+release 1.0 with one open item.
 
 ## Targets and results
 
-| Target | Limit | Result | Run, commit |
-|---|---|---|---|
-| Cells, all levels | about 77,000 | 76,408 placed (sign-off's `all_levels_cells`) | `tdu_signoff_6` |
-| Partition size | about 16,000 cells | 15,859 cells without buffers and ties, LAGS = 4 | `tdu_rx_synth_2`, 4cb7b58 |
-| Top size | about 13,000 cells | 12,972 cells without buffers and ties | `tdu_signoff_6` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `tdu_rx_signoff_5`, d98113d |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `tdu_signoff_6`, 39aa1a3 |
-| Partition setup, slow corner, 5% OCV, 250 ps | met | +0.374 ns, TNS 0, extracted | `tdu_rx_signoff_5` |
-| Partition hold, fast corner | met | +0.035 ns, both modes | `tdu_rx_signoff_5` |
-| Partition skew | at most 0.35 ns | 0.336 ns | `tdu_rx_signoff_5` |
-| Top setup and hold, partitions by their views | met | +0.275 ns and +0.063 ns | `tdu_signoff_6` |
-| Main clock 120 MHz, flat, both levels extracted | met | setup +0.275 ns (slow), hold +0.027 ns (fast), both modes, no net unannotated | own check `flat_timing` on `tdu_signoff_6` |
-| Tap spread | at most 60 ps | 4.9 ps slow (taps 1.156 to 1.160 ns), 3.4 ps fast | own check `tap_spread` on `tdu_signoff_6` |
-| Insertion | at most 5.1 ns | 2.984 ns slow, 1.257 ns fast | own check `clock_insertion` on `tdu_signoff_6` |
-| Skew over every register | at most 0.6 ns | not met: 0.774 ns slow (top registers 2.210 to 2.589 ns, partition registers 2.623 to 2.984 ns), 0.314 ns fast | own check `clock_insertion` on `tdu_signoff_6` |
-| Slew | at most 1 ns | met at both levels, every corner and mode | `tdu_rx_signoff_5`, `tdu_signoff_6` |
-| DRC, LVS, routing, antenna | clean | clean at both levels | `tdu_rx_signoff_5`, `tdu_signoff_6` |
-| IR drop | 1.5% a level | partition 0.04%, top 0.10% | `tdu_rx_signoff_5`, `tdu_signoff_6` |
-| Power, workload | | partition 19.4 mW each, top 85.8 mW with the four partitions | `tdu_rx_signoff_5`, `tdu_signoff_6` |
-| Partition utilization | 56% | 56.0% at floorplan, 59.5% routed (own check within 55.8 to 60.5%) | `tdu_rx_eco_2` |
-| Hold buffers | under 8% of cell area | partition 2.32%, top 2.99%, block 2.45% | own check `hold_share` on `tdu_signoff_6` |
-| Plain channels at the top | at most 30 um | not met: 1,003 empty row stretches over 30 um, the longest 812.16 um | own check `channels` on `tdu_signoff_6` |
-| TopMetal2 spacing | 5 um beside wide lines | met, closest pair 20 um | own check `tm2_spacing` on `tdu_signoff_6` |
-| Scan shift through every chain | every chain shifts | met: partition chains of 472 to 473 flops, top chains of 2,327 to 2,332 and 69 | `make scan-shift` on the final netlists |
-| `samples_per_kcycle` | at least 1,000 | 1,000 | `tdu_signoff_6` |
-| `solve_cycles` | at most 700 | 206 | `tdu_signoff_6` |
-| `sample_latency_cycles` | at most 13 | 12 | `tdu_signoff_6` |
-| Coverage, lines and branches | 90% each | top 100% and 99.7%, partition 100% and 100% | `tdu_signoff_6`, `tdu_rx_signoff_5` |
-| Gate-level runs | every run from every start | pass at both levels from three random starts and all ones | `tdu_signoff_6`, `tdu_rx_signoff_5` |
+Every figure comes from the clean run `make_signoff_3` at commit a94a0da (`runs/make_signoff.rst`),
+unless the row names another run.
 
-The run records are in `runs/` (`runs/runs.csv` and one `.rst` for each deciding run).
-`runs/signoff.csv` is written by `signoff run --record`. Every miss stands in
-`signoff/pending` with its figure. The own checks are described in `doc/checks.rst`.
+| Target | Limit | Result | Source |
+|---|---|---|---|
+| Cells, all levels | about 77,000 | 76,408 placed (sign-off's `all_levels_cells`) | top sign-off |
+| Partition size | about 16,000 cells | 15,859 cells without buffers and ties, LAGS = 4 | partition sign-off |
+| Top size | about 13,000 cells | 12,972 cells without buffers and ties | top sign-off |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `signoff run signoff/tdu_rx.toml` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | `signoff run signoff/tdu.toml` |
+| Partition setup, slow corner, 5% OCV, 250 ps | met | +0.364 ns, TNS 0, extracted | partition sign-off |
+| Partition hold, fast corner | met | +0.029 ns, both modes | partition sign-off |
+| Partition skew | at most 0.35 ns | 0.332 ns | partition sign-off |
+| Top setup and hold, partitions by their views | met | +0.391 ns and +0.039 ns | top sign-off |
+| Main clock 120 MHz, flat, both levels extracted | met | setup +0.356 ns (slow), hold +0.020 ns (fast), both modes, no net unannotated | own check `flat_timing` |
+| Tap spread | at most 60 ps | 4.3 ps slow (taps 1.162 to 1.167 ns), 3.0 ps fast | own check `tap_spread` |
+| Insertion | at most 5.1 ns | 2.989 ns slow, 1.282 ns fast | own check `clock_insertion` |
+| Skew over every register | at most 0.6 ns | 0.356 ns slow (spine registers 2.677 to 2.964 ns, partition registers 2.633 to 2.989 ns), 0.172 ns fast | own check `clock_insertion` |
+| Partition port budgets, four placements | inside every budget | met at every placement, corner and mode: worst late margin 0.207 ns (`u_rx0/ring_out_data[23]`, slow), worst early margin 0.263 ns | own check `port_budgets` |
+| Slew | at most 1 ns | met at both levels, every corner and mode | sign-off of both levels, own check `clock_slew` |
+| DRC, LVS, routing, antenna | clean | clean at both levels | sign-off of both levels |
+| Antenna, stricter deck | ratio at most 200 | two SRAM input nets of the partition at 219.8 and 205.7, none in the spine | `make antenna-strict`, `runs/antenna_strict.rst` |
+| IR drop | 1.5% a level | partition 0.07%, top 0.10% | sign-off of both levels |
+| Power, workload | | partition 20.3 mW each, top 89.5 mW with the four partitions | sign-off of both levels |
+| Partition utilization | 56% | 56.0% at floorplan, 59.7% routed (own check within 55.8 to 60.5%) | own check `utilization` |
+| Hold buffers | under 8% of cell area | partition 2.37%, top 2.99%, block 2.49% | own check `hold_share` |
+| Plain channels at the top | at most 30 um | **not met**: 1,009 empty row stretches over 30 um, the longest 812.16 um | own check `channels` |
+| TopMetal2 spacing | 5 um beside wide lines | met, closest pair 20 um | own check `tm2_spacing` |
+| Scan shift through every chain | every chain shifts | met: partition chains of 472 to 473 flops, top chains of 2,327 to 2,332 and 69 | `make scan-shift` |
+| `samples_per_kcycle` | at least 1,000 | 1,000 | both levels' sign-off |
+| `solve_cycles` | at most 700 | 206 | both levels' sign-off |
+| `sample_latency_cycles` | at most 13 | 12 | both levels' sign-off |
+| Coverage, lines and branches | 90% each | top 100% and 99.7%, partition 100% and 100% | both levels' sign-off |
+| Gate-level runs | every run from every start | pass at both levels from three random starts and all ones | both levels' sign-off |
+
+The flat tables of the assembled block (timing by mode and corner, taps, insertion and skew,
+hold buffers, IR drop) are in `doc/block_tables.rst`, written by `make tables` from the same
+run. The run records are in `runs/` (`runs/runs.csv` and one `.rst` for each deciding run), and
+`runs/signoff.csv` holds the figures that `signoff run --record` wrote for both levels.
 
 ## What is open
 
-- Skew over every register of the assembled block (0.774 ns at the slow corner). The spine's
-  trees were matched to the partitions' register latency on placement estimates, and after
-  routing the top's registers arrive about 0.34 ns ahead of the partitions'. The fix is to
-  match them again on extracted wires, with delay buffers ahead of the spine's tree entries.
-- The top's plain channels (DR-9, DR-18). Arms sized for routing are about a quarter full, and
-  no outline that routes lets the spine's cells fill them.
-- The stricter antenna deck has not been run on the top's GDS. Timing-driven placement at the
-  top stops the session (RSZ-2008), so placement runs without it.
+- **Plain channels at the top** (DR-9, DR-18, DR-24). Arms sized for the wires along them are
+  about a quarter full of the spine's cells, which are packed at 56% to meet timing, so long
+  row stretches stay empty. The best outline so far, run `tdu_channels_14`
+  (2,350.08 x 2,196.18 um, 8.7% less area), cuts the stretches to 251 at global route, routes
+  without violations and meets functional setup after its first ECO, but keeps 141 long
+  stretches in the horizontal arm. It is not adopted yet: its sign-off run found two Metal4
+  spacing markers beside the clock trunk at the hub, and the review of it raised DR-28 to
+  DR-31 (`runs/tdu_channels.rst`).
+- Two nets into the partition's SRAMs read 219.8 and 205.7 on the stricter antenna deck, which
+  ignores the driver's diffusion. The kit's deck passes both (`runs/antenna_strict.rst`).
 - Mutant survivors that change no pin value are listed in `doc/verification.rst`.
 
 ## Using the repository
@@ -80,14 +84,20 @@ sign-off, together with Yosys (with `read_slang`), OpenROAD, Verilator, Icarus V
 Python 3 and the IHP SG13G2 PDK at `$PDK_ROOT` with OpenROAD-flow-scripts' platform at
 `$FLOW_HOME`.
 
+The test command is `make ci`. From a clean checkout on 15 cores it took @CITIME@ minutes
+(`.ci/run`, commit @COMMIT@).
+
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (about 20 minutes from a clean checkout on 15 cores): model self-tests and cases, four-state simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through placement with its floorplan check and early sign-off, and the top's early sign-off |
-| `make signoff` | Both levels to GDS, the sign-off command at each level, the own checks, the scan shift simulation and the four-state simulation (hours; outside CI) |
+| `make ci` | The test command: model self-tests and cases, four-state simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through placement with its floorplan check and early sign-off, and the top's early sign-off |
+| `make signoff SIGNOFF_RUN=<run>` | Both levels to GDS, the sign-off command at each level, the own checks, the scan shift simulation, the four-state simulation, the hand-off views with their read-back and the block tables (about 75 minutes from a clean checkout) |
+| `make views`, `make views-check`, `make views-check-bad` | The hand-off views of both levels in `build/views/`, read back against the layout, and each read-back on a damaged view |
+| `make tables TABLES_RUN=<run>` | `doc/block_tables.rst` from the final data of both levels |
 | `make final-rx`, `make signoff-rx` | The partition to GDS and its views in `build/tdu_rx/views/`, then its full sign-off run |
 | `make final-top`, `make signoff-top` | The top to GDS, then its full sign-off run |
 | `make own-checks`, `make own-checks-bad` | The project's own sign-off scripts (`doc/checks.rst`), and each on its damaged input |
 | `make scan-shift`, `make scan-shift-bad` | Scan shift simulation through every chain at both levels, and a damaged netlist |
+| `make antenna-strict` | The stricter copy of the kit's antenna deck on both levels' GDS, markers listed by net |
 | `make place-rx`, `make place-top` | Synthesis through placement of each level |
 | `make check-floorplan-rx` | Holds the placed partition to its floorplan and scan targets |
 | `make fourstate` | Four-state simulation of the RTL after reset (Icarus) |
@@ -96,11 +106,31 @@ Python 3 and the IHP SG13G2 PDK at `$PDK_ROOT` with OpenROAD-flow-scripts' platf
 Stages are rebuilt when the content of their sources changes, through stamps in `build/stamps/`.
 `build/` may be a link to a folder outside the checkout.
 
+## Release 1.0
+
+Release 1.0 is the commit that adds this section. Its figures come from the clean run
+`make_signoff_3` at commit a94a0da, and the commits after it change only documents and run
+records. Its one open item is the plain-channel rule above. `make signoff` builds the
+hand-off views of both levels under `build/views/tdu/` and `build/views/tdu_rx/`, and
+`make views` writes them again from the final data:
+
+| View | `tdu` | `tdu_rx` |
+|---|---|---|
+| Layout | `tdu.gds` | `tdu_rx.gds` |
+| Abstract | `tdu.lef` | `tdu_rx.lef` |
+| Netlist | `tdu.v` | `tdu_rx.v` |
+| Timing model, slow, typical and fast | `tdu_slow.lib`, `tdu_typ.lib`, `tdu_fast.lib` | `tdu_rx_slow.lib`, `tdu_rx_typ.lib`, `tdu_rx_fast.lib` |
+| Parasitics at each corner | `tdu_slow.spef`, `tdu_typ.spef`, `tdu_fast.spef` | `tdu_rx_slow.spef`, `tdu_rx_typ.spef`, `tdu_rx_fast.spef` |
+| Constraints by mode | `tdu.func.sdc`, `tdu.shift.sdc` | `tdu_rx.func.sdc`, `tdu_rx.shift.sdc` |
+
+How to place and time the block is in `doc/integration.rst`.
+
 ## Documents
 
 - `doc/interface.rst`: ports, registers, arithmetic and timing at the pins of both levels.
+- `doc/integration.rst`: the guide for the team that places the block.
+- `doc/block_tables.rst`: flat timing, clock and power tables of the assembled block.
 - `doc/plan.rst`: floorplan, clocking, power, test and the derivation of sizes and margins.
 - `doc/design_review.rst`: the review table with the test or run that covers each finding.
-- `doc/integration.rst`: notes for the team that places the block.
 - `doc/verification.rst`: the testbench's runs, the directed cases and coverage.
 - `doc/checks.rst`: the project's own sign-off scripts.

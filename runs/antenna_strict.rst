@@ -19,6 +19,9 @@ the top in 6 minutes, with one KLayout thread each.
       205.7     0     2  Ant.b_Metal4     620.89,848.575  over the limit
 
 The top's GDS gives the same 18 markers, all in the cell ``tdu_rx``, and none in the spine.
+Run ``antenna_strict_2`` repeated ``make antenna-strict`` on the GDS of the release run
+``make_signoff_3``, with the partition hop repeaters in the top, and read the same two nets on
+both levels.
 The diodes that the top's flow puts beside each partition input and each gate that a partition
 drives therefore leave no net across the partition's edge over the limit.
 

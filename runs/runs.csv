@@ -81,3 +81,4 @@ antenna_strict_1,both,stricter antenna deck on the GDS of make_signoff_2 (2 part
 tdu_eco_10,tdu,final (top of make_signoff_2 from its floorplan with the partition hop repeaters),0.358,,0.039,,0,,,make_signoff.rst
 tdu_signoff_7,tdu,sign-off with --record on the layout of tdu_eco_10 (port_budgets passes),0.391,0.000,0.039,,0,288981,,make_signoff.rst
 make_signoff_3,both,clean make signoff (both levels SIGNOFF PASS; channels fails),0.391,0.000,0.039,,0,288981,,make_signoff.rst
+antenna_strict_2,both,make antenna-strict on the GDS of make_signoff_3 (the same 2 partition nets over 200),,,,,,,,antenna_strict.rst

@@ -70,9 +70,10 @@ run. The run records are in `runs/` (`runs/runs.csv` and one `.rst` for each dec
   row stretches stay empty. The best outline so far, run `tdu_channels_14`
   (2,350.08 x 2,196.18 um, 8.7% less area), cuts the stretches to 251 at global route, routes
   without violations and meets functional setup after its first ECO, but keeps 141 long
-  stretches in the horizontal arm. It is not adopted yet: its sign-off run found two Metal4
-  spacing markers beside the clock trunk at the hub, and the review of it raised DR-28 to
-  DR-31 (`runs/tdu_channels.rst`).
+  stretches in the horizontal arm. It is not adopted yet: its trial sign-off run failed on the scan
+  chain's last crossing, on slew, load and clock fanout limits and on two Metal4 spacing
+  markers beside the clock trunk at the hub, and the review of it raised DR-28 to DR-31
+  (`runs/tdu_channels.rst`).
 - Two nets into the partition's SRAMs read 219.8 and 205.7 on the stricter antenna deck, which
   ignores the driver's diffusion. The kit's deck passes both (`runs/antenna_strict.rst`).
 - Mutant survivors that change no pin value are listed in `doc/verification.rst`.
@@ -84,8 +85,8 @@ sign-off, together with Yosys (with `read_slang`), OpenROAD, Verilator, Icarus V
 Python 3 and the IHP SG13G2 PDK at `$PDK_ROOT` with OpenROAD-flow-scripts' platform at
 `$FLOW_HOME`.
 
-The test command is `make ci`. From a clean checkout on 15 cores it took @CITIME@ minutes
-(`.ci/run`, commit @COMMIT@).
+The test command is `make ci`. From a clean checkout on 15 cores it took 12 minutes
+(`.ci/run` at commit 28b3fca, 743 s).
 
 | Command | What it does |
 |---|---|

@@ -120,7 +120,7 @@ the partition hop repeaters, read the same skew at the slow corner and 0.169 ns 
 corner.
 
 Hold across the partitions' pins, flat at the fast corner in the functional mode with both
-levels' parasitics (``tests/tables/interface_slack.tcl``), in ns:
+levels' parasitics (``make interface-slack``, which runs ``tests/tables/interface_slack.tcl``), in ns:
 
 =====================  ==================  ==================
 Pin group              ``tdu_signoff_6``   ``make_signoff_3``

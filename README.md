@@ -19,7 +19,7 @@ routed partition alone is in `doc/images/tdu_rx_final.png`.
 `make_signoff_3`, commit a94a0da), and every own check of the assembled block passes but one:
 the spine's rows keep plain stretches over 30 um, which the specification does not allow. That
 miss is open in `signoff/pending` with its figure and cause, so the block is handed off as
-release 1.0 with one open item.
+release 1.0 with that item open.
 
 ## Targets and results
 
@@ -65,6 +65,8 @@ run. The run records are in `runs/` (`runs/runs.csv` and one `.rst` for each dec
 
 ## What is open
 
+One target is missed, and it is the only row in `signoff/pending`:
+
 - **Plain channels at the top** (DR-9, DR-18, DR-24). Arms sized for the wires along them are
   about a quarter full of the spine's cells, which are packed at 56% to meet timing, so long
   row stretches stay empty. The best outline so far, run `tdu_channels_14`
@@ -74,9 +76,15 @@ run. The run records are in `runs/` (`runs/runs.csv` and one `.rst` for each dec
   chain's last crossing, on slew, load and clock fanout limits and on two Metal4 spacing
   markers beside the clock trunk at the hub, and the review of it raised DR-28 to DR-31
   (`runs/tdu_channels.rst`).
+These are not failing checks, so they have no row there, but they are weaknesses of this
+release:
+
 - Two nets into the partition's SRAMs read 219.8 and 205.7 on the stricter antenna deck, which
   ignores the driver's diffusion. The kit's deck passes both (`runs/antenna_strict.rst`).
 - Mutant survivors that change no pin value are listed in `doc/verification.rst`.
+- The ECO's search for repeaters between partitions follows one buffer on each net, so a second
+  buffered branch of the same net would be left as it is. In the final database of the release
+  run no net from a partition output, through its buffers, feeds more than one buffer.
 
 ## Using the repository
 
@@ -94,6 +102,7 @@ The test command is `make ci`. From a clean checkout on 15 cores it took 12 minu
 | `make signoff SIGNOFF_RUN=<run>` | Both levels to GDS, the sign-off command at each level, the own checks, the scan shift simulation, the four-state simulation, the hand-off views with their read-back and the block tables (about 75 minutes from a clean checkout) |
 | `make views`, `make views-check`, `make views-check-bad` | The hand-off views of both levels in `build/views/`, read back against the layout, and each read-back on a damaged view |
 | `make tables TABLES_RUN=<run>` | `doc/block_tables.rst` from the final data of both levels |
+| `make interface-slack` | Worst flat setup and hold across the partitions' pins by interface, at the slow and fast corners |
 | `make final-rx`, `make signoff-rx` | The partition to GDS and its views in `build/tdu_rx/views/`, then its full sign-off run |
 | `make final-top`, `make signoff-top` | The top to GDS, then its full sign-off run |
 | `make own-checks`, `make own-checks-bad` | The project's own sign-off scripts (`doc/checks.rst`), and each on its damaged input |

@@ -304,7 +304,8 @@ Powers and fits use exact integer arithmetic.
    ``v = (32 BASE_DELAY - s_c - s_a[r] + 16) >> 5``, clamped to 32 ...
    32,735. ``ip_offset`` is ``v >> 5`` and ``ip_phase`` is ``v & 31``.
 8. With ``CONTROL.update`` set, the four settings are sent to the partitions
-   together.
+   together, except to a stream whose ``CONTROL.hold`` bit is set (release
+   1.1, see below).
 
 The first ``eq_*`` output that shows a new setting leaves the pins at most
 700 cycles, plus the sample path's fixed latency, after the last sample of the
@@ -356,7 +357,8 @@ sign-extended to 32 bits.
      - 0x0000_0051
      - [0] run, [2:1] pilot set, [5:3] shift (6 and 7 are stored as 5),
        [6] update, [7] restart (write 1; reads 1 until the next solve has
-       loaded the measurement)
+       loaded the measurement), [11:8] hold, one bit per stream r in bit
+       8 + r (release 1.1; release 1.0 reads 0 there and ignores the bits)
    * - 0x101
      - ``PILOT_LENGTH``
      - RW
@@ -427,6 +429,30 @@ sign-extended to 32 bits.
      - Entry e = (address - 0x200) / 2 of the correlation memory: the even
        address gives bits [31:0], the odd one bits [47:32] in [15:0]
 
+Holding a stream's setting (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``CONTROL.hold`` (bits [11:8], reset 0) lets firmware hold the interpolator
+setting of one stream, during a fade or while that receive chain's front end
+changes its gain, while the other streams keep tracking. With every hold bit
+at 0 the unit behaves as release 1.0, and the reset value of ``CONTROL`` stays
+0x0000_0051.
+
+* While ``hold[r]`` is 1, a solve's update leaves ``INTERP[r]`` and
+  partition r's setting unchanged: ``ip_load`` of partition r does not pulse.
+  The solve, its smoothing, ``STATUS`` and the other streams' updates go on
+  as before, and the smoothed state keeps following the measurements.
+* A write to ``INTERP[r]`` while ``hold[r]`` is 1 sends the written value to
+  partition r, as at any other time.
+* When ``hold[r]`` returns to 0, nothing is sent at once. The next solve's
+  update sends stream r the setting computed from the state smoothed
+  meanwhile, together with the other streams.
+* The update reads ``hold`` in the cycle that it loads the ``INTERP``
+  registers, so a write to ``CONTROL`` made in that same cycle applies from
+  the next update.
+* ``hold`` is in the ``clk`` domain: ``rst_n`` clears it, ``reg_rst_n``
+  leaves it as it is.
+
 A correlation memory entry holds ``{tag[7:0], Q[19:0], I[19:0]}`` at address
 ``{bank, r, t, lag[2:0]}``, with ``tag = {bank, r[1:0], t[1:0], lag[2:0]}``.
 Drains alternate between bank 0 and bank 1, starting with bank 0 after reset.
@@ -459,8 +485,13 @@ Requests that meet
      - The solve reads them in its first cycle; a later write applies to the
        next solve.
    * - Write to ``INTERP[r]`` in the cycle that a solve updates
-     - The solve's update wins and the write is lost. In any other cycle the
-       later of the two stands.
+     - With ``hold[r]`` at 0, the solve's update wins and the write is lost.
+       With ``hold[r]`` at 1 (release 1.1) the update does not touch stream
+       r, so the write stands and is sent. In any other cycle the later of
+       the two stands.
+   * - Write to ``CONTROL`` in the cycle that a solve updates (release 1.1)
+     - The update is held by the ``hold`` bits as they stood before the
+       write; the written bits apply from the next update.
    * - ``ip_load`` while the offset is still stepping
      - The new offset becomes the target at once; stepping continues toward
        it one sample per cycle.

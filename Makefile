@@ -40,6 +40,9 @@ include flow/views/Makefile.inc
 # stricter antenna deck
 include flow/antenna/Makefile.inc
 
+# release 1.1 ECO on the released top
+include eco/track_hold/Makefile.inc
+
 # Rebuild both levels to GDS, run the sign-off command on each, then the project's own checks.
 # The partition's sign-off runs beside the top's flow, which needs only the partition's views.
 # Every step runs even after a failure, so one run lists every miss.

@@ -35,3 +35,78 @@ $(ECO_BUILD)/synth.v: $(ECO_SRC)/READY $(call stamped,$(TOP_DESIGN) flow/synth/s
 	  $(YOSYS) -c flow/synth/synth.tcl > $(ECO_BUILD)/synth.log 2>&1 \
 	  || { tail -n 20 $(ECO_BUILD)/synth.log; exit 1; }
 	@python3 flow/synth/cell_count.py $(ECO_BUILD)/synth_stat.txt | tee $(ECO_BUILD)/reports/synth_cells.txt
+
+# layout ECO on the released top's final database
+.PHONY: eco-top final-eco signoff-eco own-checks-eco scan-shift-eco views-eco tables-eco signoff-1-1
+
+ECO_START := $(TOP_BUILD)/final.odb
+ECO_THREADS ?= $(TOP_THREADS)
+ECO_FLOW := $(TOP_FLOW) flow/tdu/clock.tcl
+
+define eco_stage
+	@echo "$(ECO_NAME): $(1)"
+	@mkdir -p $(ECO_BUILD)/reports
+	@$(2) BUILD_DIR=$(ECO_BUILD) VIEW_DIR=$(TOP_VIEW_DIR) \
+	  openroad -no_init -threads $(ECO_THREADS) -exit $(3) > $(ECO_BUILD)/$(1).log 2>&1 \
+	  || { tail -n 20 $(ECO_BUILD)/$(1).log; echo "$(ECO_NAME): $(1) failed, see $(ECO_BUILD)/$(1).log"; exit 1; }
+	@grep -h -E '^(start cells|stream strobes|scan:|added [0-9]+ cells|repair|nets to route|cleared|antenna violations|router violations|setup|slew|wrote .*(odb|def|v|spef))' \
+	  $(ECO_BUILD)/$(1).log || true
+endef
+
+eco-top: $(ECO_BUILD)/routed.odb
+final-eco: $(ECO_BUILD)/final.gds
+
+$(ECO_BUILD)/routed.odb: $(ECO_START) $(call stamped,$(ECO_DIR)/eco.tcl $(ECO_DIR)/change.tcl $(ECO_FLOW))
+	$(call eco_stage,eco,START_DB=$(ECO_START),$(ECO_DIR)/eco.tcl)
+
+# extraction and timing on the routed wires, the partition's views as at the top
+$(ECO_BUILD)/eco_slow.spef: $(ECO_BUILD)/routed.odb $(call stamped,flow/tdu/extract.tcl $(ECO_FLOW))
+	$(call eco_stage,extract,ROUTED_DB=$(ECO_BUILD)/routed.odb,flow/tdu/extract.tcl)
+
+$(ECO_BUILD)/reports/routed_slack.txt: $(ECO_BUILD)/eco_slow.spef $(call stamped,$(ECO_DIR)/timing.tcl)
+	$(call eco_stage,timing,ROUTED_DB=$(ECO_BUILD)/routed.odb TAG=routed,$(ECO_DIR)/timing.tcl)
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/routed.odb $(ECO_BUILD)/reports/routed_slack.txt \
+                        $(call stamped,$(ECO_DIR)/finish.tcl $(ECO_FLOW))
+	$(call eco_stage,finish,,$(ECO_DIR)/finish.tcl)
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb $(call stamped,$(TOP_RX_GDS) flow/tdu/gds.py)
+	@echo "$(ECO_NAME): GDS"
+	@klayout -b -rd def_file=$(ECO_BUILD)/final.def -rd gds=$@ -rd macros="$(TOP_MACROS)" \
+	  -rd partition_lef=$(TOP_VIEW_DIR)/tdu_rx.lef -rd partition_gds="$(TOP_RX_GDS)" \
+	  -r flow/tdu/gds.py > $(ECO_BUILD)/gds.log 2>&1 || { tail -n 20 $(ECO_BUILD)/gds.log; exit 1; }
+	@grep -E '^(merged|wrote|cells)' $(ECO_BUILD)/gds.log
+
+$(ECO_BUILD)/final.png: $(ECO_BUILD)/final.odb $(call stamped,flow/tdu/picture.py)
+	@echo "$(ECO_NAME): final picture"
+	@klayout -b -rd def_file=$(ECO_BUILD)/final.def -rd image=$@ -rd macros="$(TOP_MACROS)" \
+	  -rd partition=$(TOP_VIEW_DIR)/tdu_rx.lef -r flow/tdu/picture.py > $(ECO_BUILD)/final_picture.log 2>&1
+	@echo "wrote $@"
+
+# every sign-off check of the ECO'd top
+signoff-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
+	signoff run signoff/tdu_track_hold.toml -D views=$(TOP_VIEW_DIR) --out $(ECO_BUILD)/signoff_full -j 5
+
+# own checks, scan shift, views and tables of the ECO'd top, each in folders of its own
+ECO_CHECKS := CHECK_OUT=$(ECO_BUILD)/checks CHECK_BAD=$(ECO_BUILD)/checks/bad \
+  CHECK_TOP_SIGNOFF=$(ECO_BUILD)/signoff_full CHECK_TOP_DB=$(ECO_BUILD)/final.odb CHECK_TOP_LAYOUT=$(ECO_BUILD)/final.gds
+
+own-checks-eco:
+	@$(MAKE) --no-print-directory own-checks $(ECO_CHECKS)
+
+scan-shift-eco: $(ECO_BUILD)/final.odb
+	@$(MAKE) --no-print-directory scan-shift-top SCAN_TOP_NETLIST=$(ECO_BUILD)/final.v SCAN_OUT=$(SCAN_BUILD)/$(ECO_NAME)
+
+ECO_VIEWS := VIEWS_TOP_BUILD=$(ECO_BUILD) VIEWS_OUT=$(ECO_BUILD)/views
+
+views-eco: $(ECO_BUILD)/final.gds
+	@$(MAKE) --no-print-directory views-check $(ECO_VIEWS)
+
+ECO_TABLES_OUT ?= doc/block_tables_1_1.rst
+
+tables-eco:
+	@$(MAKE) --no-print-directory tables TABLES_CHECKS=$(ECO_BUILD)/checks TABLES_TOP_SIGNOFF=$(ECO_BUILD)/signoff_full \
+	  TABLES_OUT=$(ECO_TABLES_OUT)
+
+# The release 1.1 steps of make signoff, after release 1.0 is signed off in the same run
+ECO_SIGNOFF_STEPS := signoff-eco own-checks-eco scan-shift-eco views-eco tables-eco

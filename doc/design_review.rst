@@ -13,7 +13,9 @@ routing demand, DR-23 to DR-27 from a review of the narrower outline of run
 ``tdu_channels_8`` before it was routed, and DR-28 to DR-31 from a review of
 the same outline with the fixes of DR-23, DR-26 and DR-27, on its global route
 (run ``tdu_channels_13``) and its routed layout (run ``tdu_channels_14``). See
-``runs/tdu_channels.rst``. The
+``runs/tdu_channels.rst``. DR-32 to DR-36 come from a review of the release
+1.1 change to ``CONTROL.hold``, its specification and its RTL patch
+(``eco/track_hold/rtl.patch``), before the layout was changed. The
 fixes describe the design as built through placement. Testbench runs are
 selected with ``+test=NAME`` in ``tb/tdu_tb.sv``, and the four-state
 simulation runs with ``make fourstate``. Neither has a run record yet. Checks
@@ -385,6 +387,93 @@ marked "not yet run" need the clock tree or the routed layout.
        are right.
      - Open. Take the unit patterns from ``units.tcl``.
      - Class table with reader and port rows and unchanged totals
+   * - DR-32
+     - medium
+     - A hold keeps a fade out of a stream's setting only while the hold
+       lasts. The smoothed state follows the measurements during the hold,
+       and the release sends the setting formed from that state. At shift 5
+       with every path on lag 2 (c = 2048, a = 0, ``BASE_DELAY`` 0x4000),
+       every stream stands at offset 510, phase 0. Stream 1 is held over 8
+       blocks in which its four paths peak on lag 0 (c = 1536, a[1] =
+       -1536). The first update after the release, on a clean block, sends
+       stream 1 offset 510, phase 14, within 1/32 sample of where it would
+       stand without the hold, and it needs 80 clean blocks to return to
+       phase 0. The other streams stay at phase 0 throughout, because
+       s_c + s_a[r] follows 8 R[r].
+     - Fixed in the interface (Holding a stream's setting): a note says
+       that the smoothed state follows the held stream, and that a hold
+       over a fade is released together with ``CONTROL.restart``, written
+       while ``STATUS.busy`` is 0 (see DR-33).
+     - Testbench run ``hold_fade`` of the release 1.1 bench
+       (``eco/track_hold/tb.patch``, not yet written), with the case above
+       released with and without ``CONTROL.restart``
+   * - DR-33
+     - low
+     - One ``CONTROL`` write can act on two solves. The solve takes shift,
+       update and restart with ``fit_done`` (cycle f), but the update reads
+       the hold bits with ``set_load`` (cycle f + 17). In the case of DR-32,
+       a write of 0x0000_00E9 (hold cleared, restart set) whose access falls
+       in cycles f to f + 16 of the first clean block's solve releases
+       stream 1 at this update, which smooths at shift 5 and sends offset
+       510, phase 14. The restart waits for the next solve. The window is
+       17 cycles of every solve.
+     - Fixed in the interface (Holding a stream's setting), which gives the
+       17 cycles and asks for a ``CONTROL`` write that must release a hold
+       and restart the smoothing in one solve while ``STATUS.busy`` is 0.
+       The four flops that would take the hold bits with ``update`` are not
+       added, because the specified rule reads hold in the update's cycle
+       and the change is kept to the register file.
+     - Testbench run ``hold_meet`` of the release 1.1 bench: writes that
+       set or clear a hold bit, alone and with restart, with their access
+       in every cycle from f - 2 to f + 18
+   * - DR-34
+     - low
+     - A read-modify-write of ``CONTROL``, which firmware now performs at
+       every fade, can request a second restart. Firmware writes
+       0x0000_00D1 and reads 0x0000_00D1 back while the restart is pending.
+       The next solve takes the restart, and the write of 0x0000_02D1 that
+       sets ``hold[1]`` from that read sets restart again. The following
+       solve loads s = x for all nine values, so every tracking stream loses
+       its smoothing for one block and the held stream's state is loaded
+       from a faded block.
+     - Fixed in the interface: the ``CONTROL`` row says that a
+       read-modify-write must write bit 7 as 0 unless it wants a new
+       restart. The behaviour is that of release 1.0.
+     - The interface, and a read-modify-write case in run ``hold_meet``
+   * - DR-35
+     - none
+     - The requests that meet in the update's cycle were run in a directed
+       simulation of the patched ``tdu_regs``, with ``set_load`` raised in
+       the access cycle of each write. A write that sets ``hold[2]`` gives
+       ``ip_load`` 1111 and stream 2 the solved setting, and ``CONTROL`` then
+       reads 0x0000_0451. A write to ``INTERP[2]`` while it is held gives
+       1111 with the written value on stream 2. A write to ``INTERP[1]``
+       while it is not held is lost (1011). A write that clears the hold,
+       with bits 31 to 16 set, gives 1011 with stream 2 unchanged and reads
+       0x0000_0051. ``reg_rst_n`` alone keeps a hold (0x0000_0851) and
+       ``rst_n`` alone clears it. Every outcome is the one the interface
+       gives, and with every hold bit at 0 the update is that of release
+       1.0.
+     - None
+     - Run ``collide`` of the release 1.1 bench with the two new rows of
+       the requests that meet, and runs ``rst_core`` and ``rst_reg`` with
+       hold bits set
+   * - DR-36
+     - none
+     - The four flops, on ``config_clk`` and on the reset net of
+       ``pilot_set``, shift with the gate opened by ``scan_en`` and the
+       reset pin passed straight through by ``test_mode``. In the routed top
+       ``pilot_set[0]`` shifts straight into ``pilot_set[1]`` (leaves
+       ``clknet_3_7`` and ``clknet_3_6`` of ``config_clk``), so the chain
+       grows by four and stays on ``clk``. The scan test takes its lengths
+       from the netlist, and the crossings check does not judge scan paths.
+       The only load of the new flops across clocks is ``read_data``, which
+       is already listed as a qualified crossing. Hold on the new links in
+       shift is not known until the ECO is extracted.
+     - None
+     - ``make scan-shift-top`` with ``SCAN_TOP_NETLIST`` set to the ECO's
+       netlist, and the crossings and shift-mode hold of
+       ``signoff/tdu_track_hold.toml``
 
 For the outline of run ``tdu_channels_8``, reviewed before detailed routing,
 these were also worked through without a failing case. At the hub ends

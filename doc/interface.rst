@@ -357,7 +357,8 @@ sign-extended to 32 bits.
      - 0x0000_0051
      - [0] run, [2:1] pilot set, [5:3] shift (6 and 7 are stored as 5),
        [6] update, [7] restart (write 1; reads 1 until the next solve has
-       loaded the measurement), [11:8] hold, one bit per stream r in bit
+       loaded the measurement, so a read-modify-write must write it 0 unless
+       it wants a new restart), [11:8] hold, one bit per stream r in bit
        8 + r (release 1.1; release 1.0 reads 0 there and ignores the bits)
    * - 0x101
      - ``PILOT_LENGTH``
@@ -452,6 +453,15 @@ at 0 the unit behaves as release 1.0, and the reset value of ``CONTROL`` stays
   the next update.
 * ``hold`` is in the ``clk`` domain: ``rst_n`` clears it, ``reg_rst_n``
   leaves it as it is.
+
+Note that the smoothed state follows the held stream's measurements during
+the hold, so a fade still reaches the setting that the release sends. To leave
+the fade out, release the hold together with ``CONTROL.restart``, so that the
+first solve after the release loads its state from a clean block (and the
+other streams' state too). A solve takes ``restart``, ``shift`` and ``update``
+in its first cycle but ``hold`` 17 cycles later, in its update, so write such
+a ``CONTROL`` value while ``STATUS.busy`` is 0 for both to act on the same
+solve.
 
 A correlation memory entry holds ``{tag[7:0], Q[19:0], I[19:0]}`` at address
 ``{bank, r, t, lag[2:0]}``, with ``tag = {bank, r[1:0], t[1:0], lag[2:0]}``.

@@ -9,7 +9,7 @@ them. The ports and registers are specified in *Marmoset-TDU interface*
 (``doc/interface.rst``), and the figures measured on the final layout are in
 *Marmoset-TDU block tables* (``doc/block_tables.rst``). The outline and the pin
 plan are fixed, so the positions in this guide hold for later runs as well.
-They are read from the routed top of run ``tdu_signoff_6``.
+They are read from the routed top of run ``make_signoff_3``, the release run.
 
 Outline
 -------

@@ -43,25 +43,42 @@ include flow/antenna/Makefile.inc
 # release 1.1 ECO on the released top
 include eco/track_hold/Makefile.inc
 
-# Rebuild both levels to GDS, run the sign-off command on each, then the project's own checks.
-# The partition's sign-off runs beside the top's flow, which needs only the partition's views.
-# Every step runs even after a failure, so one run lists every miss.
+# Rebuild both levels to GDS, run the sign-off command on each, then the project's own checks,
+# and then the same for release 1.1, the ECO on the released top. The partition's sign-off runs
+# beside the top's flow, which needs only the partition's views, and the ECO's layout beside
+# the top's sign-off. After that, release 1.0's checks and views run beside release 1.1's
+# sign-off. Every step runs even after a failure, so one run lists every miss.
 .PHONY: signoff
 SIGNOFF_STEPS := own-checks scan-shift fourstate views views-check views-check-bad tables
+SIGNOFF_ECO_STEPS := signoff-eco own-checks-eco tables-eco scan-shift-eco fourstate-eco views-eco
 SIGNOFF_THREADS := THREADS=5 TOP_THREADS=8
 SIGNOFF_RUN ?= make_signoff
+SIGNOFF_LOGS := build/signoff_logs
+
+# Run make steps in order and append the failed ones to a file
+define signoff_steps
+	for step in $(1); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $(SIGNOFF_THREADS) TABLES_RUN=$(SIGNOFF_RUN) $$step || echo " $$step" >> $(2); \
+	done
+endef
 
 signoff:
-	@failed=""; start=$$(date +%s); \
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/failed_*; failed=""; start=$$(date +%s); \
 	echo "signoff: final-rx"; $(MAKE) --no-print-directory $(SIGNOFF_THREADS) final-rx || failed="$$failed final-rx"; \
 	echo "signoff: signoff-rx beside final-top"; \
-	$(MAKE) --no-print-directory $(SIGNOFF_THREADS) signoff-rx > build/signoff_rx.log 2>&1 & rx=$$!; \
+	$(MAKE) --no-print-directory $(SIGNOFF_THREADS) signoff-rx > $(SIGNOFF_LOGS)/signoff_rx.log 2>&1 & rx=$$!; \
 	$(MAKE) --no-print-directory $(SIGNOFF_THREADS) final-top || failed="$$failed final-top"; \
-	wait $$rx || failed="$$failed signoff-rx"; tail -n 40 build/signoff_rx.log; \
-	for step in signoff-top $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  $(MAKE) --no-print-directory $(SIGNOFF_THREADS) TABLES_RUN=$(SIGNOFF_RUN) $$step || failed="$$failed $$step"; \
-	done; \
+	wait $$rx || failed="$$failed signoff-rx"; tail -n 40 $(SIGNOFF_LOGS)/signoff_rx.log; \
+	echo "signoff: final-eco beside signoff-top"; \
+	$(MAKE) --no-print-directory $(SIGNOFF_THREADS) final-eco synth-eco > $(SIGNOFF_LOGS)/final_eco.log 2>&1 & eco=$$!; \
+	echo "signoff: signoff-top"; $(MAKE) --no-print-directory $(SIGNOFF_THREADS) signoff-top || failed="$$failed signoff-top"; \
+	wait $$eco || failed="$$failed final-eco"; cat $(SIGNOFF_LOGS)/final_eco.log; \
+	echo "signoff: release 1.1 steps beside release 1.0 steps, log $(SIGNOFF_LOGS)/release_1_1.log"; \
+	( $(call signoff_steps,$(SIGNOFF_ECO_STEPS),$(SIGNOFF_LOGS)/failed_1_1) ) > $(SIGNOFF_LOGS)/release_1_1.log 2>&1 & steps=$$!; \
+	$(call signoff_steps,$(SIGNOFF_STEPS),$(SIGNOFF_LOGS)/failed_1_0); \
+	wait $$steps; cat $(SIGNOFF_LOGS)/release_1_1.log; \
+	failed="$$failed$$(cat $(SIGNOFF_LOGS)/failed_* 2>/dev/null | tr -d '\n')"; \
 	echo "signoff: $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"

@@ -6,6 +6,8 @@ set new_cells {}
 set new_nets {}
 set touched_nets {}
 set serial 0
+set net_serial 0
+set beside_register {}
 
 proc note {text} {
   puts $text
@@ -118,6 +120,13 @@ proc next_name {} {
   return track_hold_eco_$::serial
 }
 
+# Net names differ from instance names, because a SPEF node name inst:index of a net named
+# like an instance reads as a pin of that instance.
+proc next_net {} {
+  incr ::net_serial
+  return track_hold_net_$::net_serial
+}
+
 # Put a cell at the centre of the cells on its nets
 proc place_at_loads {inst} {
   set xs {}
@@ -227,7 +236,7 @@ proc clone_cone {net substitutes} {
   foreach {pin_name replaced} $inputs {
     connect $copy $pin_name $replaced
   }
-  set output [new_net [$copy getName]]
+  set output [new_net [next_net]]
   connect $copy [[$pin getMTerm] getName] $output
   note "added [$copy getName] ([master_name $copy]), a copy of [$inst getName]"
   dict set ::cloned $net $output
@@ -382,7 +391,7 @@ foreach inst $cone {
         connect $copy [[$pin getMTerm] getName] [$pin getNet]
       }
     }
-    set output [new_net [$copy getName]]
+    set output [new_net [next_net]]
     connect $copy [[[driver [output_net $inst]] getMTerm] getName] $output
     dict set versions $inst $stream $copy
     note "added [$copy getName] ([master_name $copy]), stream $stream's copy of [$inst getName]"
@@ -448,19 +457,19 @@ set low [new_cell sg13g2_nor4_1 [next_name] $x $y]
 foreach pin_name {A B C D} bit {1 2 3 4} {
   connect $low $pin_name [lindex $address $bit]
 }
-set low_zero [new_net [$low getName]]
+set low_zero [new_net [next_net]]
 connect $low Y $low_zero
 set high [new_cell sg13g2_nor4_1 [next_name] $x $y]
 foreach pin_name {A B C D} bit {5 6 7 9} {
   connect $high $pin_name [lindex $address $bit]
 }
-set high_zero [new_net [$high getName]]
+set high_zero [new_net [next_net]]
 connect $high Y $high_zero
 set upper [new_cell sg13g2_and4_1 [next_name] $x $y]
 foreach pin_name {A B C D} net [list $low_zero $high_zero [lindex $address 8] $access] {
   connect $upper $pin_name $net
 }
-set upper_match [new_net [$upper getName]]
+set upper_match [new_net [next_net]]
 connect $upper X $upper_match
 set decode [new_cell sg13g2_nor2b_1 [next_name] $x $y]
 connect $decode A [lindex $address 0]
@@ -478,6 +487,7 @@ for {set r 0} {$r < 4} {incr r} {
   set net [new_net [escaped "u_regs.file_rdata\[[expr {8 + $r}]\]"]]
   connect $gate X $net
   connect $register D $net
+  lappend beside_register $gate $register
   note "added [$gate getName] (sg13g2_a21o_1): [$register getName] reads hold\[$r\] in CONTROL"
 }
 
@@ -537,9 +547,12 @@ while {$removed} {
   }
 }
 
-# place each new cell at the centre of its loads and sources
+# Place each new cell at the centre of its loads and sources, and each read-back gate at its
+# register, since the read path into read_data has the least slack of the change.
 foreach inst $new_cells {
   place_at_loads $inst
 }
+foreach {gate register} $beside_register {
+  $gate setLocation {*}[$register getLocation]
+}
 note "added [llength $new_cells] cells and [llength $new_nets] nets, removed [llength $removed_cells] cells"
-close $change_log

@@ -44,42 +44,76 @@ proc legalize {start_cells} {
 }
 legalize $start_cells
 
-# Repair slew, load and fanout where the change added loads. Every other start cell and net
-# is dont_touch here, so that the repair buffers and sizes only around the change.
-set open_insts [dict create]
+# Give the new loads of a start net a buffer of their own where they take it past the fanout
+# limit, because sizing or buffering the start net would change start cells.
+set fanout_limit 8
 foreach net $touched_nets {
-  foreach pin [$net getITerms] {
-    dict set open_insts [$pin getInst] 1
+  if {[lsearch -exact $new_nets $net] >= 0 || [$net getSigType] ne "SIGNAL"} continue
+  set added {}
+  set count 0
+  foreach pin [sinks $net] {
+    incr count
+    if {[lsearch -exact $new_cells [$pin getInst]] >= 0} {
+      lappend added $pin
+    }
   }
+  if {$count <= $fanout_limit || [llength $added] == 0} continue
+  lassign [[lindex $added 0] getInst] first
+  set buffer [new_cell sg13g2_buf_2 [next_name] {*}[$first getLocation]]
+  set output [new_net [next_net]]
+  foreach pin $added {
+    connect [$pin getInst] [[$pin getMTerm] getName] $output
+  }
+  # Take the buffer's input from the net itself, or from a net ahead of its buffers that has room
+  set source $net
+  set room [expr {$fanout_limit - ($count - [llength $added])}]
+  while {$room < 1} {
+    set pin [driver $source]
+    if {$pin eq "NULL" || ![is_buffer [$pin getInst]]} {
+      error "no net ahead of [$net getName] has room for a buffer"
+    }
+    set source [[[$pin getInst] findITerm A] getNet]
+    set room [expr {$fanout_limit - [llength [sinks $source]]}]
+  }
+  connect $buffer A $source
+  connect $buffer X $output
+  place_at_loads $buffer
+  note "added [$buffer getName] (sg13g2_buf_2) on [$source getName] for the [llength $added] new loads of [$net getName], which has $count"
 }
-set fixed_insts {}
+legalize $start_cells
+
+# Repair slew, load and fanout of the new nets. Every start net is dont_touch here, so that the
+# repair buffers only new nets and sizes only their drivers. Start cells stay free, because
+# a dont_touch load stops the buffering of a new net (RSZ-3006), and a check afterwards stops
+# the stage if one of them was resized.
+set start_masters [dict create]
 foreach name $start_cells {
   set inst [$block findInst $name]
-  if {$inst ne "NULL" && ![dict exists $open_insts $inst]} {
-    lappend fixed_insts $inst
+  if {$inst ne "NULL"} {
+    dict set start_masters $name [[$inst getMaster] getName]
   }
 }
 set fixed_nets {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [lsearch -exact $new_nets $net] >= 0 || [lsearch -exact $touched_nets $net] >= 0} continue
+  if {[$net isSpecial] || [lsearch -exact $new_nets $net] >= 0} continue
   lappend fixed_nets $net
-}
-foreach inst $fixed_insts {
-  $inst setDoNotTouch 1
 }
 foreach net $fixed_nets {
   $net setDoNotTouch 1
 }
-puts "repair around [llength $touched_nets] touched and [llength $new_nets] new nets"
+puts "repair on [llength $new_nets] new nets"
 estimate_parasitics -placement
 set before_repair [llength [$block getInsts]]
 repair_design -slew_margin 30 -cap_margin 20
 puts "repair_design added [expr {[llength [$block getInsts]] - $before_repair}] cells"
-foreach inst $fixed_insts {
-  $inst setDoNotTouch 0
-}
 foreach net $fixed_nets {
   $net setDoNotTouch 0
+}
+dict for {name master} $start_masters {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+    error "repair_design changed the start cell $name"
+  }
 }
 legalize $start_cells
 
@@ -120,4 +154,5 @@ foreach pass {1 2} {
 puts "antenna violations [check_antennas -report_file $report_dir/eco_antennas.txt]"
 puts "router violations [detailed_route_num_drvs]"
 
+close $change_log
 write_stage $build_dir/routed.odb

@@ -20,4 +20,7 @@ free_test_inputs {scan_en test_mode} clk 0.30
 set shift_hold [sta::worst_slack -min -corner fast]
 puts [format "setup %.3f ns, hold %.3f ns, hold with the test inputs free %.3f ns" $setup $hold $shift_hold]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/$::env(TAG)_drv_all.txt
-puts "slew, load and fanout: [exec grep -c -E {VIOLATED|\(VIOLATED\)} $report_dir/$::env(TAG)_drv_all.txt || true] lines over"
+set handle [open $report_dir/$::env(TAG)_drv_all.txt]
+set over [regexp -all -line {VIOLATED} [read $handle]]
+close $handle
+puts "slew, load and fanout: $over pins over their limits"

@@ -18,8 +18,8 @@ gds = "build/track_hold/final.gds"
 [frozen]
 start = "build/tdu/final.odb"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*", "fanout2986", "fanout2987", "fanout2988", "fanout2989", "fanout2990", "fanout2991", "fanout2992", "fanout2995"]
-reason = "Fill (FILLER_*) is taken out before the new cells are legalized and placed again after routing, so the gaps that the new cells use get new fill. fanout2986 to fanout2995 are buffers of set_load whose loads all moved to the four masked strobes of the streams, so the change removes them."
+except = ["fanout2986", "fanout2987", "fanout2988", "fanout2989", "fanout2990", "fanout2991", "fanout2992", "fanout2995"]
+reason = "fanout2986 to fanout2995 are buffers of set_load whose loads all moved to the four masked strobes of the streams, so the change removes them."
 
 # the ECO's own targets, from its plan: 77 cells for the change and a few dozen repair buffers
 # on the masked strobes, no start cell moved, and the touched and new nets routed again

@@ -445,13 +445,15 @@ note "stream strobes: [llength $cone] gates reached, $rewired inputs rewired, $r
 
 # read-back of the hold bits
 #
-# CONTROL reads in the access state (engine[2] of the one-hot engine) at address 0x100. Its
-# bits 11:8 read 0 until now, so OR the hold bit, gated by that decode, into read_data[8 + r].
+# read_data takes the register file's word in every engine state but PILOT and CORR, which the
+# one-hot engine holds in pilot_req and engine[3], and CONTROL lies at address 0x100. Its bits
+# 11:8 read 0 until now, so OR the hold bit, gated by that decode, into read_data[8 + r].
 set address {}
 for {set bit 0} {$bit < 10} {incr bit} {
   lappend address [[[access_register addr $bit] findITerm Q] getNet]
 }
-set access [register_q {u_regs.engine[2]$_DFF_PN0_}]
+set pilot_state [register_q {pilot_req$_DFF_PN0_}]
+set corr_state [register_q {u_regs.engine[3]$_DFF_PN0_}]
 lassign [[named Inst {u_regs.read_data[8]$_DFF_P_}] getLocation] x y
 set low [new_cell sg13g2_nor4_1 [next_name] $x $y]
 foreach pin_name {A B C D} bit {1 2 3 4} {
@@ -465,18 +467,23 @@ foreach pin_name {A B C D} bit {5 6 7 9} {
 }
 set high_zero [new_net [next_net]]
 connect $high Y $high_zero
-set upper [new_cell sg13g2_and4_1 [next_name] $x $y]
-foreach pin_name {A B C D} net [list $low_zero $high_zero [lindex $address 8] $access] {
-  connect $upper $pin_name $net
+set rest [new_cell sg13g2_nor3_1 [next_name] $x $y]
+foreach pin_name {A B C} net [list [lindex $address 0] $pilot_state $corr_state] {
+  connect $rest $pin_name $net
 }
-set upper_match [new_net [next_net]]
-connect $upper X $upper_match
-set decode [new_cell sg13g2_nor2b_1 [next_name] $x $y]
-connect $decode A [lindex $address 0]
-connect $decode B_N $upper_match
+set rest_zero [new_net [next_net]]
+connect $rest Y $rest_zero
+set decode [new_cell sg13g2_and4_1 [next_name] $x $y]
+foreach pin_name {A B C D} net [list $low_zero $high_zero $rest_zero [lindex $address 8]] {
+  connect $decode $pin_name $net
+}
 set control_read [new_net u_regs.control_read]
-connect $decode Y $control_read
-note "added the CONTROL read decode: [$low getName], [$high getName], [$upper getName], [$decode getName]"
+connect $decode X $control_read
+note "added the CONTROL read decode: [$low getName], [$high getName], [$rest getName], [$decode getName]"
+set read_register [named Inst {u_regs.read_data[8]$_DFF_P_}]
+foreach gate [list $low $high $rest $decode] {
+  lappend beside_register $gate $read_register
+}
 for {set r 0} {$r < 4} {incr r} {
   set register [named Inst "u_regs.read_data\[[expr {8 + $r}]\]\$_DFF_P_"]
   lassign [$register getLocation] x y
@@ -547,8 +554,9 @@ while {$removed} {
   }
 }
 
-# Place each new cell at the centre of its loads and sources, and each read-back gate at its
-# register, since the read path into read_data has the least slack of the change.
+# Place each new cell at the centre of its loads and sources, and the read-back gates at their
+# registers. The read path into read_data has the least slack of the change, and the decode's
+# engine-state inputs come from far off, which would pull it away from the address registers.
 foreach inst $new_cells {
   place_at_loads $inst
 }

@@ -404,9 +404,9 @@ marked "not yet run" need the clock tree or the routed layout.
        that the smoothed state follows the held stream, and that a hold
        over a fade is released together with ``CONTROL.restart``, written
        while ``STATUS.busy`` is 0 (see DR-33).
-     - Testbench run ``hold_fade`` of the release 1.1 bench
-       (``eco/track_hold/tb.patch``, not yet written), with the case above
-       released with and without ``CONTROL.restart``
+     - Run ``hold`` of the release 1.1 bench (``eco/track_hold/tb.patch``),
+       whose case moves the hold to streams 0 and 3 across a
+       ``CONTROL.restart``
    * - DR-33
      - low
      - One ``CONTROL`` write can act on two solves. The solve takes shift,
@@ -423,9 +423,9 @@ marked "not yet run" need the clock tree or the routed layout.
        The four flops that would take the hold bits with ``update`` are not
        added, because the specified rule reads hold in the update's cycle
        and the change is kept to the register file.
-     - Testbench run ``hold_meet`` of the release 1.1 bench: writes that
-       set or clear a hold bit, alone and with restart, with their access
-       in every cycle from f - 2 to f + 18
+     - Run ``hold``: hold bits flipped at 9 request cycles around the
+       update, and ``CONTROL.update`` cleared at 9 request cycles around the
+       point 17 cycles before it
    * - DR-34
      - low
      - A read-modify-write of ``CONTROL``, which firmware now performs at
@@ -439,7 +439,8 @@ marked "not yet run" need the clock tree or the routed layout.
      - Fixed in the interface: the ``CONTROL`` row says that a
        read-modify-write must write bit 7 as 0 unless it wants a new
        restart. The behaviour is that of release 1.0.
-     - The interface, and a read-modify-write case in run ``hold_meet``
+     - The interface only. No bench case writes ``CONTROL`` from its
+       read-back, because the behaviour is that of release 1.0.
    * - DR-35
      - none
      - The requests that meet in the update's cycle were run in a directed
@@ -455,9 +456,9 @@ marked "not yet run" need the clock tree or the routed layout.
        gives, and with every hold bit at 0 the update is that of release
        1.0.
      - None
-     - Run ``collide`` of the release 1.1 bench with the two new rows of
-       the requests that meet, and runs ``rst_core`` and ``rst_reg`` with
-       hold bits set
+     - Run ``hold``: writes of ``hold`` and of ``INTERP[2]`` at 9 request
+       cycles around the update, read-back of all 16 patterns, and each
+       reset with holds set
    * - DR-36
      - none
      - The four flops, on ``config_clk`` and on the reset net of

@@ -242,3 +242,170 @@ What the bench does not check
      - Each is reloaded every cycle from a register that the reset clears,
        and every reset lasts at least 2 cycles, so it is flushed before the
        release.
+
+Release 1.1: held streams
+-------------------------
+
+Release 1.1 adds ``CONTROL.hold`` as an ECO on the release 1.0 top
+(``doc/interface.rst``, "Holding a stream's setting (release 1.1)"). The
+released ``rtl/`` and ``tb/`` stay as they are. ``eco/track_hold/rtl.patch``
+and ``eco/track_hold/tb.patch`` are applied to copies of them in
+``build/track_hold/src``, and ``designs/tdu_track_hold.json`` names those
+copies. It keeps the 11 runs of release 1.0, which leave every hold bit at 0,
+and adds the run ``hold``. Sign-off takes 12 runs at most, so every test of
+the hold is part of that one run.
+
+You build the copies and run the checks with:
+
+.. code-block:: text
+
+   make eco-sources
+   signoff run signoff/tdu_track_hold.toml --only lock,design,bench -j 4 --out build/track_hold/signoff_bench
+   signoff run signoff/tdu_track_hold.toml --only mutants,coverage -j 4 --out build/track_hold/signoff_mutants
+   make check-function-eco
+   make fourstate-eco
+
+``make check-function-eco`` runs lock, design, bench, coverage and mutants
+in one call and writes ``build/track_hold/signoff_ci.log``.
+``make fourstate-eco`` runs the four-state simulation on the patched RTL and
+on a copy damaged by ``tests/cases/fourstate_bad.sed``, which must fail on
+``eq_valid``. ``tests/fourstate/run.sh`` takes the design from ``DESIGN`` and
+its output folder from ``FOURSTATE_DIR``, and defaults to release 1.0.
+
+The bench's reference keeps the hold bits. A held stream is left out of a
+solve's update, ``rst_n`` clears the bits and ``reg_rst_n`` keeps them. The
+reference model (``model/tdu_model.py``) has the same rules, including the
+writes that land in the cycle of an update, and ``model/test_model.py``
+tests them. ``model/gen_cases.py`` writes the case ``hold``
+(``tests/cases/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part of ``hold``
+     - What it checks
+   * - Case ``hold``
+     - Nine blocks with random data between them. Stream 2 is held over
+       three solves while the others track, and is written through
+       ``INTERP[2]`` while held. Then the hold moves to streams 0 and 3,
+       across a ``CONTROL.restart``, to all four streams, and is released.
+       Every register is compared with the case file and the bench's
+       reference, and every output sample with the output rule, so a held
+       stream that is loaded fails at its next output.
+   * - Read-back
+     - All 16 hold patterns, written with bits 15 to 12 and 31 to 16 set.
+       ``CONTROL`` must read the pattern in bits 11 to 8 and 0 above them.
+   * - Hold written near an update
+     - 36 solves in which ``CONTROL`` flips ``hold[1]`` or ``hold[3]``, in
+       both directions, at 9 consecutive request cycles around the update.
+       The flipped stream may be updated or kept, but the stream flipped in
+       the trial before is checked exactly, so a written bit must apply from
+       the next update.
+   * - ``INTERP[2]`` written near an update
+     - 18 solves with the write at the same 9 request cycles, with stream 2
+       free and held in turn. While free, either the write or the update may
+       stand. While held, the write must stand and show at the outputs,
+       including the write made in the update's own cycle.
+   * - ``CONTROL.update`` cleared near a solve's first cycle
+     - 9 solves with the write at 9 request cycles around the point 17 cycles
+       before the update. Either every stream is updated or none is.
+   * - Resets
+     - ``reg_rst_n`` alone during a block with streams 0 and 3 held (the
+       bits and both settings must survive the solve), ``rst_n`` alone with
+       streams 1 and 2 held, and both resets with every stream held (the
+       bits read 0, every register its reset value, and the next solve
+       updates every stream).
+
+The pins do not show the cycle of an update, so the bench times each write
+from the first output of stream 0 that shows the update. clk runs four times
+as fast as reg_clk, so the bench moves the strobe by one clk cycle per trial
+to move the request by one cycle. A trial whose request slips by a cycle as
+the two clocks drift is repeated. In each of the four open kinds, every
+write up to some request offset must act as made before the solve reads it,
+and every later one as made after. The last ``INTERP[2]`` write that the
+update overrides is the one made in the update's cycle, so the first hold
+write that misses the update, in either direction, must lie exactly one
+offset earlier. This relies on the port performing a write to ``CONTROL`` and
+one to ``INTERP`` the same number of cycles after ``reg_req``, which the
+interface does not state. The solve reads ``CONTROL.update`` in its first
+cycle and ``hold`` 17 cycles later, so the first write that clears
+``update`` too late must lie exactly 17 offsets before the first hold write
+that misses the update.
+
+On the RTL of ``eco/track_hold/rtl.patch`` the table below holds, in request
+cycles from the first output that shows the update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write
+     - Acts before the read up to
+     - Acts after it from
+   * - ``hold[1]`` or ``hold[3]`` set
+     - -18
+     - -17
+   * - ``hold[1]`` or ``hold[3]`` cleared
+     - -18
+     - -17
+   * - ``INTERP[2]``, stream 2 free
+     - -17
+     - -16
+   * - ``CONTROL.update`` cleared
+     - -35
+     - -34
+
+The verdict of each sweep is printed at the end of ``hold`` (``early up to
+request offset``). On the release 1.0 RTL, which ignores the hold bits,
+``hold`` stops after 12 errors, the first at the first output of the held
+stream 2.
+
+Results of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Bench, 12 runs
+     - All pass, 11.1 s of simulation in all, 1.9 s of it in ``hold``
+   * - Coverage, lines
+     - 995 of 995 (100%)
+   * - Coverage, branches
+     - 369 of 370 (99.7%)
+   * - Mutants
+     - 27 of 30, and 16 of 20 in control logic (bars 26 and 14)
+   * - Four-state
+     - Passes, and the damaged copy fails on ``eq_valid``
+
+The branch left open is the one in ``tdu_pilot`` described above. The
+mutants were drawn with the default seed over all modules, and none of the
+50 fell on the hold logic, so that logic is checked by ``hold`` alone and not
+by a mutant. Three mutants were replaced as equivalent. The seven survivors
+are all in logic that the ECO does not change, and each one is listed with
+its reason in "What the bench does not check" above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Surviving mutant
+     - Reason
+   * - ``tdu_peak`` ``operand_valid`` stuck at 1
+     - Fit reads taken as drain words change no peak
+   * - ``tdu_peak`` ``slot[4]`` stuck at 0 in ``read_now``
+     - Extra fit reads after the last tau
+   * - ``tdu_solve`` step of ``measured[5]`` inverted
+     - The last load stores b[0] again
+   * - ``tdu_pilot`` ``first_read`` stuck at 1
+     - An extra pilot read that no chip uses
+   * - ``rx_buffer`` ``bank0_read`` stuck at 1 (``u_rx0``)
+     - Extra reads whose words no tap uses
+   * - ``rx_ring`` ``in_last`` never reset (``u_rx0``), ``ring_out_last``
+       never reset (``u_rx2``)
+     - Reloaded every cycle from a register that the reset clears
+
+The gate-level runs (``gatesim``) of the patched top are not part of these
+checks, and ``make check-function-eco`` leaves them out as ``make
+check-function`` does.

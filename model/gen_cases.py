@@ -12,12 +12,13 @@ from pathlib import Path
 import tdu_model as model
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
-CASE_NAMES = ("workload", "smooth")
+CASE_NAMES = ("workload", "smooth", "hold")
 SUFFIXES = ("stim", "regs", "expect")
 
 PILOT_SEED = 1
 WORKLOAD_SEED = 2
 SMOOTH_SEED = 3
+HOLD_SEED = 4
 
 PULSE_HALF_WIDTH = 6
 PULSE_BANDWIDTH = 0.85
@@ -412,6 +413,83 @@ def check_specials(solves, blocks):
         raise ValueError("smooth: update off does not keep the written INTERP value")
 
 
+# Held streams
+
+HOLD_SHIFT = 1
+HOLD_COMMON = (-0.35, 0.35, -0.3, 0.3, -0.35, 0.35, -0.3, 0.3, -0.35)
+HOLD_WORD = 9 << 10 | 480
+
+
+def hold_control(hold, restart=0):
+    return control(HOLD_SHIFT, restart=restart) | hold << 8
+
+
+def hold_case(pilot_words, lags):
+    rng = random.Random(HOLD_SEED)
+    chips = model.pilot_chips(pilot_words, SMOOTH_SET, SMOOTH_LENGTH)
+    phases = random_phases(rng)
+    scale = (lags - 3) / 3
+    centre = (lags - 1) / 2
+    receiver = [rng.uniform(-0.3, 0.3) * scale for _ in range(4)]
+    transmitter = [rng.uniform(-0.2, 0.2) * scale for _ in range(4)]
+    drift = [rng.uniform(-0.03, 0.03) * scale for _ in range(4)]
+
+    # hold stream 2, write it while held, then move the hold around and release it
+    schedule = Schedule(lags)
+    schedule.add(0, [(model.CONTROL, hold_control(0)), (model.PILOT_LENGTH, SMOOTH_LENGTH - 1)])
+    schedule.add(1, [(model.CONTROL, hold_control(0b0100))])
+    schedule.add(2)
+    schedule.add(3, [(model.INTERP_BASE + 2, HOLD_WORD)])
+    schedule.add(4, [(model.CONTROL, hold_control(0b1001))])
+    schedule.add(5, [(model.CONTROL, hold_control(0b1001, restart=1))])
+    schedule.add(6, [(model.CONTROL, hold_control(0b1111))])
+    schedule.add(7, [(model.CONTROL, hold_control(0))])
+    schedule.add(8)
+
+    # build the stimulus
+    cycles = schedule.start(len(schedule.blocks)) + SMOOTH_INTERVAL
+    stimulus = Stimulus(cycles, rng)
+    writes = preload(pilot_words)
+    for block, (level, block_writes, _) in enumerate(schedule.blocks):
+        common = centre + HOLD_COMMON[level] * scale
+        rx = [receiver[r] + drift[r] * block for r in range(4)]
+        start = schedule.start(block)
+        stimulus.add_pilot(start, chips, SMOOTH_LENGTH, lags, separable(common, rx, transmitter), phases)
+        stimulus.pulse_strobe(start, 1)
+        cycle = schedule.write_cycle(block)
+        writes += [(cycle, address, data) for address, data in block_writes]
+
+    solves = stimulus.solves(model.Unit(lags), writes)
+    if len(solves) != len(schedule.blocks):
+        raise ValueError(f"hold: {len(solves)} solves for {len(schedule.blocks)} blocks")
+    check_solves("hold", solves)
+    check_holds(solves, writes)
+    return stimulus, writes, solves
+
+
+def check_holds(solves, writes):
+    """A held stream must keep its setting while its solved one moves, and every other stream must move."""
+    words = [model.INTERP_RESET] * 4
+    since = 0
+    for result in solves:
+        registers = dict(result.registers)
+        for cycle, address, data in writes:
+            if model.INTERP_BASE <= address < model.INTERP_BASE + 4 and since < cycle < result.block.start:
+                words[address - model.INTERP_BASE] = data
+        since = result.block.start
+        for r in range(4):
+            solved = result.settings[r][2] << 10 | result.settings[r][1]
+            interp = registers[model.INTERP_BASE + r]
+            if (result.held >> r) & 1:
+                if interp != words[r] or solved == words[r]:
+                    raise ValueError(f"hold: solve {result.number} does not show the hold of stream {r}")
+            elif interp != solved or (result.number > 1 and solved == words[r]):
+                raise ValueError(f"hold: solve {result.number} does not move stream {r}")
+            words[r] = interp
+        print(f"  hold solve {result.number}: hold {result.held:04b}, INTERP "
+              f"{' '.join(f'{word:04X}' for word in words)}")
+
+
 # Output
 
 def write_case(folder, name, stimulus, writes, solves):
@@ -436,6 +514,8 @@ def generate(folder):
     write_case(folder, "workload", *workload(pilot_words, lags))
     print("case smooth")
     write_case(folder, "smooth", *smooth_case(pilot_words, lags))
+    print("case hold")
+    write_case(folder, "hold", *hold_case(pilot_words, lags))
 
 
 def signed12(value):

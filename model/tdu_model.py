@@ -312,6 +312,7 @@ class Solve:
     settings: list
     updated: bool
     registers: list = field(default_factory=list)
+    held: int = 0
 
 
 class Unit:
@@ -343,6 +344,7 @@ class Unit:
             self.update = (data >> 6) & 1
             if (data >> 7) & 1:
                 self.restart = 1
+            self.hold = (data >> 8) & 0xF
         elif address == PILOT_LENGTH:
             self.length_field = data & 0xFF
         elif address == BASE_DELAY:
@@ -355,7 +357,7 @@ class Unit:
             return self.pilot[address - PILOT_BASE]
         if address == CONTROL:
             return (self.run | self.pilot_set << 1 | self.shift << 3
-                    | self.update << 6 | self.restart << 7)
+                    | self.update << 6 | self.restart << 7 | self.hold << 8)
         if address == PILOT_LENGTH:
             return self.length_field
         if address == BASE_DELAY:
@@ -374,7 +376,19 @@ class Unit:
             return odd if address & 1 else even
         return self.regs.get(address, 0)
 
-    def solve(self, block, samples_i, samples_q, valid):
+    def reset_core(self):
+        """rst_n: every clk register returns to its reset value, the SRAMs keep their words."""
+        pilot = self.pilot
+        corr = self.corr
+        self.__init__(self.lags)
+        self.pilot = pilot
+        self.corr = corr
+
+    def reset_port(self):
+        """reg_rst_n: only the reg_clk half of the port, so no register changes."""
+
+    def solve(self, block, samples_i, samples_q, valid, meeting=()):
+        """Solve one block. meeting holds the writes performed in the cycle of its update."""
         chips = pilot_chips(self.pilot, block.pilot_set, block.length)
         acc = correlate(samples_i, samples_q, valid, block.start, chips, self.lags)
 
@@ -395,11 +409,23 @@ class Unit:
         else:
             self.state = [smooth(s, x, self.shift) for s, x in zip(self.state, measured)]
 
-        # form and send the settings
+        # form and send the settings to the streams not held
         settings = [setting(self.base_delay, self.state[0], self.state[1 + r]) for r in range(STREAMS)]
+        held = self.hold
         if self.update:
             for r, (_, offset, phase) in enumerate(settings):
-                self.interp[r] = (phase << 10) | offset
+                if not (held >> r) & 1:
+                    self.interp[r] = (phase << 10) | offset
+
+        # The update reads hold before a write of its own cycle, and wins over
+        # an INTERP write to a stream that it loads.
+        for address, data in meeting:
+            if address == CONTROL and (data >> 7) & 1:
+                raise ValueError("restart written in the cycle of an update")
+            stream = address - INTERP_BASE
+            if 0 <= stream < STREAMS and self.update and not (held >> stream) & 1:
+                continue
+            self.write(address, data)
 
         # publish the results
         self.solves += 1
@@ -416,7 +442,7 @@ class Unit:
             self.regs[TX_SMOOTH_BASE + n] = word32(self.state[5 + n])
 
         return Solve(self.solves, block, acc, tau, flags, common, receiver, transmitter,
-                     list(self.state), settings, bool(self.update))
+                     list(self.state), settings, bool(self.update), held=held if self.update else 0)
 
     def expected_registers(self, bank):
         """Address and value of every register checked after a solve."""

@@ -321,6 +321,145 @@ class SolveAndSmooth(unittest.TestCase):
             unit.run_stimulus(strobe, samples_i, samples_q, valid, [(300, model.BASE_DELAY, 0)])
 
 
+def hold_control(hold, update=1):
+    return 1 | 2 << 3 | update << 6 | hold << 8
+
+
+def interp_words(result):
+    registers = dict(result.registers)
+    return [registers[model.INTERP_BASE + r] for r in range(model.STREAMS)]
+
+
+def setting_words(result):
+    return [phase << 10 | offset for _, offset, phase in result.settings]
+
+
+def solve_blocks(unit, samples_i, samples_q, valid, count, meetings=None, length=16, interval=800):
+    """Solve the blocks of small_run one by one, with writes performed in the cycle of an update."""
+    meetings = meetings or {}
+    results = []
+    for number in range(count):
+        start = 10 + interval * number
+        block = model.Block(number + 1, start, start + length - 1 + LAGS - 1, 0, length, number & 1)
+        unit.blocks += 1
+        results.append(unit.solve(block, samples_i, samples_q, valid, meetings.get(number, ())))
+    return results
+
+
+class Hold(unittest.TestCase):
+
+    def test_control_field(self):
+        unit = model.Unit(LAGS)
+        self.assertEqual(unit.hold, 0)
+        unit.write(model.CONTROL, hold_control(0b1010))
+        self.assertEqual(unit.read(model.CONTROL), hold_control(0b1010))
+        unit.write(model.CONTROL, 0xF051)
+        self.assertEqual(unit.read(model.CONTROL), 0x51)
+        unit.write(model.CONTROL, 0xFFFF_FFFF)
+        self.assertEqual(unit.read(model.CONTROL), 0xFEF)
+
+    def test_held_stream_keeps_its_setting(self):
+        delays = [1, 2, 1, 2]
+        unit, samples_i, samples_q, valid, strobe = small_run(4, delays=delays)
+        free = unit.run_stimulus(strobe, samples_i, samples_q, valid, [])
+        unit, samples_i, samples_q, valid, strobe = small_run(4, delays=delays)
+        held = unit.run_stimulus(strobe, samples_i, samples_q, valid, [(750, model.CONTROL, hold_control(0b0010))])
+        first = interp_words(held[0])
+        for number in range(1, 4):
+            self.assertEqual(held[number].smoothed, free[number].smoothed)
+            self.assertEqual(held[number].settings, free[number].settings)
+            self.assertEqual(held[number].held, 0b0010)
+            words = interp_words(held[number])
+            self.assertEqual(words[1], first[1])
+            self.assertNotEqual(setting_words(held[number])[1], first[1])
+            for r in (0, 2, 3):
+                self.assertEqual(words[r], setting_words(held[number])[r])
+            registers = dict(held[number].registers)
+            self.assertEqual(registers[model.STATUS], dict(free[number].registers)[model.STATUS])
+            self.assertEqual(registers[model.CONTROL], hold_control(0b0010))
+
+    def test_release_waits_for_the_next_update(self):
+        unit, samples_i, samples_q, valid, strobe = small_run(3, delays=[1, 2, 1])
+        writes = [(750, model.CONTROL, hold_control(0b0010)), (1550, model.CONTROL, hold_control(0))]
+        solves = unit.run_stimulus(strobe, samples_i, samples_q, valid, writes)
+        self.assertEqual(interp_words(solves[1])[1], interp_words(solves[0])[1])
+        self.assertNotEqual(setting_words(solves[2])[1], interp_words(solves[1])[1])
+        self.assertEqual(interp_words(solves[2]), setting_words(solves[2]))
+        self.assertEqual(solves[2].held, 0)
+
+        # nothing is sent when the bit falls
+        unit = model.Unit(LAGS)
+        unit.write(model.CONTROL, hold_control(0b0010))
+        unit.write(model.INTERP_BASE + 1, 7 << 10 | 300)
+        unit.write(model.CONTROL, hold_control(0))
+        self.assertEqual(unit.read(model.INTERP_BASE + 1), 7 << 10 | 300)
+
+    def test_interp_write_while_held(self):
+        unit, samples_i, samples_q, valid, strobe = small_run(3, delays=[1, 2, 1])
+        writes = [(750, model.CONTROL, hold_control(0b0100)), (1550, model.INTERP_BASE + 2, 9 << 10 | 400)]
+        solves = unit.run_stimulus(strobe, samples_i, samples_q, valid, writes)
+        self.assertEqual(interp_words(solves[1])[2], interp_words(solves[0])[2])
+        self.assertEqual(interp_words(solves[2])[2], 9 << 10 | 400)
+        self.assertEqual(interp_words(solves[2])[3], setting_words(solves[2])[3])
+
+    def test_control_write_in_the_update_cycle(self):
+        # hold set in the cycle of solve 1's update, so it applies from solve 2
+        unit, samples_i, samples_q, valid, _ = small_run(3, delays=[1, 2, 1])
+        solves = solve_blocks(unit, samples_i, samples_q, valid, 3,
+                              {1: [(model.CONTROL, hold_control(0b0001))]})
+        self.assertEqual(solves[1].held, 0)
+        self.assertEqual(unit.interp[0], solves[1].settings[0][2] << 10 | solves[1].settings[0][1])
+        self.assertEqual(solves[2].held, 0b0001)
+        self.assertEqual(unit.read(model.CONTROL), hold_control(0b0001))
+
+        # hold cleared in the cycle of solve 1's update, so solve 1 still holds
+        unit, samples_i, samples_q, valid, _ = small_run(3, delays=[1, 2, 1])
+        unit.write(model.CONTROL, hold_control(0b0001))
+        solves = solve_blocks(unit, samples_i, samples_q, valid, 3,
+                              {1: [(model.CONTROL, hold_control(0))]})
+        self.assertEqual([s.held for s in solves], [0b0001, 0b0001, 0])
+        self.assertEqual(unit.read(model.INTERP_BASE), setting_words(solves[2])[0])
+
+    def test_interp_write_in_the_update_cycle(self):
+        word = 5 << 10 | 200
+
+        # the update wins on a stream that it loads
+        unit, samples_i, samples_q, valid, _ = small_run(1)
+        solves = solve_blocks(unit, samples_i, samples_q, valid, 1, {0: [(model.INTERP_BASE + 3, word)]})
+        self.assertEqual(unit.interp[3], setting_words(solves[0])[3])
+
+        # the write stands on a held stream, and with update off
+        for control in (hold_control(0b1000), hold_control(0, update=0)):
+            unit, samples_i, samples_q, valid, _ = small_run(1)
+            unit.write(model.CONTROL, control)
+            solve_blocks(unit, samples_i, samples_q, valid, 1, {0: [(model.INTERP_BASE + 3, word)]})
+            self.assertEqual(unit.interp[3], word)
+
+    def test_restart_in_the_update_cycle_is_refused(self):
+        unit, samples_i, samples_q, valid, _ = small_run(1)
+        with self.assertRaises(ValueError):
+            solve_blocks(unit, samples_i, samples_q, valid, 1, {0: [(model.CONTROL, hold_control(1) | 1 << 7)]})
+
+    def test_resets(self):
+        unit, samples_i, samples_q, valid, strobe = small_run(1)
+        unit.write(model.CONTROL, hold_control(0b1010))
+        unit.run_stimulus(strobe, samples_i, samples_q, valid, [])
+        pilot = list(unit.pilot)
+        corr = dict(unit.corr)
+
+        # reg_rst_n keeps every register
+        unit.reset_port()
+        self.assertEqual(unit.read(model.CONTROL), hold_control(0b1010))
+
+        # rst_n clears the registers and hold, and keeps both memories
+        unit.reset_core()
+        self.assertEqual(unit.read(model.CONTROL), model.CONTROL_RESET)
+        self.assertEqual(unit.read(model.INTERP_BASE + 1), model.INTERP_RESET)
+        self.assertEqual(unit.read(model.STATUS), 0)
+        self.assertEqual(unit.pilot, pilot)
+        self.assertEqual(unit.corr, corr)
+
+
 class SamplePath(unittest.TestCase):
 
     def test_coefficients(self):

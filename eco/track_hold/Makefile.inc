@@ -110,3 +110,27 @@ tables-eco:
 
 # The release 1.1 steps of make signoff, after release 1.0 is signed off in the same run
 ECO_SIGNOFF_STEPS := signoff-eco own-checks-eco scan-shift-eco views-eco tables-eco
+
+# function checks of the patched top, without layout
+.PHONY: check-function-eco fourstate-eco
+
+check-function-eco: $(ECO_SRC)/READY
+	@mkdir -p $(ECO_BUILD)
+	@status=0; signoff run signoff/tdu_track_hold.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) \
+	  --out $(ECO_BUILD)/signoff_ci > $(ECO_BUILD)/signoff_ci.log 2>&1 || status=$$?; \
+	cat $(ECO_BUILD)/signoff_ci.log; exit $$status
+
+# Four-state simulation of the patched RTL, and its damaged copy. The damaged
+# run must fail on eq_valid, so that a copy that does not compile is not taken
+# for a rejection.
+ECO_FOURSTATE := DESIGN=designs/tdu_track_hold.json FOURSTATE_DIR=$(ECO_BUILD)/fourstate
+ECO_DAMAGE ?= tests/cases/fourstate_bad.sed
+
+fourstate-eco: $(ECO_SRC)/READY
+	$(ECO_FOURSTATE) tests/fourstate/run.sh
+	@if $(ECO_FOURSTATE) DAMAGE=$(ECO_DAMAGE) tests/fourstate/run.sh \
+	  > $(ECO_BUILD)/fourstate/bad.log 2>&1; then \
+	  echo "$(ECO_NAME): the damaged RTL passed the four-state check"; exit 1; fi
+	@grep -q "^FAIL .*eq_valid" $(ECO_BUILD)/fourstate/bad.log \
+	  || { tail -n 5 $(ECO_BUILD)/fourstate/bad.log; echo "$(ECO_NAME): the damaged RTL failed for another reason"; exit 1; }
+	@echo "four-state: damaged patched RTL rejected"

@@ -2,13 +2,15 @@
 # Four-state simulation of the RTL after reset
 set -euo pipefail
 cd "$(dirname "$0")/../.."
-out=build/fourstate
+design=${DESIGN:-designs/tdu.json}
+out=${FOURSTATE_DIR:-build/fourstate}
 mkdir -p "$out"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 # compile the RTL with the kit's cell and SRAM models
-files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/tdu.json"))["files"]))')
+echo "four-state: RTL of $design"
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 
 # apply a deliberate fault to a copy of the RTL when asked
 if [ -n "${DAMAGE:-}" ]; then

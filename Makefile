@@ -83,22 +83,25 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-# function checks of both levels, without layout
+# function checks of both levels and of release 1.1's patched top, without layout
 .PHONY: check-function model-check fourstate ci
 
-# The two levels run side by side, because mutants take most of the time.
+# The three run side by side, because mutants take most of the time.
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-FUNCTION_CORES ?= 6
+FUNCTION_CORES ?= 5
 
-check-function:
-	@mkdir -p build/signoff
+check-function: eco-sources
+	@mkdir -p build/signoff build/track_hold
 	@signoff run signoff/tdu_rx.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) \
 	  --out build/signoff/ci_tdu_rx > build/signoff_ci_tdu_rx.log 2>&1 & rx=$$!; \
 	signoff run signoff/tdu.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) \
 	  --out build/signoff/ci_tdu > build/signoff_ci_tdu.log 2>&1 & top=$$!; \
+	signoff run signoff/tdu_track_hold.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) \
+	  --out build/track_hold/signoff_ci > build/track_hold/signoff_ci.log 2>&1 & eco=$$!; \
 	rx_status=0; wait $$rx || rx_status=$$?; top_status=0; wait $$top || top_status=$$?; \
-	cat build/signoff_ci_tdu_rx.log build/signoff_ci_tdu.log; \
-	test $$rx_status -eq 0 -a $$top_status -eq 0
+	eco_status=0; wait $$eco || eco_status=$$?; \
+	cat build/signoff_ci_tdu_rx.log build/signoff_ci_tdu.log build/track_hold/signoff_ci.log; \
+	test $$rx_status -eq 0 -a $$top_status -eq 0 -a $$eco_status -eq 0
 
 # model self-tests and committed cases
 model-check:
@@ -113,4 +116,4 @@ fourstate:
 	@echo "four-state: damaged RTL rejected"
 
 # the README's test command
-ci: model-check fourstate check-function ci-flow early-top
+ci: model-check fourstate fourstate-eco check-function ci-flow early-top

@@ -105,8 +105,10 @@ views-eco: $(ECO_BUILD)/final.gds
 ECO_TABLES_OUT ?= doc/block_tables_1_1.rst
 
 tables-eco:
-	@$(MAKE) --no-print-directory tables TABLES_CHECKS=$(ECO_BUILD)/checks TABLES_TOP_SIGNOFF=$(ECO_BUILD)/signoff_full \
-	  TABLES_OUT=$(ECO_TABLES_OUT)
+	@test -n "$(TABLES_RUN)" || { echo "tables: name the run that made the data, TABLES_RUN=<run>"; exit 1; }
+	python3 tests/tables/block_tables.py --run $(TABLES_RUN) --checks $(ECO_BUILD)/checks \
+	  --top-signoff $(ECO_BUILD)/signoff_full --rx-signoff $(TABLES_RX_SIGNOFF) --out $(ECO_TABLES_OUT) \
+	  --release 1.1 --command "make tables-eco TABLES_RUN=<run>"
 
 # The release 1.1 steps of make signoff, after release 1.0 is signed off in the same run
 ECO_SIGNOFF_STEPS := signoff-eco own-checks-eco scan-shift-eco views-eco tables-eco

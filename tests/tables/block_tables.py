@@ -375,6 +375,8 @@ def main():
     parser.add_argument("--top-signoff", default="build/tdu/signoff_full")
     parser.add_argument("--rx-signoff", default="build/tdu_rx/signoff_full")
     parser.add_argument("--out", default="doc/block_tables.rst")
+    parser.add_argument("--release", default="1.0", help="release of the top whose data is read")
+    parser.add_argument("--command", default="make tables TABLES_RUN=<run>", help="make command that writes the file")
     options = parser.parse_args()
     signoffs = {"tdu": options.top_signoff, "tdu_rx": options.rx_signoff}
 
@@ -386,12 +388,12 @@ def main():
         say(f"FAIL: {error}")
         sys.exit(1)
 
-    title = "Marmoset-TDU block tables"
+    title = "Marmoset-TDU block tables" + ("" if options.release == "1.0" else f", release {options.release}")
     head = (f"{title}\n{'=' * len(title)}\n\n"
-            f"These tables describe the assembled block, the top with its four receive partitions, on the final "
-            f"data of run ``{options.run}``. They are written by ``tests/tables/block_tables.py`` from the own "
-            "checks' outputs and the ``signoff`` reports of both levels, so do not edit them by hand. To write "
-            "them again, run ``make tables TABLES_RUN=<run>``.\n\n")
+            f"These tables describe the assembled block of release {options.release}, the top with its four "
+            f"receive partitions, on the final data of run ``{options.run}``. They are written by "
+            "``tests/tables/block_tables.py`` from the own checks' outputs and the ``signoff`` reports of both "
+            f"levels, so do not edit them by hand. To write them again, run ``{options.command}``.\n\n")
     text = head + "\n".join(sections)
     Path(options.out).parent.mkdir(parents=True, exist_ok=True)
     Path(options.out).write_text(text)

@@ -1,0 +1,96 @@
+Track-hold ECO of the released top
+==================================
+
+Release 1.1 adds ``CONTROL.hold`` (bits 11:8) as a functional ECO on the routed top of release
+1.0. The RTL and testbench changes are patches in ``eco/track_hold/``, which make applies to a
+copy under ``build/track_hold/src/``. The layout change is the stage ``make eco-top``
+(``eco/track_hold/eco.tcl``, which sources ``eco/track_hold/change.tcl``). It starts from
+``build/tdu/final.odb``, which the 1.0 flow rebuilds, and leaves every partition, pin and start
+cell where it was.
+
+Difference and plan
+-------------------
+
+The patched top synthesizes to 15,632 cells against 15,527 for the release, and
+``eco/track_hold/registers.py`` finds exactly four new registers
+(``u_regs.track_hold[0..3]``) and none removed or changed. Besides those, the patch changes
+the next state of the 40 ``ip_offset``, 20 ``ip_phase`` and 4 ``ip_load`` registers and of
+``read_data[8..11]``, and sign-off's equivalence check proves the ECO netlist against the
+patched synthesis for every register. The change is made in four parts, each found by query in
+the frozen netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Change
+     - Cells
+   * - Hold registers
+     - Four scan flops beside ``pilot_set[0]``, on its gated clock, reset and scan enable. Their D
+       logic is cloned from ``pilot_set[0]``'s, with write data bit 8 + r in place of bit 1.
+     - 4 flops, 12 gates
+   * - Update strobes
+     - ``set_load`` and not ``hold[r]``, true and inverted, for each stream. Every gate that
+       ``set_load`` or its buffers reach is given to the streams it serves: a gate of one
+       stream is rewired in place (124 pins), and a gate shared by streams or with the
+       interpolator clock gate is cloned for each stream.
+     - 8 strobe gates, 45 clones
+   * - Read-back
+     - ``read_data[8 + r]`` ORs ``hold[r]`` gated by address 0x100 in the engine states that
+       pass the register file's word (not PILOT, not CORR).
+     - 4 decode gates, 4 ``sg13g2_a21o_1``
+   * - Scan
+     - ``pilot_set[0]`` shifts into ``track_hold[0]``, and ``track_hold[3]`` into
+       ``pilot_set[1]``, which ``pilot_set[0]`` fed before. Chain 2 grows from 2,331 to
+       2,335 flops.
+     - none
+
+New loads that would take a start net past the fanout limit of 8 get a buffer of their own,
+so that no start cell is resized or moved. Four such buffers were needed (the reset and scan
+enable nets of ``pilot_set``, the write-enable net of the hold registers' D logic, and
+``set_load``). The eight buffers of ``set_load`` whose loads all moved to the masked strobes
+are removed. ``repair_design`` then works on the new nets only, with every start net
+``dont_touch``, and the stage stops if it resized a start cell. The new cells are legalized
+with every start cell locked, the wires of the 63 touched start nets are removed, and the
+touched and new nets are routed again by incremental global and detailed routing.
+
+Tries
+-----
+
+The stage was run five times (``track_hold_eco_1`` to ``_5``) before sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outcome
+     - Cause and fix
+   * - ``track_hold_eco_1``
+     - Stopped in ``repair_design``: ``[ERROR RSZ-3006] Failed to insert buffer before loads
+       for net net1939``
+     - A start net with new loads was free while its loads were ``dont_touch``. New loads now
+       get their own buffer, and start nets are ``dont_touch``.
+   * - ``track_hold_eco_2``
+     - Routed clean, setup +0.155 ns, but the extracted SPEF read back with
+       ``[WARNING STA-1652] ... pin track_hold_eco_10:14 not found``
+     - New nets were named like their driving cells, so SPEF nodes read as pins. New nets
+       now have names of their own. The read-back gates were placed at the centre of their
+       nets, which put ``read_data[11]`` at the end of a 90 fF wire. They now sit at their
+       registers.
+   * - ``track_hold_eco_3``
+     - Fill check failed: ``u_regs.read_data[0]$_DFF_P__1247 (sg13g2_tiehi) overlaps
+       corr_entry[7]$_DFF_P_ (sg13g2_sdfrbpq_2)``
+     - ``repair_design`` had resized 7 locked start cells in place. Start cells now stay as
+       they were, and the stage checks it.
+   * - ``track_hold_eco_4``
+     - Equivalence failed on ``read_data[8..11]``; setup -0.094 ns on ``pilot_addr[0]`` to
+       ``read_data[31]``
+     - The read-back was gated by ``engine[2]`` (ACCESS), but the register file's word passes
+       in every state but PILOT and CORR, which differ in the one-hot engine's unreachable
+       states. The decode now uses ``pilot_req`` and ``engine[3]``. Its new gate was placed
+       toward the far loads of those two nets and hung 0.12 pF on ``pilot_addr[0]``; the
+       decode now sits at ``read_data[8]``.
+   * - ``track_hold_eco_5``
+     - Routed clean, setup +0.379 ns and hold +0.041 ns on the stage's own extraction, no
+       slew, load or fanout over its limit
+     - Adopted

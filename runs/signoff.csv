@@ -31,3 +31,19 @@ tdu_rx,setup_slack_ns,0.364394
 tdu_rx,synth_cells,18335
 tdu_rx,timed_endpoints,9621
 tdu_rx,wire_length_um,822428
+tdu_track_hold,bench_sample_latency_cycles,12
+tdu_track_hold,bench_samples_per_kcycle,1000
+tdu_track_hold,bench_solve_cycles,206
+tdu_track_hold,cell_area_um2,290043
+tdu_track_hold,core_area_um2,5.65265e+06
+tdu_track_hold,die_area_um2,5.65308e+06
+tdu_track_hold,excepted_endpoints,1560
+tdu_track_hold,exceptions,16
+tdu_track_hold,hold_slack_ns,0.038713
+tdu_track_hold,max_delays_ns,48.333
+tdu_track_hold,period_ns,8.333
+tdu_track_hold,power_mw,89.4908
+tdu_track_hold,setup_slack_ns,0.372592
+tdu_track_hold,synth_cells,15632
+tdu_track_hold,timed_endpoints,9720
+tdu_track_hold,wire_length_um,1.32118e+06

@@ -94,3 +94,92 @@ The stage was run five times (``track_hold_eco_1`` to ``_5``) before sign-off:
      - Routed clean, setup +0.379 ns and hold +0.041 ns on the stage's own extraction, no
        slew, load or fanout over its limit
      - Adopted
+
+Sign-off of the ECO'd top (``track_hold_signoff_1``)
+----------------------------------------------------
+
+``signoff run signoff/tdu_track_hold.toml --record`` on the layout of ``track_hold_eco_5``
+gave ``SIGNOFF PASS tdu_track_hold: 31 passed; not applicable: rebuilt, faults, record``.
+Equivalence against the patched synthesis, the RTL check against the patched RTL, the frozen
+table and the ECO's goals all pass. The frozen figures are the change as built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Result
+   * - ``cells_added``
+     - at most 130
+     - 102 (77 for the change, 4 buffers for new loads on start nets, 21 repair buffers)
+   * - ``cells_removed``
+     -
+     - 8 (the buffers of ``set_load`` listed under ``except``)
+   * - ``cells_resized``
+     -
+     - 0
+   * - ``cells_moved``
+     - 0
+     - 0
+   * - ``nets_rerouted``
+     - at most 250
+     - 223
+
+Sign-off timing of the top, partitions by their views, before (release run ``make_signoff_3``)
+and after (``track_hold_signoff_1``), worst slack in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Mode
+     - Slow, 1.0
+     - Slow, 1.1
+     - Typical, 1.0
+     - Typical, 1.1
+     - Fast, 1.0
+     - Fast, 1.1
+   * - Setup
+     - func
+     - 0.391
+     - 0.373
+     - 3.471
+     - 3.442
+     - 3.859
+     - 3.859
+   * - Hold
+     - func
+     - 0.193
+     - 0.193
+     - 0.108
+     - 0.108
+     - 0.039
+     - 0.039
+   * - Setup
+     - shift
+     - 24.992
+     - 24.987
+     - 26.028
+     - 26.025
+     - 26.606
+     - 26.604
+   * - Hold
+     - shift
+     - 0.193
+     - 0.193
+     - 0.108
+     - 0.108
+     - 0.039
+     - 0.039
+
+The setup path that lost 18 ps runs from the address registers through the read multiplexer
+to ``read_data``, which now passes the read-back gate. Power at the workload is 89.49 mW
+against 89.49 mW, IR drop 0.10% as before, and the cell area grows by 1,061 um2 to
+290,043 um2. The routed wire grows by 16,821 um (1.3%). A comparison of the two DEFs by net puts 17,429 um
+of it on the 162 rerouted nets that changed and -608 um on 48 neighbours that the router
+moved. Most of it is new reach: the read-back decode at ``read_data[8]`` lies about 1 mm from
+the PILOT and CORR state registers (``pilot_req`` grows from 55 to 955 um and
+``u_regs.engine[3]`` from 6 to 1,015 um), and the write data bits 8 to 11 grow by about
+500 um each to reach the hold registers' D logic. The register unit is spread over the
+spine's hub, so these wires cost no slack, but a decode placed by its inputs would have been
+shorter. That was not tried.

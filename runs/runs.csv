@@ -82,3 +82,9 @@ tdu_eco_10,tdu,final (top of make_signoff_2 from its floorplan with the partitio
 tdu_signoff_7,tdu,sign-off with --record on the layout of tdu_eco_10 (port_budgets passes),0.391,0.000,0.039,,0,288981,,make_signoff.rst
 make_signoff_3,both,clean make signoff (both levels SIGNOFF PASS; channels fails),0.391,0.000,0.039,,0,288981,,make_signoff.rst
 antenna_strict_2,both,make antenna-strict on the GDS of make_signoff_3 (the same 2 partition nets over 200),,,,,,,,antenna_strict.rst
+track_hold_eco_1,tdu,track-hold ECO on the release top (stopped in repair_design: RSZ-3006),,,,,,,,track_hold_eco.rst
+track_hold_eco_2,tdu,track-hold ECO (routed clean; SPEF nodes read as pins),0.155,,0.041,,0,,,track_hold_eco.rst
+track_hold_eco_3,tdu,track-hold ECO (fill check: repair_design resized locked start cells),0.353,,0.041,,0,,,track_hold_eco.rst
+track_hold_eco_4,tdu,track-hold ECO (equivalence fails on read_data[8..11]),-0.094,,0.041,,0,,,track_hold_eco.rst
+track_hold_eco_5,tdu,track-hold ECO (routed clean; adopted),0.379,0.000,0.041,,0,,,track_hold_eco.rst
+track_hold_signoff_1,tdu,sign-off with --record of the track-hold top on track_hold_eco_5 (SIGNOFF PASS),0.373,0.000,0.039,,0,290043,,track_hold_eco.rst

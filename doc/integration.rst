@@ -9,7 +9,9 @@ them. The ports and registers are specified in *Marmoset-TDU interface*
 (``doc/interface.rst``), and the figures measured on the final layout are in
 *Marmoset-TDU block tables* (``doc/block_tables.rst``). The outline and the pin
 plan are fixed, so the positions in this guide hold for later runs as well.
-They are read from the routed top of run ``make_signoff_3``, the release run.
+They are read from the routed top of run ``make_signoff_3``, the release run. Release 1.1
+keeps them, which the ``frozen`` check of its sign-off shows (ports, pins, pin order
+and outline unchanged from the release 1.0 database).
 
 Outline
 -------

@@ -19,7 +19,9 @@ routed partition alone is in `doc/images/tdu_rx_final.png`.
 `make_signoff_3`, commit a94a0da), and every own check of the assembled block passes but one:
 the spine's rows keep plain stretches over 30 um, which the specification does not allow. That
 miss is open in `signoff/pending` with its figure and cause, so the block is handed off as
-release 1.0 with that item open.
+release 1.0 with that item open. Release 1.1 adds `CONTROL.hold`, a per-stream hold of the
+delay tracking, as a functional ECO on the released top. It is signed off as `tdu_track_hold`
+with the same open item (see *Release 1.1* below).
 
 ## Targets and results
 
@@ -75,9 +77,11 @@ One target is missed, and it is the only row in `signoff/pending`:
   stretches in the horizontal arm. It is not adopted yet: its trial sign-off run failed on the scan
   chain's last crossing, on slew, load and clock fanout limits and on two Metal4 spacing
   markers beside the clock trunk at the hub, and the review of it raised DR-28 to DR-31
-  (`runs/tdu_channels.rst`).
-These are not failing checks, so they have no row there, but they are weaknesses of this
-release:
+  (`runs/tdu_channels.rst`). The release 1.1 ECO does not move this item: its block has
+  CHANNELS_11.
+
+These are not failing checks, so they have no row there, but they are weaknesses of the
+releases:
 
 - Two nets into the partition's SRAMs read 219.8 and 205.7 on the stricter antenna deck, which
   ignores the driver's diffusion. The kit's deck passes both (`runs/antenna_strict.rst`).
@@ -85,6 +89,15 @@ release:
 - The ECO's search for repeaters between partitions follows one buffer on each net, so a second
   buffered branch of the same net would be left as it is. In the final database of the release
   run no net from a partition output, through its buffers, feeds more than one buffer.
+- Release 1.1 reads `hold` 17 cycles after a solve takes `restart`, `shift` and `update`, so a
+  `CONTROL` write that must release a hold and restart the smoothing in one solve has to wait
+  for `STATUS.busy` at 0 (DR-33). The interface says so; no flops were added to take the bits
+  together.
+- None of the 50 mutants that sign-off drew on the patched RTL fell on the hold logic, which is
+  therefore checked by the run `hold` alone (`doc/verification.rst`).
+- The ECO's read-back decode sits at `read_data[8]`, about 1 mm from the two engine-state
+  registers that it reads, which adds about 1.9 mm of wire. It costs no slack
+  (`runs/track_hold_eco.rst`).
 
 ## Using the repository
 
@@ -98,8 +111,8 @@ The test command is `make ci`. From a clean checkout on 15 cores it took 12 minu
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-tests and cases, four-state simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through placement with its floorplan check and early sign-off, and the top's early sign-off |
-| `make signoff SIGNOFF_RUN=<run>` | Both levels to GDS, the sign-off command at each level, the own checks, the scan shift simulation, the four-state simulation, the hand-off views with their read-back and the block tables (about 75 minutes from a clean checkout) |
+| `make ci` | The test command: model self-tests and cases, four-state simulation of both releases, `signoff run --only lock,design,bench,coverage,mutants` at both levels and for release 1.1, the partition through placement with its floorplan check and early sign-off, and the top's early sign-off |
+| `make signoff SIGNOFF_RUN=<run>` | Both levels of release 1.0 to GDS, the sign-off command at each level, the own checks, the scan shift simulation, the four-state simulation, the hand-off views with their read-back and the block tables, then the same for release 1.1 on the ECO'd top (SIGNOFF_TIME) |
 | `make views`, `make views-check`, `make views-check-bad` | The hand-off views of both levels in `build/views/`, read back against the layout, and each read-back on a damaged view |
 | `make tables TABLES_RUN=<run>` | `doc/block_tables.rst` from the final data of both levels |
 | `make interface-slack` | Worst flat setup and hold across the partitions' pins by interface, at the slow and fast corners |
@@ -107,6 +120,9 @@ The test command is `make ci`. From a clean checkout on 15 cores it took 12 minu
 | `make final-top`, `make signoff-top` | The top to GDS, then its full sign-off run |
 | `make own-checks`, `make own-checks-bad` | The project's own sign-off scripts (`doc/checks.rst`), and each on its damaged input |
 | `make scan-shift`, `make scan-shift-bad` | Scan shift simulation through every chain at both levels, and a damaged netlist |
+| `make eco-sources`, `make synth-eco` | The patched copy of the RTL and testbench of release 1.1, and its synthesis |
+| `make eco-top`, `make final-eco`, `make signoff-eco` | The release 1.1 ECO on the released top, its fill and GDS, and its full sign-off run |
+| `make own-checks-eco`, `make scan-shift-eco`, `make fourstate-eco`, `make views-eco`, `make tables-eco TABLES_RUN=<run>` | Release 1.1's own checks, scan shift, four-state simulation, views with their read-back, and `doc/block_tables_1_1.rst` |
 | `make antenna-strict` | The stricter copy of the kit's antenna deck on both levels' GDS, markers listed by net |
 | `make place-rx`, `make place-top` | Synthesis through placement of each level |
 | `make check-floorplan-rx` | Holds the placed partition to its floorplan and scan targets |
@@ -118,11 +134,14 @@ Stages are rebuilt when the content of their sources changes, through stamps in 
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section. Its figures come from the clean run
-`make_signoff_3` at commit a94a0da, and the commits after it change only documents and run
-records. Its one open item is the plain-channel rule above. `make signoff` builds the
-hand-off views of both levels under `build/views/tdu/` and `build/views/tdu_rx/`, and
-`make views` writes them again from the final data:
+Release 1.0 is commit ecaf4c1. Its figures come from the clean run `make_signoff_3` at commit
+a94a0da. The commits between those two and up to edc4981 change documents and run records,
+with two exceptions that touch no flow stage: 84dac3d adds the target `make interface-slack`
+to `flow/views/Makefile.inc` (its script, `tests/tables/interface_slack.tcl`, is older), and
+6754a3f rewrites a comment in `flow/antenna/Makefile.inc`. The RTL and testbench of release
+1.0 are locked as they stand at edc4981. Its one open item is the plain-channel rule above.
+`make signoff` builds the hand-off views of both levels under `build/views/tdu/` and
+`build/views/tdu_rx/`, and `make views` writes them again from the final data:
 
 | View | `tdu` | `tdu_rx` |
 |---|---|---|
@@ -134,6 +153,35 @@ hand-off views of both levels under `build/views/tdu/` and `build/views/tdu_rx/`
 | Constraints by mode | `tdu.func.sdc`, `tdu.shift.sdc` | `tdu_rx.func.sdc`, `tdu_rx.shift.sdc` |
 
 How to place and time the block is in `doc/integration.rst`.
+
+## Release 1.1
+
+Release 1.1 adds `CONTROL.hold` (bits 11:8, one bit per stream), which holds a stream's
+interpolator setting during a fade while the other streams keep tracking
+(`doc/interface.rst`, *Holding a stream's setting*). It is an ECO on the released top:
+
+- `rtl/` and `tb/` stay as released. `eco/track_hold/rtl.patch` and `eco/track_hold/tb.patch`
+  are applied by make to a copy in `build/track_hold/src/`, and `designs/tdu_track_hold.json`
+  names the copy. The bench adds the run `hold` (`doc/verification.rst`).
+- `make eco-top` runs `eco/track_hold/eco.tcl` on `build/tdu/final.odb`, the released top that
+  the 1.0 flow rebuilds. It adds four scan flops in chain 2 beside `pilot_set[0]`, masks the
+  solve's update for each stream, adds the read-back bits, and routes the touched nets again.
+  No partition, pin or start cell moves (`runs/track_hold_eco.rst`).
+- `signoff/tdu_track_hold.toml` includes the top's locked limits, proves the ECO netlist
+  against the patched synthesis, and has a `[frozen]` table and goals of its own.
+- The design review of the change is DR-32 to DR-36 in `doc/design_review.rst`.
+
+RELEASE_1_1_TABLE
+
+The partitions keep their 1.0 layout and views. `make signoff` writes the 1.1 views of the top
+under `build/track_hold/views/tdu/`, with the same names as above, and copies the partition's
+1.0 views beside them in `build/track_hold/views/tdu_rx/`:
+
+| View | Release |
+|---|---|
+| `tdu` layout, abstract, netlist, timing models, parasitics and constraints in `build/track_hold/views/tdu/` | 1.1 |
+| `tdu_rx` views in `build/track_hold/views/tdu_rx/` and `build/views/tdu_rx/` | 1.0, used by both releases |
+| `tdu` views in `build/views/tdu/` | 1.0 |
 
 ## Documents
 

@@ -642,6 +642,10 @@ register port is placed just ahead of the stage that it feeds. The exact length
 of each chain is traced from the final netlists by ``make scan-shift`` (in
 ``build/scan/final/tdu/chains.txt``).
 
+In release 1.1 the four ``CONTROL.hold`` flops follow ``pilot_set[0]`` in
+chain 2, which grows from 2,331 to 2,335 flops. ``make scan-shift-eco`` traces
+and shifts the chains of its netlist (``build/scan/track_hold/tdu/chains.txt``).
+
 No chain mixes clocks, so the chains carry no lockup latches. Shift hold
 across the hub, from partition to partition and from ``u_rx1`` into the spine,
 is met in the flat timing of the block in ``shift`` (see *Flat timing* in the

@@ -172,6 +172,49 @@ and after (``track_hold_signoff_1``), worst slack in ns:
      - 0.039
      - 0.039
 
+Flat timing of the whole block (own check ``flat_timing``, both levels extracted), before
+(``make_signoff_3``) and after, on the ECO'd top with the sign-off run's parasitics, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, 1.0
+     - Setup, 1.1
+     - Hold, 1.0
+     - Hold, 1.1
+   * - func
+     - slow
+     - 0.356
+     - 0.356
+     - 0.092
+     - 0.092
+   * - func
+     - fast
+     - 3.472
+     - 3.473
+     - 0.020
+     - 0.020
+   * - shift
+     - slow
+     - 24.947
+     - 24.943
+     - 0.092
+     - 0.092
+   * - shift
+     - fast
+     - 26.590
+     - 26.588
+     - 0.020
+     - 0.020
+
+The first round left no violation at sign-off, so no second round was run. The other own
+checks of the ECO'd block pass as for release 1.0 (skew 0.356 ns slow and 0.171 ns fast,
+insertion 3.000 ns, taps within 4.3 ps, hold cells 2.98% of the top's cell area, worst port
+budget margin 0.206 ns at ``u_rx0/ring_out_data[23]``), and ``channels`` fails as before with
+1,008 stretches over 30 um, one fewer than release 1.0 because new cells fill one gap.
+
 The setup path that lost 18 ps runs from the address registers through the read multiplexer
 to ``read_data``, which now passes the read-back gate. Power at the workload is 89.49 mW
 against 89.49 mW, IR drop 0.10% as before, and the cell area grows by 1,061 um2 to

@@ -213,7 +213,7 @@ The first round left no violation at sign-off, so no second round was run. The o
 checks of the ECO'd block pass as for release 1.0 (skew 0.356 ns slow and 0.171 ns fast,
 insertion 3.000 ns, taps within 4.3 ps, hold cells 2.98% of the top's cell area, worst port
 budget margin 0.206 ns at ``u_rx0/ring_out_data[23]``), and ``channels`` fails as before with
-1,008 stretches over 30 um, one fewer than release 1.0 because new cells fill one gap.
+1,008 stretches over 30 um, one fewer than release 1.0 (the longest is the same 812.16 um).
 
 The setup path that lost 18 ps runs from the address registers through the read multiplexer
 to ``read_data``, which now passes the read-back gate. Power at the workload is 89.49 mW

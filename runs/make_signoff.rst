@@ -120,3 +120,32 @@ Worst port budget margin (ns)                  \-             0.207 late, 0.263 
 =============================================  =============  =============
 
 The block tables in ``doc/block_tables.rst`` were written by this run.
+
+Run ``make_signoff_4``
+----------------------
+
+Commit 86c72cf, 5,938 s at the same thread counts. The run rebuilt and signed off release 1.0,
+then ran the release 1.1 ECO on the rebuilt top beside the top's sign-off, and release 1.1's
+sign-off, own checks, scan shift, four-state simulation, views and tables beside release
+1.0's steps. Every step passed except the two own-check steps, each for ``channels`` alone:
+
+.. code-block:: text
+
+   SIGNOFF PASS tdu_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tdu: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS tdu_track_hold: 32 passed; not applicable: rebuilt, faults
+
+   channels   FAIL channels: 1009 empty row stretches over 30 um, longest 812.16 um in row ROW_315
+   channels   FAIL channels: 1008 empty row stretches over 30 um, longest 812.16 um in row ROW_315
+
+   SCAN PASS tdu_rx, SCAN PASS tdu, SCAN PASS tdu (release 1.1)
+   FOURSTATE PASS, damaged RTL rejected (both releases)
+   PASS views-check (17 read-backs) for each release, every damaged 1.0 view rejected
+   signoff: 5938 s
+   signoff: failed: own-checks own-checks-eco
+
+The partition's and the top's DEF equal those of ``make_signoff_3`` byte for byte, and the ECO'd
+top's DEF equals that of run ``track_hold_eco_5``, so both releases repeat exactly. Every figure
+of release 1.0 is that of ``make_signoff_3``, and the block tables were written again with only
+the run's name and the checks' times changed. Release 1.1's figures are in
+``runs/track_hold_eco.rst`` and in ``doc/block_tables_1_1.rst``, which this run wrote.

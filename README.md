@@ -26,7 +26,8 @@ with the same open item (see *Release 1.1* below).
 ## Targets and results
 
 Every figure comes from the clean run `make_signoff_3` at commit a94a0da (`runs/make_signoff.rst`),
-unless the row names another run.
+unless the row names another run. The clean run `make_signoff_4` (commit 86c72cf), which also
+signed off release 1.1, rebuilt both levels of release 1.0 to the same DEFs and figures.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -78,7 +79,7 @@ One target is missed, and it is the only row in `signoff/pending`:
   chain's last crossing, on slew, load and clock fanout limits and on two Metal4 spacing
   markers beside the clock trunk at the hub, and the review of it raised DR-28 to DR-31
   (`runs/tdu_channels.rst`). The release 1.1 ECO does not move this item: its block has
-  CHANNELS_11.
+  1,008 stretches, the longest 812.16 um (run `make_signoff_4`).
 
 These are not failing checks, so they have no row there, but they are weaknesses of the
 releases:
@@ -112,7 +113,7 @@ The test command is `make ci`. From a clean checkout on 15 cores it took 18 minu
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model self-tests and cases, four-state simulation of both releases, `signoff run --only lock,design,bench,coverage,mutants` at both levels and for release 1.1, the partition through placement with its floorplan check and early sign-off, and the top's early sign-off |
-| `make signoff SIGNOFF_RUN=<run>` | Both levels of release 1.0 to GDS, the sign-off command at each level, the own checks, the scan shift simulation, the four-state simulation, the hand-off views with their read-back and the block tables, then the same for release 1.1 on the ECO'd top (SIGNOFF_TIME) |
+| `make signoff SIGNOFF_RUN=<run>` | Both levels of release 1.0 to GDS, the sign-off command at each level, the own checks, the scan shift simulation, the four-state simulation, the hand-off views with their read-back and the block tables, then the same for release 1.1 on the ECO'd top (5,938 s in run `make_signoff_4`) |
 | `make views`, `make views-check`, `make views-check-bad` | The hand-off views of both levels in `build/views/`, read back against the layout, and each read-back on a damaged view |
 | `make tables TABLES_RUN=<run>` | `doc/block_tables.rst` from the final data of both levels |
 | `make interface-slack` | Worst flat setup and hold across the partitions' pins by interface, at the slow and fast corners |
@@ -171,7 +172,32 @@ interpolator setting during a fade while the other streams keep tracking
   against the patched synthesis, and has a `[frozen]` table and goals of its own.
 - The design review of the change is DR-32 to DR-36 in `doc/design_review.rst`.
 
-RELEASE_1_1_TABLE
+Its figures come from the clean run `make_signoff_4` at commit 86c72cf, which rebuilt and signed
+off release 1.0 in the same run (`runs/make_signoff.rst`):
+
+| Target | Limit or goal | Result | Source |
+|---|---|---|---|
+| ECO'd top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | `signoff run signoff/tdu_track_hold.toml` |
+| Equivalence with the patched synthesis, and the patched RTL | proved | pass (`equiv`, `rtl`) | ECO sign-off |
+| Frozen partitions, ports, pins, pin order, outline, placement | unchanged | unchanged, 8 removed buffers of `set_load` listed with their reason | ECO sign-off, `frozen` |
+| `cells_added` | at most 130 | 102 | ECO sign-off |
+| `cells_moved` | 0 | 0 (`cells_resized` 0, `cells_removed` 8) | ECO sign-off |
+| `nets_rerouted` | at most 250 | 223 | ECO sign-off |
+| Top setup and hold, partitions by their views | met | +0.373 ns and +0.039 ns (1.0: +0.391 and +0.039) | ECO sign-off |
+| Main clock, flat, both levels extracted | met | setup +0.356 ns, hold +0.020 ns, both modes | own check `flat_timing` |
+| Skew, insertion, taps | 0.6 ns, 5.1 ns, 60 ps | 0.356 ns, 3.000 ns, 4.3 ps | own checks |
+| Port budgets, four placements | inside every budget | worst late margin 0.206 ns | own check `port_budgets` |
+| Hold buffers | under 8% | top 2.98%, block 2.49% | own check `hold_share` |
+| Plain channels at the top | at most 30 um | **not met**: 1,008 stretches, the longest 812.16 um | own check `channels` |
+| Scan shift | every chain shifts | met, chain 2 grows from 2,331 to 2,335 flops | `make scan-shift-eco` |
+| Bench, 12 runs with `hold` | pass, 1.0 figures | pass: 1,000 samples per kcycle, 206 solve cycles, 12 cycles latency | ECO sign-off |
+| Coverage and mutants | 90%, 85% and 70% | lines 100%, branches 99.7%, mutants 27 of 30 and 16 of 20 | ECO sign-off |
+| Four-state simulation of the patched RTL | no unknown control output | pass, damaged copy rejected | `make fourstate-eco` |
+| Power, IR drop | 1.5% | 89.5 mW, 0.10% | ECO sign-off |
+
+The block tables of the ECO'd block are in `doc/block_tables_1_1.rst`.
+The ECO'd top is in `doc/images/tdu_1_1_final.png`. At the scale of the picture it looks like
+release 1.0, because 102 cells were added to 18,496.
 
 The partitions keep their 1.0 layout and views. `make signoff` writes the 1.1 views of the top
 under `build/track_hold/views/tdu/`, with the same names as above, and copies the partition's

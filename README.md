@@ -172,12 +172,14 @@ interpolator setting during a fade while the other streams keep tracking
   against the patched synthesis, and has a `[frozen]` table and goals of its own.
 - The design review of the change is DR-32 to DR-36 in `doc/design_review.rst`.
 
-Its figures come from the clean run `make_signoff_4` at commit 86c72cf, which rebuilt and signed
-off release 1.0 in the same run (`runs/make_signoff.rst`):
+Release 1.1 is commit 65727b2, which records the clean run `make_signoff_4` at commit 86c72cf.
+That run rebuilt and signed off release 1.0 in the same run, and the commits between the two
+change only documents, run records and the figure in `signoff/pending` (`runs/make_signoff.rst`). The figures below come from
+it:
 
 | Target | Limit or goal | Result | Source |
 |---|---|---|---|
-| ECO'd top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | `signoff run signoff/tdu_track_hold.toml` |
+| ECO'd top sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks | `signoff run signoff/tdu_track_hold.toml` |
 | Equivalence with the patched synthesis, and the patched RTL | proved | pass (`equiv`, `rtl`) | ECO sign-off |
 | Frozen partitions, ports, pins, pin order, outline, placement | unchanged | unchanged, 8 removed buffers of `set_load` listed with their reason | ECO sign-off, `frozen` |
 | `cells_added` | at most 130 | 102 | ECO sign-off |
@@ -213,7 +215,7 @@ under `build/track_hold/views/tdu/`, with the same names as above, and copies th
 
 - `doc/interface.rst`: ports, registers, arithmetic and timing at the pins of both levels.
 - `doc/integration.rst`: the guide for the team that places the block.
-- `doc/block_tables.rst`: flat timing, clock and power tables of the assembled block.
+- `doc/block_tables.rst` and `doc/block_tables_1_1.rst`: flat timing, clock and power tables of the assembled block, release 1.0 and release 1.1.
 - `doc/plan.rst`: floorplan, clocking, power, test and the derivation of sizes and margins.
 - `doc/design_review.rst`: the review table with the test or run that covers each finding.
 - `doc/verification.rst`: the testbench's runs, the directed cases and coverage.

@@ -107,8 +107,8 @@ sign-off, together with Yosys (with `read_slang`), OpenROAD, Verilator, Icarus V
 Python 3 and the IHP SG13G2 PDK at `$PDK_ROOT` with OpenROAD-flow-scripts' platform at
 `$FLOW_HOME`.
 
-The test command is `make ci`. From a clean checkout on 15 cores it took 18 minutes
-(`.ci/run` at commit 475dcad, 1,058 s, at low priority beside a `make signoff` run).
+The test command is `make ci`. From a clean checkout on 15 cores it took 9 minutes
+(`.ci/run` at commit 65727b2, 552 s).
 
 | Command | What it does |
 |---|---|

@@ -175,6 +175,15 @@ def preload(words):
     return [(0, model.PILOT_BASE + n, word) for n, word in enumerate(words)]
 
 
+def solve_case(name, stimulus, writes, lags, blocks):
+    """Run the model over a case and reject it unless every block was solved cleanly."""
+    solves = stimulus.solves(model.Unit(lags), writes)
+    if len(solves) != blocks:
+        raise ValueError(f"{name}: {len(solves)} solves for {blocks} blocks")
+    check_solves(name, solves)
+    return solves
+
+
 def check_solves(name, solves):
     """Reject a case whose peaks reach the first or last lag."""
     for result in solves:
@@ -220,10 +229,7 @@ def workload(pilot_words, lags):
         stimulus.pulse_strobe(start, 1)
 
     writes = preload(pilot_words)
-    solves = stimulus.solves(model.Unit(lags), writes)
-    if len(solves) != WORKLOAD_BLOCKS:
-        raise ValueError(f"workload: {len(solves)} solves")
-    check_solves("workload", solves)
+    solves = solve_case("workload", stimulus, writes, lags, WORKLOAD_BLOCKS)
     for result, delays in zip(solves, truth):
         error = max(abs(result.tau[r][t] - 32 * delays[r][t]) for r in range(4) for t in range(4))
         fitted = sum(1 for r in range(4) for t in range(4) if result.tau[r][t] % 32)
@@ -369,10 +375,7 @@ def smooth_case(pilot_words, lags):
         cycle = schedule.write_cycle(block)
         writes += [(cycle, address, data) for address, data in block_writes]
 
-    solves = stimulus.solves(model.Unit(lags), writes)
-    if len(solves) != len(schedule.blocks):
-        raise ValueError(f"smooth: {len(solves)} solves for {len(schedule.blocks)} blocks")
-    check_solves("smooth", solves)
+    solves = solve_case("smooth", stimulus, writes, lags, len(schedule.blocks))
     check_settling(solves, groups)
     check_specials(solves, len(schedule.blocks))
     return stimulus, writes, solves
@@ -459,10 +462,7 @@ def hold_case(pilot_words, lags):
         cycle = schedule.write_cycle(block)
         writes += [(cycle, address, data) for address, data in block_writes]
 
-    solves = stimulus.solves(model.Unit(lags), writes)
-    if len(solves) != len(schedule.blocks):
-        raise ValueError(f"hold: {len(solves)} solves for {len(schedule.blocks)} blocks")
-    check_solves("hold", solves)
+    solves = solve_case("hold", stimulus, writes, lags, len(schedule.blocks))
     check_holds(solves, writes)
     return stimulus, writes, solves
 

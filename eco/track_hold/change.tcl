@@ -154,20 +154,34 @@ proc register_q {name} {
   return [[[named Inst $name] findITerm Q] getNet]
 }
 
-# The register that a clk-side copy of the held request loads from hold_NAME[bit]
-proc access_register {field bit} {
-  set held [named Net "u_regs.hold_${field}\[$bit\]"]
-  set found {}
-  set queue [list $held]
+# Nets that a net reaches through buffers, and through inverters when asked, with polarity
+proc buffer_tree {root {inverters 0}} {
+  set tree [dict create $root 1]
+  set queue [list $root]
   while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
     foreach pin [sinks $net] {
       set inst [$pin getInst]
+      if {![is_logic $inst]} continue
+      set inverting [is_inverter $inst]
+      if {![is_buffer $inst] && !($inverters && $inverting)} continue
+      set output [output_net $inst]
+      dict set tree $output [expr {[dict get $tree $net] ^ $inverting}]
+      lappend queue $output
+    }
+  }
+  return $tree
+}
+
+# The register that a clk-side copy of the held request loads from hold_NAME[bit]
+proc access_register {field bit} {
+  set found {}
+  dict for {net polarity} [buffer_tree [named Net "u_regs.hold_${field}\[$bit\]"]] {
+    foreach pin [sinks $net] {
+      set inst [$pin getInst]
       if {[[$inst getMaster] isSequential] && [[$pin getMTerm] getName] eq "D"} {
         lappend found $inst
-      } elseif {[is_logic $inst] && [is_buffer $inst]} {
-        lappend queue [output_net $inst]
       }
     }
   }
@@ -249,17 +263,8 @@ for {set r 0} {$r < 4} {incr r} {
   set substitutes [dict create $template_data $data $template_q [lindex $hold_nets $r]]
   # substitute through the buffers that lead from each source into the cone
   foreach {from to} [list $template_data $data $template_q [lindex $hold_nets $r]] {
-    set queue [list $from]
-    while {[llength $queue]} {
-      set net [lindex $queue 0]
-      set queue [lrange $queue 1 end]
-      foreach pin [sinks $net] {
-        set inst [$pin getInst]
-        if {[is_logic $inst] && [is_buffer $inst]} {
-          dict set substitutes [output_net $inst] $to
-          lappend queue [output_net $inst]
-        }
-      }
+    foreach net [dict keys [buffer_tree $from]] {
+      dict set substitutes $net $to
     }
   }
   set cloned [dict create]
@@ -288,24 +293,10 @@ proc stream_of {inst} {
 }
 
 set set_load [register_q {set_load$_DFF_PN0_}]
-set strobe_polarity [dict create $set_load 1]
+set strobe_polarity [buffer_tree $set_load 1]
 set strobe_cells {}
-set queue [list $set_load]
-while {[llength $queue]} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  foreach pin [sinks $net] {
-    set inst [$pin getInst]
-    if {[is_logic $inst] && ([is_buffer $inst] || [is_inverter $inst])} {
-      set polarity [dict get $strobe_polarity $net]
-      if {[is_inverter $inst]} {
-        set polarity [expr {!$polarity}]
-      }
-      dict set strobe_polarity [output_net $inst] $polarity
-      lappend strobe_cells $inst
-      lappend queue [output_net $inst]
-    }
-  }
+foreach net [lrange [dict keys $strobe_polarity] 1 end] {
+  lappend strobe_cells [[driver $net] getInst]
 }
 
 # gates that the strobe reaches, and the streams that each one serves

@@ -226,3 +226,7 @@ the PILOT and CORR state registers (``pilot_req`` grows from 55 to 955 um and
 500 um each to reach the hold registers' D logic. The register unit is spread over the
 spine's hub, so these wires cost no slack, but a decode placed by its inputs would have been
 shorter. That was not tried.
+
+After the release commit the buffer-tree walks of ``change.tcl`` were folded into one helper.
+The stage rebuilt from it wrote a DEF and netlist equal byte for byte to those of
+``make_signoff_4``.

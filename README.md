@@ -174,8 +174,11 @@ interpolator setting during a fade while the other streams keep tracking
 
 Release 1.1 is commit 65727b2, which records the clean run `make_signoff_4` at commit 86c72cf.
 That run rebuilt and signed off release 1.0 in the same run, and the commits between the two
-change only documents, run records and the figure in `signoff/pending` (`runs/make_signoff.rst`). The figures below come from
-it:
+change only documents, run records and the figure in `signoff/pending` (`runs/make_signoff.rst`).
+Two later commits fold repeated code of `eco/track_hold/change.tcl` and `model/gen_cases.py`
+into helpers. The ECO rebuilt from them wrote the same DEF and netlist as `make_signoff_4`
+(compared byte for byte), and the cases regenerate unchanged. The figures below come from
+`make_signoff_4`:
 
 | Target | Limit or goal | Result | Source |
 |---|---|---|---|

@@ -116,4 +116,4 @@ fourstate:
 	@echo "four-state: damaged RTL rejected"
 
 # the README's test command
-ci: model-check fourstate fourstate-eco check-function ci-flow early-top
+ci: model-check fourstate fourstate-eco check-function check-faults-eco ci-flow early-top

@@ -263,10 +263,14 @@ You build the copies and run the checks with:
    signoff run signoff/tdu_track_hold.toml --only lock,design,bench -j 4 --out build/track_hold/signoff_bench
    signoff run signoff/tdu_track_hold.toml --only mutants,coverage -j 4 --out build/track_hold/signoff_mutants
    make check-function-eco
+   make check-faults-eco
    make fourstate-eco
 
 ``make check-function-eco`` runs lock, design, bench, coverage and mutants
 in one call and writes ``build/track_hold/signoff_ci.log``.
+``make check-faults-eco`` runs the sign-off check ``faults`` alone (see
+"Planted faults of the hold logic" below) and writes
+``build/track_hold/signoff_faults.log``.
 ``make fourstate-eco`` runs the four-state simulation on the patched RTL and
 on a copy damaged by ``tests/cases/fourstate_bad.sed``, which must fail on
 ``eq_valid``. ``tests/fourstate/run.sh`` takes the design from ``DESIGN`` and
@@ -381,8 +385,8 @@ Results of release 1.1
 
 The branch left open is the one in ``tdu_pilot`` described above. The
 mutants were drawn with the default seed over all modules, and none of the
-50 fell on the hold logic, so that logic is checked by ``hold`` alone and not
-by a mutant. Three mutants were replaced as equivalent. The seven survivors
+50 fell on the hold logic. The six planted faults below stand in for them
+there. Three mutants were replaced as equivalent. The seven survivors
 are all in logic that the ECO does not change, and each one is listed with
 its reason in "What the bench does not check" above:
 
@@ -405,6 +409,49 @@ its reason in "What the bench does not check" above:
    * - ``rx_ring`` ``in_last`` never reset (``u_rx0``), ``ring_out_last``
        never reset (``u_rx2``)
      - Reloaded every cycle from a register that the reset clears
+
+Planted faults of the hold logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/tdu_track_hold.toml`` lists six faults (``[[fault]]``), each a patch
+of the patched copy ``build/track_hold/src/rtl/tdu_regs.sv`` in
+``tests/cases/track_hold_fault_*.patch``. The sign-off check ``faults``
+applies each one to a copy of the project and its build, and passes only when
+the run ``hold`` then fails. It is part of the full sign-off run of release
+1.1, and ``make ci`` runs it through ``make check-faults-eco``. In the run
+``signoff run signoff/tdu_track_hold.toml --only faults -j 12`` (295 s) the
+run ``hold`` caught all six, with the first error below:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Fault
+     - Change
+     - First error in ``hold``
+   * - ``hold_ignored``
+     - The solve's update loads every stream, held or not
+     - Stream 2's output fits none of its settings, at the first update
+       while held
+   * - ``hold_streams_swapped``
+     - ``hold[r]`` masks stream 3 - r
+     - The same, since stream 2 is updated while stream 1 is kept
+   * - ``hold_not_read``
+     - ``CONTROL`` reads the hold bits as 0
+     - ``CONTROL`` reads ``0x04b`` after solve 2, where the case has
+       ``0x44b``
+   * - ``held_write_lost``
+     - A write to ``INTERP[r]`` of a held stream is not sent
+     - Stream 2's output after the write to ``INTERP[2]`` fits none of its
+       settings
+   * - ``hold_not_reset``
+     - ``rst_n`` leaves the hold bits as they were
+     - ``CONTROL`` reads ``0x651`` after a reset, for its reset value
+       ``0x051``
+   * - ``hold_write_early``
+     - The update sees the hold bits of a ``CONTROL`` write in its own cycle
+     - The sweep finds the first write that misses the update at request
+       offset -16, for -17
 
 The gate-level runs (``gatesim``) of the patched top are not part of these
 checks, and ``make check-function-eco`` leaves them out as ``make

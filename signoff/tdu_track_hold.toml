@@ -44,6 +44,32 @@ max = 206
 figure = "bench_sample_latency_cycles"
 max = 12
 
+# Faults of the hold logic, each planted in the patched copy of the RTL, that the bench's run
+# hold must catch: none of the mutants that the mutants check draws need fall on these lines.
+[[fault]]
+patch = "tests/cases/track_hold_fault_hold_ignored.patch"
+fails = "bench:run/test=hold,seed=12"
+
+[[fault]]
+patch = "tests/cases/track_hold_fault_hold_streams_swapped.patch"
+fails = "bench:run/test=hold,seed=12"
+
+[[fault]]
+patch = "tests/cases/track_hold_fault_hold_not_read.patch"
+fails = "bench:run/test=hold,seed=12"
+
+[[fault]]
+patch = "tests/cases/track_hold_fault_held_write_lost.patch"
+fails = "bench:run/test=hold,seed=12"
+
+[[fault]]
+patch = "tests/cases/track_hold_fault_hold_not_reset.patch"
+fails = "bench:run/test=hold,seed=12"
+
+[[fault]]
+patch = "tests/cases/track_hold_fault_hold_write_early.patch"
+fails = "bench:run/test=hold,seed=12"
+
 [timing]
 max_slew_ns = 1.0
 max_fanout = 8

@@ -114,13 +114,23 @@ tables-eco:
 ECO_SIGNOFF_STEPS := signoff-eco own-checks-eco scan-shift-eco views-eco tables-eco
 
 # function checks of the patched top, without layout
-.PHONY: check-function-eco fourstate-eco
+.PHONY: check-function-eco check-faults-eco fourstate-eco
 
 check-function-eco: $(ECO_SRC)/READY
 	@mkdir -p $(ECO_BUILD)
 	@status=0; signoff run signoff/tdu_track_hold.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) \
 	  --out $(ECO_BUILD)/signoff_ci > $(ECO_BUILD)/signoff_ci.log 2>&1 || status=$$?; \
 	cat $(ECO_BUILD)/signoff_ci.log; exit $$status
+
+# The planted faults of the hold logic ([[fault]] in signoff/tdu_track_hold.toml), each of
+# which the bench's run hold must catch. Each fault runs the whole bench on its own copy.
+FAULT_CORES ?= 14
+
+check-faults-eco: $(ECO_SRC)/READY
+	@mkdir -p $(ECO_BUILD)
+	@status=0; signoff run signoff/tdu_track_hold.toml --only faults -j $(FAULT_CORES) \
+	  --out $(ECO_BUILD)/signoff_faults > $(ECO_BUILD)/signoff_faults.log 2>&1 || status=$$?; \
+	cat $(ECO_BUILD)/signoff_faults.log; exit $$status
 
 # Four-state simulation of the patched RTL, and its damaged copy. The damaged
 # run must fail on eq_valid, so that a copy that does not compile is not taken

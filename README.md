@@ -94,8 +94,9 @@ releases:
   `CONTROL` write that must release a hold and restart the smoothing in one solve has to wait
   for `STATUS.busy` at 0 (DR-33). The interface says so; no flops were added to take the bits
   together.
-- None of the 50 mutants that sign-off drew on the patched RTL fell on the hold logic, which is
-  therefore checked by the run `hold` alone (`doc/verification.rst`).
+- None of the 50 mutants that sign-off drew on the patched RTL fell on the hold logic. Six
+  faults planted there by hand (`[[fault]]` in `signoff/tdu_track_hold.toml`) stand in for them,
+  and the run `hold` catches each one (`doc/verification.rst`).
 - The ECO's read-back decode sits at `read_data[8]`, about 1 mm from the two engine-state
   registers that it reads, which adds about 1.9 mm of wire. It costs no slack
   (`runs/track_hold_eco.rst`).
@@ -112,7 +113,7 @@ The test command is `make ci`. From a clean checkout on 15 cores it took 9 minut
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-tests and cases, four-state simulation of both releases, `signoff run --only lock,design,bench,coverage,mutants` at both levels and for release 1.1, the partition through placement with its floorplan check and early sign-off, and the top's early sign-off |
+| `make ci` | The test command: model self-tests and cases, four-state simulation of both releases, `signoff run --only lock,design,bench,coverage,mutants` at both levels and for release 1.1, the planted faults of release 1.1, the partition through placement with its floorplan check and early sign-off, and the top's early sign-off |
 | `make signoff SIGNOFF_RUN=<run>` | Both levels of release 1.0 to GDS, the sign-off command at each level, the own checks, the scan shift simulation, the four-state simulation, the hand-off views with their read-back and the block tables, then the same for release 1.1 on the ECO'd top (5,938 s in run `make_signoff_4`) |
 | `make views`, `make views-check`, `make views-check-bad` | The hand-off views of both levels in `build/views/`, read back against the layout, and each read-back on a damaged view |
 | `make tables TABLES_RUN=<run>` | `doc/block_tables.rst` from the final data of both levels |
@@ -123,6 +124,7 @@ The test command is `make ci`. From a clean checkout on 15 cores it took 9 minut
 | `make scan-shift`, `make scan-shift-bad` | Scan shift simulation through every chain at both levels, and a damaged netlist |
 | `make eco-sources`, `make synth-eco` | The patched copy of the RTL and testbench of release 1.1, and its synthesis |
 | `make eco-top`, `make final-eco`, `make signoff-eco` | The release 1.1 ECO on the released top, its fill and GDS, and its full sign-off run |
+| `make check-faults-eco` | Sign-off's `faults` check of release 1.1: six faults planted in the hold logic, each of which the run `hold` must catch |
 | `make own-checks-eco`, `make scan-shift-eco`, `make fourstate-eco`, `make views-eco`, `make tables-eco TABLES_RUN=<run>` | Release 1.1's own checks, scan shift, four-state simulation, views with their read-back, and `doc/block_tables_1_1.rst` |
 | `make antenna-strict` | The stricter copy of the kit's antenna deck on both levels' GDS, markers listed by net |
 | `make place-rx`, `make place-top` | Synthesis through placement of each level |

@@ -108,8 +108,8 @@ sign-off, together with Yosys (with `read_slang`), OpenROAD, Verilator, Icarus V
 Python 3 and the IHP SG13G2 PDK at `$PDK_ROOT` with OpenROAD-flow-scripts' platform at
 `$FLOW_HOME`.
 
-The test command is `make ci`. From a clean checkout on 15 cores it took 9 minutes
-(`.ci/run` at commit 65727b2, 552 s).
+The test command is `make ci`. From a clean checkout on 15 cores it took 16 minutes
+(`.ci/run` at commit 1d43b17, 967 s, of which 303 s in the planted faults of release 1.1).
 
 | Command | What it does |
 |---|---|

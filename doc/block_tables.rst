@@ -1,7 +1,7 @@
 Marmoset-TDU block tables
 =========================
 
-These tables describe the assembled block of release 1.0, the top with its four receive partitions, on the final data of run ``make_signoff_4``. They are written by ``tests/tables/block_tables.py`` from the own checks' outputs and the ``signoff`` reports of both levels, so do not edit them by hand. To write them again, run ``make tables TABLES_RUN=<run>``.
+These tables describe the assembled block of release 1.0, the top with its four receive partitions, on the final data of run ``make_signoff_5``. They are written by ``tests/tables/block_tables.py`` from the own checks' outputs and the ``signoff`` reports of both levels, so do not edit them by hand. To write them again, run ``make tables TABLES_RUN=<run>``.
 
 Flat timing
 -----------
@@ -382,23 +382,23 @@ The verdicts of every own check on the same data, with the reason of each failur
    * - ``flat_timing``
      - PASS
      -
-     - 99
+     - 113
    * - ``tap_spread``
      - PASS
      -
-     - 40
+     - 50
    * - ``clock_insertion``
      - PASS
      -
-     - 43
+     - 54
    * - ``hold_share``
      - PASS
      -
-     - 4
+     - 6
    * - ``utilization``
      - PASS
      -
-     - 2
+     - 3
    * - ``channels``
      - FAIL
      - 1009 empty row stretches over 30 um, longest 812.16 um in row ROW_315
@@ -410,8 +410,8 @@ The verdicts of every own check on the same data, with the reason of each failur
    * - ``clock_slew``
      - PASS
      -
-     - 34
+     - 38
    * - ``port_budgets``
      - PASS
      -
-     - 109
+     - 117

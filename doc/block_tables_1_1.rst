@@ -1,7 +1,7 @@
 Marmoset-TDU block tables, release 1.1
 ======================================
 
-These tables describe the assembled block of release 1.1, the top with its four receive partitions, on the final data of run ``make_signoff_4``. They are written by ``tests/tables/block_tables.py`` from the own checks' outputs and the ``signoff`` reports of both levels, so do not edit them by hand. To write them again, run ``make tables-eco TABLES_RUN=<run>``.
+These tables describe the assembled block of release 1.1, the top with its four receive partitions, on the final data of run ``make_signoff_5``. They are written by ``tests/tables/block_tables.py`` from the own checks' outputs and the ``signoff`` reports of both levels, so do not edit them by hand. To write them again, run ``make tables-eco TABLES_RUN=<run>``.
 
 Flat timing
 -----------
@@ -382,36 +382,36 @@ The verdicts of every own check on the same data, with the reason of each failur
    * - ``flat_timing``
      - PASS
      -
-     - 81
+     - 100
    * - ``tap_spread``
      - PASS
      -
-     - 37
+     - 44
    * - ``clock_insertion``
      - PASS
      -
-     - 34
+     - 59
    * - ``hold_share``
      - PASS
      -
-     - 4
+     - 7
    * - ``utilization``
      - PASS
      -
-     - 1
+     - 2
    * - ``channels``
      - FAIL
      - 1008 empty row stretches over 30 um, longest 812.16 um in row ROW_315
-     - 3
+     - 4
    * - ``tm2_spacing``
      - PASS
      -
-     - 1
+     - 2
    * - ``clock_slew``
      - PASS
      -
-     - 28
+     - 42
    * - ``port_budgets``
      - PASS
      -
-     - 83
+     - 106

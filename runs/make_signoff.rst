@@ -149,3 +149,33 @@ top's DEF equals that of run ``track_hold_eco_5``, so both releases repeat exact
 of release 1.0 is that of ``make_signoff_3``, and the block tables were written again with only
 the run's name and the checks' times changed. Release 1.1's figures are in
 ``runs/track_hold_eco.rst`` and in ``doc/block_tables_1_1.rst``, which this run wrote.
+
+Run ``make_signoff_5``
+----------------------
+
+Commit 1d43b17, 6,296 s at the same thread counts. The commit adds six ``[[fault]]`` entries
+to ``signoff/tdu_track_hold.toml`` (faults planted in the hold logic of the patched RTL), and
+carries the folded helpers of ``eco/track_hold/change.tcl`` and ``model/gen_cases.py``. The
+steps and their outcome are those of ``make_signoff_4``:
+
+.. code-block:: text
+
+   SIGNOFF PASS tdu_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tdu: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS  faults       6 of 6 items passed, 427 s
+   SIGNOFF PASS tdu_track_hold: 33 passed; not applicable: rebuilt
+
+   channels   FAIL channels: 1009 empty row stretches over 30 um, longest 812.16 um in row ROW_315
+   channels   FAIL channels: 1008 empty row stretches over 30 um, longest 812.16 um in row ROW_315
+
+   SCAN PASS tdu_rx, SCAN PASS tdu, SCAN PASS tdu (release 1.1, chain 2 of 2,335 flops)
+   FOURSTATE PASS, damaged RTL rejected (both releases)
+   PASS views-check (17 read-backs) for each release, every damaged 1.0 view rejected
+   signoff: 6296 s
+   signoff: failed: own-checks own-checks-eco
+
+The final DEFs of the partition, the top and the ECO'd top, and the final netlists of both
+tops, equal those of ``make_signoff_4`` byte for byte. Both block tables were written again
+with only the run's name and the checks' times changed. The run took 358 s longer than
+``make_signoff_4``, of which the ``faults`` check accounts for 427 s inside the ECO's
+sign-off run, which runs beside release 1.0's own steps.

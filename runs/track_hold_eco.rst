@@ -229,4 +229,4 @@ shorter. That was not tried.
 
 After the release commit the buffer-tree walks of ``change.tcl`` were folded into one helper.
 The stage rebuilt from it wrote a DEF and netlist equal byte for byte to those of
-``make_signoff_4``.
+``make_signoff_4``, and so did the clean run ``make_signoff_5``.

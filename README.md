@@ -26,8 +26,9 @@ with the same open item (see *Release 1.1* below).
 ## Targets and results
 
 Every figure comes from the clean run `make_signoff_3` at commit a94a0da (`runs/make_signoff.rst`),
-unless the row names another run. The clean run `make_signoff_4` (commit 86c72cf), which also
-signed off release 1.1, rebuilt both levels of release 1.0 to the same DEFs and figures.
+unless the row names another run. The clean runs `make_signoff_4` (commit 86c72cf) and
+`make_signoff_5` (commit 1d43b17), which also signed off release 1.1, rebuilt both levels of
+release 1.0 to the same DEFs and figures.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -79,7 +80,7 @@ One target is missed, and it is the only row in `signoff/pending`:
   chain's last crossing, on slew, load and clock fanout limits and on two Metal4 spacing
   markers beside the clock trunk at the hub, and the review of it raised DR-28 to DR-31
   (`runs/tdu_channels.rst`). The release 1.1 ECO does not move this item: its block has
-  1,008 stretches, the longest 812.16 um (run `make_signoff_4`).
+  1,008 stretches, the longest 812.16 um (runs `make_signoff_4` and `make_signoff_5`).
 
 These are not failing checks, so they have no row there, but they are weaknesses of the
 releases:
@@ -114,7 +115,7 @@ The test command is `make ci`. From a clean checkout on 15 cores it took 16 minu
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model self-tests and cases, four-state simulation of both releases, `signoff run --only lock,design,bench,coverage,mutants` at both levels and for release 1.1, the planted faults of release 1.1, the partition through placement with its floorplan check and early sign-off, and the top's early sign-off |
-| `make signoff SIGNOFF_RUN=<run>` | Both levels of release 1.0 to GDS, the sign-off command at each level, the own checks, the scan shift simulation, the four-state simulation, the hand-off views with their read-back and the block tables, then the same for release 1.1 on the ECO'd top (5,938 s in run `make_signoff_4`) |
+| `make signoff SIGNOFF_RUN=<run>` | Both levels of release 1.0 to GDS, the sign-off command at each level, the own checks, the scan shift simulation, the four-state simulation, the hand-off views with their read-back and the block tables, then the same for release 1.1 on the ECO'd top (6,296 s in run `make_signoff_5`) |
 | `make views`, `make views-check`, `make views-check-bad` | The hand-off views of both levels in `build/views/`, read back against the layout, and each read-back on a damaged view |
 | `make tables TABLES_RUN=<run>` | `doc/block_tables.rst` from the final data of both levels |
 | `make interface-slack` | Worst flat setup and hold across the partitions' pins by interface, at the slow and fast corners |
@@ -179,12 +180,18 @@ That run rebuilt and signed off release 1.0 in the same run, and the commits bet
 change only documents, run records and the figure in `signoff/pending` (`runs/make_signoff.rst`).
 Two later commits fold repeated code of `eco/track_hold/change.tcl` and `model/gen_cases.py`
 into helpers. The ECO rebuilt from them wrote the same DEF and netlist as `make_signoff_4`
-(compared byte for byte), and the cases regenerate unchanged. The figures below come from
-`make_signoff_4`:
+(compared byte for byte), and the cases regenerate unchanged. Commit 1d43b17 then adds six
+faults planted in the hold logic to the ECO's sign-off configuration, so that its check
+`faults` now judges the run `hold`, and runs them in `make ci`; it changes no design file. The
+clean run `make_signoff_5` at commit 1d43b17 (6,296 s) signed off all three again, with the
+DEFs of both levels and of the ECO'd top, and the netlists of both tops, equal byte for byte to
+those of `make_signoff_4`, and the same channel miss (`runs/make_signoff.rst`). The figures
+below come from `make_signoff_5`, and equal those of `make_signoff_4`:
 
 | Target | Limit or goal | Result | Source |
 |---|---|---|---|
-| ECO'd top sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks | `signoff run signoff/tdu_track_hold.toml` |
+| ECO'd top sign-off | SIGNOFF PASS | SIGNOFF PASS, 33 checks | `signoff run signoff/tdu_track_hold.toml` |
+| Faults planted in the hold logic | each caught | 6 of 6 caught by the run `hold` | ECO sign-off, `faults` |
 | Equivalence with the patched synthesis, and the patched RTL | proved | pass (`equiv`, `rtl`) | ECO sign-off |
 | Frozen partitions, ports, pins, pin order, outline, placement | unchanged | unchanged, 8 removed buffers of `set_load` listed with their reason | ECO sign-off, `frozen` |
 | `cells_added` | at most 130 | 102 | ECO sign-off |

@@ -418,9 +418,11 @@ of the patched copy ``build/track_hold/src/rtl/tdu_regs.sv`` in
 ``tests/cases/track_hold_fault_*.patch``. The sign-off check ``faults``
 applies each one to a copy of the project and its build, and passes only when
 the run ``hold`` then fails. It is part of the full sign-off run of release
-1.1, and ``make ci`` runs it through ``make check-faults-eco``. In the run
-``signoff run signoff/tdu_track_hold.toml --only faults -j 12`` (295 s) the
-run ``hold`` caught all six, with the first error below:
+1.1, and ``make ci`` runs it through ``make check-faults-eco``. In the
+sign-off run of release 1.1 inside the clean run ``make_signoff_5`` (427 s)
+the run ``hold`` caught all six, as it did in ``.ci/run`` at commit 1d43b17
+(303 s). The first error of each, from ``make check-faults-eco`` on the same
+sources:
 
 .. list-table::
    :header-rows: 1

@@ -227,6 +227,6 @@ the PILOT and CORR state registers (``pilot_req`` grows from 55 to 955 um and
 spine's hub, so these wires cost no slack, but a decode placed by its inputs would have been
 shorter. That was not tried.
 
-After the release commit the buffer-tree walks of ``change.tcl`` were folded into one helper.
-The stage rebuilt from it wrote a DEF and netlist equal byte for byte to those of
+Since commit d735461, ``change.tcl`` walks every buffer tree in one procedure,
+``buffer_tree``. The stage rebuilt from it wrote a DEF and netlist equal byte for byte to those of
 ``make_signoff_4``, and so did the clean run ``make_signoff_5``.

@@ -45,7 +45,8 @@ figure = "bench_sample_latency_cycles"
 max = 12
 
 # Faults of the hold logic, each planted in the patched copy of the RTL, that the bench's run
-# hold must catch: none of the mutants that the mutants check draws need fall on these lines.
+# hold must catch. The mutants check draws at random, and none of its draw fell on these lines.
+# tests/cases/track_hold_faults.sh writes the patches.
 [[fault]]
 patch = "tests/cases/track_hold_fault_hold_ignored.patch"
 fails = "bench:run/test=hold,seed=12"

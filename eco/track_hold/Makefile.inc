@@ -116,11 +116,16 @@ ECO_SIGNOFF_STEPS := signoff-eco own-checks-eco scan-shift-eco views-eco tables-
 # function checks of the patched top, without layout
 .PHONY: check-function-eco check-faults-eco fourstate-eco
 
+comma := ,
+
+# signoff run CHECKS CORES NAME: some checks of the patched top, into $(ECO_BUILD)/NAME
+eco_signoff_only = status=0; signoff run signoff/tdu_track_hold.toml --only $(1) -j $(2) \
+  --out $(ECO_BUILD)/$(3) > $(ECO_BUILD)/$(3).log 2>&1 || status=$$?; \
+  cat $(ECO_BUILD)/$(3).log; exit $$status
+
 check-function-eco: $(ECO_SRC)/READY
 	@mkdir -p $(ECO_BUILD)
-	@status=0; signoff run signoff/tdu_track_hold.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) \
-	  --out $(ECO_BUILD)/signoff_ci > $(ECO_BUILD)/signoff_ci.log 2>&1 || status=$$?; \
-	cat $(ECO_BUILD)/signoff_ci.log; exit $$status
+	@$(call eco_signoff_only,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,$(FUNCTION_CORES),signoff_ci)
 
 # The planted faults of the hold logic ([[fault]] in signoff/tdu_track_hold.toml), each of
 # which the bench's run hold must catch. Each fault runs the whole bench on its own copy.
@@ -128,9 +133,7 @@ FAULT_CORES ?= 14
 
 check-faults-eco: $(ECO_SRC)/READY
 	@mkdir -p $(ECO_BUILD)
-	@status=0; signoff run signoff/tdu_track_hold.toml --only faults -j $(FAULT_CORES) \
-	  --out $(ECO_BUILD)/signoff_faults > $(ECO_BUILD)/signoff_faults.log 2>&1 || status=$$?; \
-	cat $(ECO_BUILD)/signoff_faults.log; exit $$status
+	@$(call eco_signoff_only,faults,$(FAULT_CORES),signoff_faults)
 
 # Four-state simulation of the patched RTL, and its damaged copy. The damaged
 # run must fail on eq_valid, so that a copy that does not compile is not taken

@@ -11,12 +11,13 @@ around a cross-shaped spine (`tdu`).
 
 <img src="doc/images/tdu_final.png" alt="Routed top" width="360">
 
-The picture is the routed top of run `make_signoff_3`: the four partitions as abstracts around
+The picture is the routed top of run `make_signoff_3`, which run `make_signoff_5` wrote again
+byte for byte (as it did the two pictures named below): the four partitions as abstracts around
 the cross-shaped spine, with the two top SRAMs along the north side of the horizontal arm. The
 routed partition alone is in `doc/images/tdu_rx_final.png`.
 
 **Both levels are signed off** (`SIGNOFF PASS` at `tdu_rx` and at `tdu` in the clean run
-`make_signoff_3`, commit a94a0da), and every own check of the assembled block passes but one:
+`make_signoff_3`, commit a94a0da, and again in `make_signoff_5`, commit 1d43b17), and every own check of the assembled block passes but one:
 the spine's rows keep plain stretches over 30 um, which the specification does not allow. That
 miss is open in `signoff/pending` with its figure and cause, so the block is handed off as
 release 1.0 with that item open. Release 1.1 adds `CONTROL.hold`, a per-stream hold of the
@@ -210,7 +211,8 @@ below come from `make_signoff_5`, and equal those of `make_signoff_4`:
 | Power, IR drop | 1.5% | 89.5 mW, 0.10% | ECO sign-off |
 
 The block tables of the ECO'd block are in `doc/block_tables_1_1.rst`.
-The ECO'd top is in `doc/images/tdu_1_1_final.png`. At the scale of the picture it looks like
+The ECO'd top is in `doc/images/tdu_1_1_final.png` (run `make_signoff_4`, written again
+byte for byte by run `make_signoff_5`). At the scale of the picture it looks like
 release 1.0, because 102 cells were added to 18,496.
 
 The partitions keep their 1.0 layout and views. `make signoff` writes the 1.1 views of the top

@@ -110,8 +110,8 @@ sign-off, together with Yosys (with `read_slang`), OpenROAD, Verilator, Icarus V
 Python 3 and the IHP SG13G2 PDK at `$PDK_ROOT` with OpenROAD-flow-scripts' platform at
 `$FLOW_HOME`.
 
-The test command is `make ci`. From a clean checkout on 15 cores it took 16 minutes
-(`.ci/run` at commit 1d43b17, 967 s, of which 303 s in the planted faults of release 1.1).
+The test command is `make ci`. From a clean checkout on 15 cores it took 18 minutes
+(`.ci/run` at commit 7071247, 1,064 s, of which 329 s in the planted faults of release 1.1).
 
 | Command | What it does |
 |---|---|

@@ -67,7 +67,7 @@ $(ECO_BUILD)/reports/routed_slack.txt: $(ECO_BUILD)/eco_slow.spef $(call stamped
 	$(call eco_stage,timing,ROUTED_DB=$(ECO_BUILD)/routed.odb TAG=routed,$(ECO_DIR)/timing.tcl)
 
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/routed.odb $(ECO_BUILD)/reports/routed_slack.txt \
-                        $(call stamped,$(ECO_DIR)/finish.tcl $(ECO_FLOW))
+                        $(call stamped,$(ECO_DIR)/finish.tcl flow/tdu/outputs.tcl $(ECO_FLOW))
 	$(call eco_stage,finish,,$(ECO_DIR)/finish.tcl)
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb $(call stamped,$(TOP_RX_GDS) flow/tdu/gds.py)
@@ -77,7 +77,7 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb $(call stamped,$(TOP_RX_GDS) flow
 	  -r flow/tdu/gds.py > $(ECO_BUILD)/gds.log 2>&1 || { tail -n 20 $(ECO_BUILD)/gds.log; exit 1; }
 	@grep -E '^(merged|wrote|cells)' $(ECO_BUILD)/gds.log
 
-$(ECO_BUILD)/final.png: $(ECO_BUILD)/final.odb $(call stamped,flow/tdu/picture.py)
+$(ECO_BUILD)/final.png: $(ECO_BUILD)/final.odb $(call stamped,flow/tdu/picture.py flow/lib/layout_picture.py)
 	@echo "$(ECO_NAME): final picture"
 	@klayout -b -rd def_file=$(ECO_BUILD)/final.def -rd image=$@ -rd macros="$(TOP_MACROS)" \
 	  -rd partition=$(TOP_VIEW_DIR)/tdu_rx.lef -r flow/tdu/picture.py > $(ECO_BUILD)/final_picture.log 2>&1

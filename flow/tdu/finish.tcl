@@ -2,6 +2,7 @@
 
 source flow/tdu/setup.tcl
 source flow/tdu/clock.tcl
+source flow/tdu/outputs.tcl
 
 open_top_stage $build_dir/eco_2.odb
 set block [ord::get_db_block]
@@ -44,19 +45,6 @@ foreach swire [[$block findNet clk_taps] getSWires] {
 foreach name {clk clk_taps} {
   special_to_wire [$block findNet $name]
 }
-# Report unrouted nets without stopping, so that a layout with opens still reaches sign-off,
-# which judges them.
-if {![design_is_routed -verbose]} {
-  puts "unrouted nets remain"
-}
 
-# plain fill, no decap
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-
-write_stage $build_dir/final.odb
-write_def $build_dir/final.def
-puts "wrote $build_dir/final.def"
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/final.v
-puts "wrote $build_dir/final.v"
+# fill and write the outputs
+write_final_outputs

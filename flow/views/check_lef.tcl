@@ -1,16 +1,12 @@
 # Abstract read back into a scratch design
 
-source flow/lib/setup.tcl
+source flow/views/readback.tcl
 
 set level $::env(LEVEL)
 set lef $::env(LEF)
 set netlist $::env(NETLIST)
 set outline $::env(OUTLINE)
 set margin 10.0
-
-proc result {args} {
-  puts "@ [join $args { }]"
-}
 
 proc micron {value} {
   return [expr {double($value) / $::units}]

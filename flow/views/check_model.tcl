@@ -1,24 +1,10 @@
 # Port timing of the Liberty model or of the netlist with parasitics
 
-source flow/lib/setup.tcl
+source flow/views/readback.tcl
 
 set level $::env(LEVEL)
-set side $::env(SIDE)
 set corner $::env(CORNER)
 set view_dir $::env(VIEW_DIR)
-set log_dir $::env(LOG_DIR)
-set level_macros {
-  tdu {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
-  tdu_rx {RM_IHPSG13_2P_512x32_c2_bm_bist}
-}
-set level_clocks {
-  tdu {clk 8.333 reg_clk 33.333}
-  tdu_rx {clk 8.333}
-}
-
-proc result {args} {
-  puts "@ [join $args { }]"
-}
 
 # list the port declarations of the view netlist
 proc netlist_ports {netlist} {
@@ -37,10 +23,10 @@ proc netlist_ports {netlist} {
   return $ports
 }
 
-if {$side eq "model"} {
+if {$::env(SIDE) eq "model"} {
   # wrap the model cell in a module with the same ports
   set ports [netlist_ports $view_dir/$level.v]
-  set wrapper $log_dir/${level}_${corner}_wrapper.v
+  set wrapper $::env(LOG_DIR)/${level}_${corner}_wrapper.v
   set handle [open $wrapper w]
   puts $handle "module ${level}_wrapper ([join [lmap port $ports {lindex $port 2}] {, }]);"
   foreach port $ports {
@@ -55,21 +41,16 @@ if {$side eq "model"} {
   link_design ${level}_wrapper
 } else {
   # read the netlist with the kit's cells, the memories and, for the top, the partition's model
-  lassign [dict get $corner_views $corner] cell_view memory_view
-  read_liberty $platform_dir/lib/$cell_view.lib
-  foreach memory [dict get $level_macros $level] {
-    read_liberty $sram_dir/lib/${memory}_$memory_view.lib
-  }
-  if {$level eq "tdu"} {
-    read_liberty $::env(RX_VIEW_DIR)/tdu_rx_$corner.lib
-  }
-  read_verilog $view_dir/$level.v
-  link_design $level
+  read_level_netlist $level $corner $view_dir/$level.v
   read_spef $view_dir/${level}_$corner.spef
 }
 
 # Time both sides alike, without derates or uncertainty, because the model is written with
 # the derating factors set aside.
+set level_clocks {
+  tdu {clk 8.333 reg_clk 33.333}
+  tdu_rx {clk 8.333}
+}
 dict for {clock period} [dict get $level_clocks $level] {
   create_clock -name $clock -period $period [get_ports $clock]
 }

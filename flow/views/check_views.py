@@ -8,6 +8,7 @@ import subprocess
 import sys
 import threading
 import time
+from collections import defaultdict
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -65,6 +66,12 @@ def run(command, env, log, timeout=1800):
     return records
 
 
+def outcome(records, summary):
+    """The summary with the session's figures filled in, '?' for any it lacks, and its failures."""
+    figures = defaultdict(lambda: "?", records)
+    return summary.format_map(figures), [value for key, value in records if key == "fail"]
+
+
 def sta(script):
     return ["sta", "-no_init", "-no_splash", "-threads", THREADS, "-exit", str(HERE / script)]
 
@@ -113,10 +120,8 @@ def check_lef(views, level, corner):
     env = {"LEVEL": level, "LEF": views.path(level, f"{level}.lef"), "NETLIST": views.path(level, f"{level}.v"),
            "OUTLINE": die_outline(views.defs[level]), "OVERHANG": 1.0}
     records = run(openroad("check_lef.tcl"), env, views.out / f"lef_{level}.log")
-    figures = dict(records)
-    summary = f"size {figures.get('size', '?')}, pins found/missing/extra/turned {figures.get('pins', '?')}, " \
-              f"obstructions past the outline {figures.get('obstruction_reach', '?')} um"
-    return summary, [value for key, value in records if key == "fail"]
+    return outcome(records, "size {size}, pins found/missing/extra/turned {pins}, "
+                            "obstructions past the outline {obstruction_reach} um")
 
 
 def check_gds(views, level, corner):
@@ -125,10 +130,7 @@ def check_gds(views, level, corner):
                "-rd", f"outline={die_outline(views.defs[level])}", "-rd", "overhang=1.0",
                "-rd", "allow_empty=RM_IHPSG13_[12]P_BITKIT_16x2_.*", "-r", str(HERE / "check_gds.py")]
     records = run(command, {}, views.out / f"gds_{level}.log")
-    figures = dict(records)
-    summary = f"top cells {figures.get('tops', '?')}, box {figures.get('box', '?')}, " \
-              f"reach {figures.get('reach', '?')} um, empty cells {figures.get('empty', '?')}"
-    return summary, [value for key, value in records if key == "fail"]
+    return outcome(records, "top cells {tops}, box {box}, reach {reach} um, empty cells {empty}")
 
 
 def check_parasitics(views, level, corner):
@@ -137,10 +139,8 @@ def check_parasitics(views, level, corner):
            "REPORT": views.out / f"unannotated_{level}_{corner}.txt",
            "RX_VIEW_DIR": views.path("tdu_rx", f"tdu_rx_{corner}.lib").parent}
     records = run(sta("check_parasitics.tcl"), env, views.out / f"parasitics_{level}_{corner}.log")
-    figures = dict(records)
-    summary = f"unannotated {figures.get('unannotated', '?')}, unloaded drivers {figures.get('unloaded', '?')}, " \
-              f"read_spef warnings {figures.get('spef_warnings', '?')}"
-    return summary, [value for key, value in records if key == "fail"]
+    return outcome(records, "unannotated {unannotated}, unloaded drivers {unloaded}, "
+                            "read_spef warnings {spef_warnings}")
 
 
 def check_sdc(views, level, mode):
@@ -148,10 +148,8 @@ def check_sdc(views, level, mode):
            "NETLIST": views.path(level, f"{level}.v"), "SPEF": views.path(level, f"{level}_slow.spef"),
            "RX_VIEW_DIR": views.path("tdu_rx", "tdu_rx_slow.lib").parent}
     records = run(sta("check_sdc.tcl"), env, views.out / f"sdc_{level}_{mode}.log")
-    figures = dict(records)
-    summary = f"clocks {figures.get('clocks', '?')}, read_sdc warnings {figures.get('sdc_warnings', '?')}, " \
-              f"slow setup {figures.get('setup', '?')} ns, hold {figures.get('hold', '?')} ns"
-    return summary, [value for key, value in records if key == "fail"]
+    return outcome(records, "clocks {clocks}, read_sdc warnings {sdc_warnings}, "
+                            "slow setup {setup} ns, hold {hold} ns")
 
 
 def check_model(views, level, corner):

@@ -1,5 +1,7 @@
 # Damaged clock: 2 ns more wire to the latest register of the top
 
+source tests/cases/damaged_wire.tcl
+
 set latest ""
 foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
   if {[string match u_rx* [get_full_name $pin]]} continue
@@ -9,18 +11,5 @@ foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] 
   }
 }
 
-# find the leaf driver of its clock net
-set driver ""
-set pins [[$latest net] connected_pin_iterator]
-while {[$pins has_next]} {
-  set pin [$pins next]
-  if {[$pin is_driver] && ![$pin is_hierarchical]} {
-    set driver $pin
-  }
-}
-$pins finish
-
-set wire [expr {[get_property $latest arrival_max_rise] - [get_property $driver arrival_max_rise]}]
-set_assigned_delay -net -from $driver -to $latest [expr {$wire + 2.0}]
-puts [format "damage: %s to %s from %.3f to %.3f ns" [get_full_name $driver] [get_full_name $latest] \
-  $wire [expr {$wire + 2.0}]]
+# lengthen the wire from the leaf driver of its clock net
+lengthen_wire [leaf_driver $latest] $latest 2.0

@@ -1,5 +1,6 @@
 # Shared parts of the own checks
 
+import argparse
 import os
 import re
 import subprocess
@@ -139,7 +140,21 @@ def flat_env(options, corner, mode, sdc=None):
     return dict(paths, CORNER=corner, MODE=mode, **damage)
 
 
-def add_flat_options(parser):
+def flat_jobs(options, command, out, sessions, more_env=None, sdc=None):
+    """A flat session for each (mode, corner), as run_sessions takes them, logged as out/MODE_CORNER.log.
+    more_env gives a session's own inputs, sdc each mode's SDC if not the committed one."""
+    jobs = []
+    for mode, corner in sessions:
+        env = flat_env(options, corner, mode, sdc[mode] if sdc else None)
+        if more_env:
+            env.update(more_env(mode, corner))
+        jobs.append((f"{mode} {corner}", command, env, out / f"{mode}_{corner}.log", options.timeout))
+    return jobs
+
+
+def parse_flat_options(modes=False, more=None):
+    """Options of a flat check, with --modes if it times both modes and its own from more(parser)."""
+    parser = argparse.ArgumentParser()
     parser.add_argument("--top-netlist", default="build/tdu/signoff_full/layout/final.v")
     parser.add_argument("--rx-netlist", default="build/tdu_rx/signoff_full/layout/final.v")
     parser.add_argument("--top-spef", default="build/tdu/signoff_full/parasitics/{kit_corner}.spef")
@@ -149,6 +164,11 @@ def add_flat_options(parser):
     parser.add_argument("--parallel", type=int, default=2)
     parser.add_argument("--corners", default="slow,fast")
     parser.add_argument("--damage", help="Tcl sourced after the flat design is read")
+    if more:
+        more(parser)
+    if modes:
+        parser.add_argument("--modes", default="func,shift")
+    return parser.parse_args()
 
 
 def chosen(text, allowed, what):
@@ -157,6 +177,23 @@ def chosen(text, allowed, what):
     if wrong or not names:
         raise CannotRun(f"unknown {what} {','.join(wrong) or text}")
     return names
+
+
+def chosen_corners(check, options):
+    corners = chosen(options.corners, ["slow", "fast"], "corners")
+    if len(corners) < 2:
+        check.note(f"only the {corners[0]} corner was run")
+    return corners
+
+
+def chosen_sessions(check, options):
+    """Each chosen (mode, corner), with a note when not all four are timed."""
+    modes = chosen(options.modes, ["func", "shift"], "modes")
+    corners = chosen(options.corners, ["slow", "fast"], "corners")
+    sessions = [(mode, corner) for mode in modes for corner in corners]
+    if len(sessions) < 4:
+        check.note(f"only {', '.join(f'{mode} {corner}' for mode, corner in sessions)} were timed")
+    return sessions
 
 
 def table(headers, rows):
@@ -183,6 +220,21 @@ def number(text, what):
         return float(text)
     except ValueError:
         raise CannotRun(f"unparsed value '{text}' for {what}")
+
+
+def read_pins(result, texts, numbers):
+    """The pin table that a result line 'KIND COUNT PATH' names, one tuple a pin: texts fields as
+    they are, then numbers fields as numbers."""
+    count, path = result[1], result[2]
+    pins = []
+    for index, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != texts + numbers:
+            raise CannotRun(f"unparsed line {index} of {path}")
+        pins.append(tuple(fields[:texts]) + tuple(number(value, fields[0]) for value in fields[texts:]))
+    if len(pins) != int(count) or not pins:
+        raise CannotRun(f"{path} holds {len(pins)} of {count} pins")
+    return pins
 
 
 class Layout:

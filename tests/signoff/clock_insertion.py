@@ -1,27 +1,16 @@
 #!/usr/bin/env python3
 # Clock insertion and skew over the block
 
-import argparse
 import math
 import re
 from pathlib import Path
 
-from checklib import Check, CannotRun, add_flat_options, chosen, flat_env, number, run_sessions, sta_command, table
+from checklib import (Check, CannotRun, chosen_corners, flat_jobs, parse_flat_options, read_pins, run_sessions,
+                      sta_command, table)
 
 SCRIPT = Path(__file__).with_name("clock_insertion.tcl")
 INSERTION_LIMIT = 5.1
 SKEW_LIMIT = 0.6
-
-
-def read_table(path):
-    """Clock pins as (pin, cell, late, early), in ns."""
-    pins = []
-    for number_, line in enumerate(Path(path).read_text().splitlines(), 1):
-        fields = line.split("\t")
-        if len(fields) != 4:
-            raise CannotRun(f"unparsed line {number_} of {path}")
-        pins.append((fields[0], fields[1], number(fields[2], fields[0]), number(fields[3], fields[0])))
-    return pins
 
 
 def level(pin, cell):
@@ -36,28 +25,20 @@ def summary(values):
 
 
 def main(check):
-    parser = argparse.ArgumentParser()
-    add_flat_options(parser)
-    options = parser.parse_args()
+    options = parse_flat_options()
     out = Path(options.out) / "clock_insertion"
-    corners = chosen(options.corners, ["slow", "fast"], "corners")
-    if len(corners) < 2:
-        check.note(f"only the {corners[0]} corner was run")
+    corners = chosen_corners(check, options)
 
-    # run one functional session for each corner
-    jobs = []
-    for corner in corners:
-        env = flat_env(options, corner, "func")
-        env["TABLE"] = out / f"func_{corner}.tsv"
-        jobs.append((f"func {corner}", sta_command(SCRIPT), env, out / f"func_{corner}.log", options.timeout))
+    # run one functional session for each corner, each writing a table of its clock pins
+    jobs = flat_jobs(options, sta_command(SCRIPT), out, [("func", corner) for corner in corners],
+                     lambda mode, corner: {"TABLE": out / f"{mode}_{corner}.tsv"})
     results = run_sessions(check, jobs, options.parallel)
 
     for corner, records in zip(corners, results):
         if len(records) != 1 or records[0][0] != "registers":
             raise CannotRun(f"unexpected results at {corner}: {records}")
-        pins = read_table(records[0][2])
-        if len(pins) != int(records[0][1]) or not pins:
-            raise CannotRun(f"{records[0][2]} holds {len(pins)} of {records[0][1]} pins")
+        # read clock pins as (pin, cell, late, early), in ns
+        pins = read_pins(records[0], 2, 2)
 
         # reject clock pins without an arrival
         unclocked = [pin for pin, cell, late, early in pins if not (math.isfinite(late) and math.isfinite(early))]

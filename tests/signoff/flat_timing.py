@@ -1,32 +1,22 @@
 #!/usr/bin/env python3
 # Flat timing of the assembled block
 
-import argparse
 from pathlib import Path
 
-from checklib import Check, CannotRun, add_flat_options, chosen, flat_env, number, run_sessions, sta_command, table
+from checklib import (Check, CannotRun, chosen_sessions, flat_jobs, number, parse_flat_options, run_sessions,
+                      sta_command, table)
 
 SCRIPT = Path(__file__).with_name("flat_timing.tcl")
 
 
 def main(check):
-    parser = argparse.ArgumentParser()
-    add_flat_options(parser)
-    parser.add_argument("--modes", default="func,shift")
-    options = parser.parse_args()
+    options = parse_flat_options(modes=True)
     out = Path(options.out) / "flat_timing"
-    modes = chosen(options.modes, ["func", "shift"], "modes")
-    corners = chosen(options.corners, ["slow", "fast"], "corners")
-    sessions = [(mode, corner) for mode in modes for corner in corners]
-    if len(sessions) < 4:
-        check.note(f"only {', '.join(f'{mode} {corner}' for mode, corner in sessions)} were timed")
+    sessions = chosen_sessions(check, options)
 
-    # run one session for each mode and corner
-    jobs = []
-    for mode, corner in sessions:
-        env = flat_env(options, corner, mode)
-        env["REPORT_DIR"] = out / f"{mode}_{corner}"
-        jobs.append((f"{mode} {corner}", sta_command(SCRIPT), env, out / f"{mode}_{corner}.log", options.timeout))
+    # run one session for each mode and corner, each writing its worst paths to a folder of its own
+    jobs = flat_jobs(options, sta_command(SCRIPT), out, sessions,
+                     lambda mode, corner: {"REPORT_DIR": out / f"{mode}_{corner}"})
     check.say(f"top {options.top_netlist}, partition {options.rx_netlist} in u_rx0 to u_rx3")
     results = run_sessions(check, jobs, options.parallel)
 

@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
 # Partition pins against their budgets
 
-import argparse
 import re
 from collections import defaultdict
 from pathlib import Path
 
-from checklib import Check, CannotRun, add_flat_options, chosen, existing, flat_env, number, run_sessions, table
+from checklib import (Check, CannotRun, chosen, chosen_sessions, existing, flat_jobs, number, parse_flat_options,
+                      run_sessions, table)
 
 SCRIPT = Path(__file__).with_name("port_budgets.tcl")
 PARTITIONS = ["u_rx0", "u_rx1", "u_rx2", "u_rx3"]
@@ -190,23 +190,14 @@ def compare(where, records):
 
 
 def main(check):
-    parser = argparse.ArgumentParser()
-    add_flat_options(parser)
-    parser.add_argument("--modes", default="func,shift")
-    options = parser.parse_args()
+    options = parse_flat_options(modes=True)
     out = Path(options.out) / "port_budgets"
-    modes = chosen(options.modes, ["func", "shift"], "modes")
+    sessions = chosen_sessions(check, options)
     corners = chosen(options.corners, ["slow", "fast"], "corners")
-    sessions = [(mode, corner) for mode in modes for corner in corners]
-    if len(sessions) < 4:
-        check.note(f"only {', '.join(f'{mode} {corner}' for mode, corner in sessions)} were timed")
 
-    # run one session for each mode and corner
-    jobs = []
-    for mode, corner in sessions:
-        env = flat_env(options, corner, mode)
-        env["RX_SDC"] = existing(f"constraints/tdu_rx.{mode}.sdc")
-        jobs.append((f"{mode} {corner}", sta_command(SCRIPT), env, out / f"{mode}_{corner}.log", options.timeout))
+    # run one session for each mode and corner, with the partition SDC of the mode
+    jobs = flat_jobs(options, sta_command(SCRIPT), out, sessions,
+                     lambda mode, corner: {"RX_SDC": existing(f"constraints/tdu_rx.{mode}.sdc")})
     check.say(f"top {options.top_netlist}, partition {options.rx_netlist} in {', '.join(PARTITIONS)}")
     results = run_sessions(check, jobs, min(options.parallel, 2))
 

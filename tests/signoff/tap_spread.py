@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 # Partition tap arrivals
 
-import argparse
 import math
 from pathlib import Path
 
-from checklib import Check, CannotRun, add_flat_options, chosen, flat_env, number, run_sessions, sta_command, table
+from checklib import (Check, CannotRun, chosen_corners, flat_jobs, number, parse_flat_options, run_sessions,
+                      sta_command, table)
 
 SCRIPT = Path(__file__).with_name("tap_spread.tcl")
 PARTITIONS = ["u_rx0", "u_rx1", "u_rx2", "u_rx3"]
@@ -13,19 +13,12 @@ LIMIT_PS = 60.0
 
 
 def main(check):
-    parser = argparse.ArgumentParser()
-    add_flat_options(parser)
-    options = parser.parse_args()
+    options = parse_flat_options()
     out = Path(options.out) / "tap_spread"
-    corners = chosen(options.corners, ["slow", "fast"], "corners")
-    if len(corners) < 2:
-        check.note(f"only the {corners[0]} corner was run")
+    corners = chosen_corners(check, options)
 
     # run one functional session for each corner
-    jobs = []
-    for corner in corners:
-        env = flat_env(options, corner, "func")
-        jobs.append((f"func {corner}", sta_command(SCRIPT), env, out / f"func_{corner}.log", options.timeout))
+    jobs = flat_jobs(options, sta_command(SCRIPT), out, [("func", corner) for corner in corners])
     results = run_sessions(check, jobs, options.parallel)
 
     # read the late and early arrival at each tap, in ps

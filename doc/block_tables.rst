@@ -1,7 +1,7 @@
 Marmoset-TDU block tables
 =========================
 
-These tables describe the assembled block of release 1.0, the top with its four receive partitions, on the final data of run ``make_signoff_5``. They are written by ``tests/tables/block_tables.py`` from the own checks' outputs and the ``signoff`` reports of both levels, so do not edit them by hand. To write them again, run ``make tables TABLES_RUN=<run>``.
+These tables describe the assembled block of release 1.0, the top with its four receive partitions, on the final data of run ``make_signoff_6``. They are written by ``tests/tables/block_tables.py`` from the own checks' outputs and the ``signoff`` reports of both levels, so do not edit them by hand. To write them again, run ``make tables TABLES_RUN=<run>``.
 
 Flat timing
 -----------
@@ -382,19 +382,19 @@ The verdicts of every own check on the same data, with the reason of each failur
    * - ``flat_timing``
      - PASS
      -
-     - 113
+     - 86
    * - ``tap_spread``
      - PASS
      -
-     - 50
+     - 38
    * - ``clock_insertion``
      - PASS
      -
-     - 54
+     - 44
    * - ``hold_share``
      - PASS
      -
-     - 6
+     - 5
    * - ``utilization``
      - PASS
      -
@@ -410,8 +410,8 @@ The verdicts of every own check on the same data, with the reason of each failur
    * - ``clock_slew``
      - PASS
      -
-     - 38
+     - 40
    * - ``port_budgets``
      - PASS
      -
-     - 117
+     - 108

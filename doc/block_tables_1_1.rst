@@ -1,7 +1,7 @@
 Marmoset-TDU block tables, release 1.1
 ======================================
 
-These tables describe the assembled block of release 1.1, the top with its four receive partitions, on the final data of run ``make_signoff_5``. They are written by ``tests/tables/block_tables.py`` from the own checks' outputs and the ``signoff`` reports of both levels, so do not edit them by hand. To write them again, run ``make tables-eco TABLES_RUN=<run>``.
+These tables describe the assembled block of release 1.1, the top with its four receive partitions, on the final data of run ``make_signoff_6``. They are written by ``tests/tables/block_tables.py`` from the own checks' outputs and the ``signoff`` reports of both levels, so do not edit them by hand. To write them again, run ``make tables-eco TABLES_RUN=<run>``.
 
 Flat timing
 -----------
@@ -382,15 +382,15 @@ The verdicts of every own check on the same data, with the reason of each failur
    * - ``flat_timing``
      - PASS
      -
-     - 100
+     - 97
    * - ``tap_spread``
      - PASS
      -
-     - 44
+     - 47
    * - ``clock_insertion``
      - PASS
      -
-     - 59
+     - 50
    * - ``hold_share``
      - PASS
      -
@@ -402,7 +402,7 @@ The verdicts of every own check on the same data, with the reason of each failur
    * - ``channels``
      - FAIL
      - 1008 empty row stretches over 30 um, longest 812.16 um in row ROW_315
-     - 4
+     - 5
    * - ``tm2_spacing``
      - PASS
      -
@@ -410,8 +410,8 @@ The verdicts of every own check on the same data, with the reason of each failur
    * - ``clock_slew``
      - PASS
      -
-     - 42
+     - 41
    * - ``port_budgets``
      - PASS
      -
-     - 106
+     - 123

@@ -419,9 +419,9 @@ of the patched copy ``build/track_hold/src/rtl/tdu_regs.sv`` in
 applies each one to a copy of the project and its build, and passes only when
 the run ``hold`` then fails. It is part of the full sign-off run of release
 1.1, and ``make ci`` runs it through ``make check-faults-eco``. In the
-sign-off run of release 1.1 inside the clean run ``make_signoff_5`` (427 s)
-the run ``hold`` caught all six, as it did in ``.ci/run`` at commit 1d43b17
-(303 s). The first error of each, from ``make check-faults-eco`` on the same
+sign-off run of release 1.1 inside the clean runs ``make_signoff_5`` (427 s)
+and ``make_signoff_6`` (469 s) the run ``hold`` caught all six, as it did in
+``.ci/run`` at commit 1d43b17 (303 s). The first error of each, from ``make check-faults-eco`` on the same
 sources:
 
 .. list-table::

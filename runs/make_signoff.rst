@@ -179,3 +179,38 @@ tops, equal those of ``make_signoff_4`` byte for byte. Both block tables were wr
 with only the run's name and the checks' times changed. The run took 358 s longer than
 ``make_signoff_4``, of which the ``faults`` check accounts for 427 s inside the ECO's
 sign-off run, which runs beside release 1.0's own steps.
+
+Run ``make_signoff_6``
+----------------------
+
+Commit 06a6e23, 6,246 s at the same thread counts, from a fresh clone with an empty ``build/``
+linked under /var/cache. The commit moves code that the own checks, the view read-backs, the
+damaged cases, the layout pictures and the two finish stages of the top had in common into
+shared files (``flow/lib/annotation.tcl``, ``flow/views/readback.tcl``,
+``flow/lib/layout_picture.py``, ``tests/cases/damaged_copy.py``, ``tests/cases/damaged_wire.tcl``
+and ``flow/tdu/outputs.tcl``). It also carries commit 7071247, which writes the planted faults'
+patches from ``tests/cases/track_hold_faults.sh`` and gives the two ECO-only sign-off targets one
+recipe. The steps and their outcome are those of ``make_signoff_5``:
+
+.. code-block:: text
+
+   SIGNOFF PASS tdu_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tdu: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS  faults       6 of 6 items passed, 469 s
+   SIGNOFF PASS tdu_track_hold: 33 passed; not applicable: rebuilt
+
+   channels   FAIL channels: 1009 empty row stretches over 30 um, longest 812.16 um in row ROW_315
+   channels   FAIL channels: 1008 empty row stretches over 30 um, longest 812.16 um in row ROW_315
+
+   SCAN PASS tdu_rx, SCAN PASS tdu, SCAN PASS tdu (release 1.1)
+   FOURSTATE PASS, damaged RTL rejected (both releases)
+   PASS views-check (17 read-backs) for each release, every damaged 1.0 view rejected
+   signoff: 6246 s
+   signoff: failed: own-checks own-checks-eco
+
+The final DEFs of the partition, the top and the ECO'd top, and the final netlists of both
+tops, equal those of ``make_signoff_5`` byte for byte, so every figure of both releases is
+unchanged. Both block tables were written again with only the run's name and the checks' times
+changed. The three layout pictures, drawn again from this run's final data
+(``make picture-final-rx``, ``make picture-final-top`` and ``build/track_hold/final.png``),
+equal the committed ones byte for byte.

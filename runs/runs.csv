@@ -90,3 +90,4 @@ track_hold_eco_5,tdu,track-hold ECO (routed clean; adopted),0.379,0.000,0.041,,0
 track_hold_signoff_1,tdu,sign-off with --record of the track-hold top on track_hold_eco_5 (SIGNOFF PASS),0.373,0.000,0.039,,0,290043,,track_hold_eco.rst
 make_signoff_4,both,clean make signoff of releases 1.0 and 1.1 (tdu_rx, tdu, tdu_track_hold SIGNOFF PASS; channels fails at both tops),0.373,0.000,0.039,,0,290043,,make_signoff.rst
 make_signoff_5,both,clean make signoff of releases 1.0 and 1.1 with the planted faults (tdu_rx, tdu, tdu_track_hold SIGNOFF PASS; channels fails at both tops),0.373,0.000,0.039,,0,290043,,make_signoff.rst
+make_signoff_6,both,clean make signoff of releases 1.0 and 1.1 after the shared check and finish code (tdu_rx, tdu, tdu_track_hold SIGNOFF PASS; channels fails at both tops),0.373,0.000,0.039,,0,290043,,make_signoff.rst

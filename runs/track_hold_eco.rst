@@ -229,4 +229,4 @@ shorter. That was not tried.
 
 Since commit d735461, ``change.tcl`` walks every buffer tree in one procedure,
 ``buffer_tree``. The stage rebuilt from it wrote a DEF and netlist equal byte for byte to those of
-``make_signoff_4``, and so did the clean run ``make_signoff_5``.
+``make_signoff_4``, and so did the clean runs ``make_signoff_5`` and ``make_signoff_6``.

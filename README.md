@@ -11,13 +11,13 @@ around a cross-shaped spine (`tdu`).
 
 <img src="doc/images/tdu_final.png" alt="Routed top" width="360">
 
-The picture is the routed top of run `make_signoff_3`, which run `make_signoff_5` wrote again
-byte for byte (as it did the two pictures named below): the four partitions as abstracts around
+The picture is the routed top of run `make_signoff_3`, which runs `make_signoff_5` and
+`make_signoff_6` wrote again byte for byte (as it did the two pictures named below): the four partitions as abstracts around
 the cross-shaped spine, with the two top SRAMs along the north side of the horizontal arm. The
 routed partition alone is in `doc/images/tdu_rx_final.png`.
 
 **Both levels are signed off** (`SIGNOFF PASS` at `tdu_rx` and at `tdu` in the clean run
-`make_signoff_3`, commit a94a0da, and again in `make_signoff_5`, commit 1d43b17), and every own check of the assembled block passes but one:
+`make_signoff_3`, commit a94a0da, and again in `make_signoff_6`, commit 06a6e23), and every own check of the assembled block passes but one:
 the spine's rows keep plain stretches over 30 um, which the specification does not allow. That
 miss is open in `signoff/pending` with its figure and cause, so the block is handed off as
 release 1.0 with that item open. Release 1.1 adds `CONTROL.hold`, a per-stream hold of the
@@ -27,9 +27,9 @@ with the same open item (see *Release 1.1* below).
 ## Targets and results
 
 Every figure comes from the clean run `make_signoff_3` at commit a94a0da (`runs/make_signoff.rst`),
-unless the row names another run. The clean runs `make_signoff_4` (commit 86c72cf) and
-`make_signoff_5` (commit 1d43b17), which also signed off release 1.1, rebuilt both levels of
-release 1.0 to the same DEFs and figures.
+unless the row names another run. The clean runs `make_signoff_4` (commit 86c72cf),
+`make_signoff_5` (commit 1d43b17) and `make_signoff_6` (commit 06a6e23), which also signed off
+release 1.1, rebuilt both levels of release 1.0 to the same DEFs and figures.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -81,7 +81,7 @@ One target is missed, and it is the only row in `signoff/pending`:
   chain's last crossing, on slew, load and clock fanout limits and on two Metal4 spacing
   markers beside the clock trunk at the hub, and the review of it raised DR-28 to DR-31
   (`runs/tdu_channels.rst`). The release 1.1 ECO does not move this item: its block has
-  1,008 stretches, the longest 812.16 um (runs `make_signoff_4` and `make_signoff_5`).
+  1,008 stretches, the longest 812.16 um (runs `make_signoff_4` to `make_signoff_6`).
 
 These are not failing checks, so they have no row there, but they are weaknesses of the
 releases:
@@ -116,7 +116,7 @@ The test command is `make ci`. From a clean checkout on 15 cores it took 18 minu
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model self-tests and cases, four-state simulation of both releases, `signoff run --only lock,design,bench,coverage,mutants` at both levels and for release 1.1, the planted faults of release 1.1, the partition through placement with its floorplan check and early sign-off, and the top's early sign-off |
-| `make signoff SIGNOFF_RUN=<run>` | Both levels of release 1.0 to GDS, the sign-off command at each level, the own checks, the scan shift simulation, the four-state simulation, the hand-off views with their read-back and the block tables, then the same for release 1.1 on the ECO'd top (6,296 s in run `make_signoff_5`) |
+| `make signoff SIGNOFF_RUN=<run>` | Both levels of release 1.0 to GDS, the sign-off command at each level, the own checks, the scan shift simulation, the four-state simulation, the hand-off views with their read-back and the block tables, then the same for release 1.1 on the ECO'd top (6,246 s in run `make_signoff_6`) |
 | `make views`, `make views-check`, `make views-check-bad` | The hand-off views of both levels in `build/views/`, read back against the layout, and each read-back on a damaged view |
 | `make tables TABLES_RUN=<run>` | `doc/block_tables.rst` from the final data of both levels |
 | `make interface-slack` | Worst flat setup and hold across the partitions' pins by interface, at the slow and fast corners |
@@ -184,10 +184,15 @@ into helpers. The ECO rebuilt from them wrote the same DEF and netlist as `make_
 (compared byte for byte), and the cases regenerate unchanged. Commit 1d43b17 then adds six
 faults planted in the hold logic to the ECO's sign-off configuration, so that its check
 `faults` now judges the run `hold`, and runs them in `make ci`; it changes no design file. The
-clean run `make_signoff_5` at commit 1d43b17 (6,296 s) signed off all three again, with the
+clean run `make_signoff_5` at commit 1d43b17 (6,296 s) signed off all three again. Commit
+7071247 writes the planted faults' patches from a generator and gives the two ECO-only sign-off
+targets one recipe. Commit 06a6e23 moves code that the own checks, the view read-backs, the
+damaged cases, the pictures and the top's two finish stages had in common into shared files.
+The clean run `make_signoff_6` at commit 06a6e23 (6,246 s) signed off all three again, with the
 DEFs of both levels and of the ECO'd top, and the netlists of both tops, equal byte for byte to
-those of `make_signoff_4`, and the same channel miss (`runs/make_signoff.rst`). The figures
-below come from `make_signoff_5`, and equal those of `make_signoff_4`:
+those of `make_signoff_4` and `make_signoff_5`, and the same channel miss
+(`runs/make_signoff.rst`). The figures below come from `make_signoff_6`, and equal those of the
+two earlier runs:
 
 | Target | Limit or goal | Result | Source |
 |---|---|---|---|
@@ -212,8 +217,8 @@ below come from `make_signoff_5`, and equal those of `make_signoff_4`:
 
 The block tables of the ECO'd block are in `doc/block_tables_1_1.rst`.
 The ECO'd top is in `doc/images/tdu_1_1_final.png` (run `make_signoff_4`, written again
-byte for byte by run `make_signoff_5`). At the scale of the picture it looks like
-release 1.0, because 102 cells were added to 18,496.
+byte for byte by runs `make_signoff_5` and `make_signoff_6`). At the scale of the picture it
+looks like release 1.0, because 102 cells were added to 18,496.
 
 The partitions keep their 1.0 layout and views. `make signoff` writes the 1.1 views of the top
 under `build/track_hold/views/tdu/`, with the same names as above, and copies the partition's

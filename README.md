@@ -110,8 +110,8 @@ sign-off, together with Yosys (with `read_slang`), OpenROAD, Verilator, Icarus V
 Python 3 and the IHP SG13G2 PDK at `$PDK_ROOT` with OpenROAD-flow-scripts' platform at
 `$FLOW_HOME`.
 
-The test command is `make ci`. From a clean checkout on 15 cores it took 18 minutes
-(`.ci/run` at commit 7071247, 1,064 s, of which 329 s in the planted faults of release 1.1).
+The test command is `make ci`. From a clean checkout on 15 cores it took 19 minutes
+(`.ci/run` at commit 06a6e23, 1,157 s, of which 336 s in the planted faults of release 1.1).
 
 | Command | What it does |
 |---|---|

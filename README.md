@@ -12,17 +12,19 @@ around a cross-shaped spine (`tdu`).
 <img src="doc/images/tdu_final.png" alt="Routed top" width="360">
 
 The picture is the routed top of run `make_signoff_3`, which runs `make_signoff_5` and
-`make_signoff_6` wrote again byte for byte (as it did the two pictures named below): the four partitions as abstracts around
-the cross-shaped spine, with the two top SRAMs along the north side of the horizontal arm. The
-routed partition alone is in `doc/images/tdu_rx_final.png`.
+`make_signoff_6` wrote again byte for byte, as they did the two pictures named below. It shows
+the four partitions as abstracts around the cross-shaped spine, with the two top SRAMs along
+the north side of the horizontal arm. The routed partition alone is in
+`doc/images/tdu_rx_final.png`.
 
 **Both levels are signed off** (`SIGNOFF PASS` at `tdu_rx` and at `tdu` in the clean run
-`make_signoff_3`, commit a94a0da, and again in `make_signoff_6`, commit 06a6e23), and every own check of the assembled block passes but one:
-the spine's rows keep plain stretches over 30 um, which the specification does not allow. That
-miss is open in `signoff/pending` with its figure and cause, so the block is handed off as
-release 1.0 with that item open. Release 1.1 adds `CONTROL.hold`, a per-stream hold of the
-delay tracking, as a functional ECO on the released top. It is signed off as `tdu_track_hold`
-with the same open item (see *Release 1.1* below).
+`make_signoff_3`, commit a94a0da, and again in `make_signoff_6`, commit 06a6e23), and every own
+check of the assembled block passes but one: the spine's rows keep plain stretches over
+30 um, which the specification does not allow. That miss is open in `signoff/pending` with its
+figure and cause, so the block is handed off as release 1.0 with that item open. Release 1.1
+adds `CONTROL.hold`, a per-stream hold of the delay tracking, as a functional ECO on the
+released top. It is signed off as `tdu_track_hold` with the same open item (see *Release 1.1*
+below).
 
 ## Targets and results
 

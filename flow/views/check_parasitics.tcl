@@ -12,9 +12,6 @@ puts "linked $level from $netlist"
 
 # Keep what read_spef says, because a net that the netlist lacks is only a warning.
 set warnings [counted_read read_spef $::env(SPEF)]
-if {$warnings < 0} {
-  return
-}
 
 # count the loaded nets without parasitics
 lassign [unannotated_drivers $::env(REPORT)] unannotated unloaded

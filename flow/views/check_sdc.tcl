@@ -10,9 +10,6 @@ read_spef $::env(SPEF)
 
 # Keep what read_sdc says, because a name that matches nothing is only a warning.
 set warnings [counted_read read_sdc $::env(SDC)]
-if {$warnings < 0} {
-  return
-}
 if {$warnings > 0} {
   result fail "$warnings warnings from read_sdc"
 }

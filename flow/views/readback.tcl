@@ -27,7 +27,8 @@ proc read_level_netlist {level corner netlist} {
 }
 
 # Run a read and count the warnings it prints, as NAME_warnings for read_NAME. A read that
-# stops is reported as failed and ends the results, and then the count is -1.
+# stops is reported as failed and ends the session, with a clean exit so that the reader of the
+# results sees the reason.
 proc counted_read {command path} {
   sta::redirect_string_begin
   set status [catch {$command $path} message]
@@ -36,7 +37,7 @@ proc counted_read {command path} {
   if {$status} {
     result fail "$command stopped: $message"
     result done
-    return -1
+    exit 0
   }
   set warnings [regexp -all -line {^Warning( \d+)?: .*} $said]
   result [regsub {^read_} $command {}]_warnings $warnings

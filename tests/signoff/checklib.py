@@ -186,14 +186,13 @@ def chosen_corners(check, options):
     return corners
 
 
-def chosen_sessions(check, options):
-    """Each chosen (mode, corner), with a note when not all four are timed."""
+def chosen_modes_corners(check, options):
+    """The chosen modes and corners, with a note when not every mode is run at every corner."""
     modes = chosen(options.modes, ["func", "shift"], "modes")
     corners = chosen(options.corners, ["slow", "fast"], "corners")
-    sessions = [(mode, corner) for mode in modes for corner in corners]
-    if len(sessions) < 4:
-        check.note(f"only {', '.join(f'{mode} {corner}' for mode, corner in sessions)} were timed")
-    return sessions
+    if len(modes) * len(corners) < 4:
+        check.note(f"only {', '.join(modes)} at {', '.join(corners)} were run")
+    return modes, corners
 
 
 def table(headers, rows):

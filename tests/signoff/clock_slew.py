@@ -4,8 +4,8 @@
 import math
 from pathlib import Path
 
-from checklib import (Check, CannotRun, chosen, flat_jobs, parse_flat_options, read_pins, run_sessions, sta_command,
-                      table)
+from checklib import (Check, CannotRun, chosen_modes_corners, flat_jobs, parse_flat_options, read_pins, run_sessions,
+                      sta_command, table)
 
 SCRIPT = Path(__file__).with_name("clock_slew.tcl")
 
@@ -16,10 +16,7 @@ def main(check):
         parser.add_argument("--shift-sdc", default="constraints/tdu.shift.sdc")
 
     options = parse_flat_options(modes=True, more=sdc_options)
-    modes = chosen(options.modes, ["func", "shift"], "modes")
-    corners = chosen(options.corners, ["slow", "fast"], "corners")
-    if len(modes) * len(corners) < 4:
-        check.note(f"only {', '.join(modes)} at {', '.join(corners)} were run")
+    modes, corners = chosen_modes_corners(check, options)
     out = Path(options.out) / "clock_slew"
     sdc = {"func": options.func_sdc, "shift": options.shift_sdc}
 

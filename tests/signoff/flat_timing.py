@@ -3,7 +3,7 @@
 
 from pathlib import Path
 
-from checklib import (Check, CannotRun, chosen_sessions, flat_jobs, number, parse_flat_options, run_sessions,
+from checklib import (Check, CannotRun, chosen_modes_corners, flat_jobs, number, parse_flat_options, run_sessions,
                       sta_command, table)
 
 SCRIPT = Path(__file__).with_name("flat_timing.tcl")
@@ -12,7 +12,8 @@ SCRIPT = Path(__file__).with_name("flat_timing.tcl")
 def main(check):
     options = parse_flat_options(modes=True)
     out = Path(options.out) / "flat_timing"
-    sessions = chosen_sessions(check, options)
+    modes, corners = chosen_modes_corners(check, options)
+    sessions = [(mode, corner) for mode in modes for corner in corners]
 
     # run one session for each mode and corner, each writing its worst paths to a folder of its own
     jobs = flat_jobs(options, sta_command(SCRIPT), out, sessions,

@@ -5,7 +5,7 @@ import re
 from collections import defaultdict
 from pathlib import Path
 
-from checklib import (Check, CannotRun, chosen, chosen_sessions, existing, flat_jobs, number, parse_flat_options,
+from checklib import (Check, CannotRun, chosen_modes_corners, existing, flat_jobs, number, parse_flat_options,
                       run_sessions, table)
 
 SCRIPT = Path(__file__).with_name("port_budgets.tcl")
@@ -192,8 +192,8 @@ def compare(where, records):
 def main(check):
     options = parse_flat_options(modes=True)
     out = Path(options.out) / "port_budgets"
-    sessions = chosen_sessions(check, options)
-    corners = chosen(options.corners, ["slow", "fast"], "corners")
+    modes, corners = chosen_modes_corners(check, options)
+    sessions = [(mode, corner) for mode in modes for corner in corners]
 
     # run one session for each mode and corner, with the partition SDC of the mode
     jobs = flat_jobs(options, sta_command(SCRIPT), out, sessions,

@@ -214,3 +214,10 @@ unchanged. Both block tables were written again with only the run's name and the
 changed. The three layout pictures, drawn again from this run's final data
 (``make picture-final-rx``, ``make picture-final-top`` and ``build/track_hold/final.png``),
 equal the committed ones byte for byte.
+
+Commit d1dd11b, after this run, lets a view read-back whose read stops end its session cleanly
+after the fail record, so that ``views-check`` reports the reason, and gives ``flat_timing``,
+``port_budgets`` and ``clock_slew`` one chooser of modes and corners. ``make own-checks``,
+``make own-checks-bad``, ``make views-check`` and ``make views-check-bad`` were run again at
+that commit on final data equal byte for byte to this run's. The verdicts, the figures and the
+rejected damaged inputs were the same. The ECO's own checks were not run again at that commit.

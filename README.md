@@ -193,8 +193,11 @@ damaged cases, the pictures and the top's two finish stages had in common into s
 The clean run `make_signoff_6` at commit 06a6e23 (6,246 s) signed off all three again, with the
 DEFs of both levels and of the ECO'd top, and the netlists of both tops, equal byte for byte to
 those of `make_signoff_4` and `make_signoff_5`, and the same channel miss
-(`runs/make_signoff.rst`). The figures below come from `make_signoff_6`, and equal those of the
-two earlier runs:
+(`runs/make_signoff.rst`). Commit d1dd11b, after that run, changes how a view read-back
+reports a read that stops and how three own checks choose their modes and corners. The own
+checks of release 1.0, their damaged inputs and the view read-backs, run again at d1dd11b on
+final data equal byte for byte to that run's, gave the same verdicts and figures. The figures
+below come from `make_signoff_6`, and equal those of the two earlier runs:
 
 | Target | Limit or goal | Result | Source |
 |---|---|---|---|

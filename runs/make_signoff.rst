@@ -218,6 +218,7 @@ equal the committed ones byte for byte.
 Commit d1dd11b, after this run, lets a view read-back whose read stops end its session cleanly
 after the fail record, so that ``views-check`` reports the reason, and gives ``flat_timing``,
 ``port_budgets`` and ``clock_slew`` one chooser of modes and corners. ``make own-checks``,
-``make own-checks-bad``, ``make views-check`` and ``make views-check-bad`` were run again at
-that commit on final data equal byte for byte to this run's. The verdicts, the figures and the
-rejected damaged inputs were the same. The ECO's own checks were not run again at that commit.
+``make own-checks-bad``, ``make own-checks-eco``, ``make views-check`` and
+``make views-check-bad`` were run again at that commit on final data equal byte for byte to
+this run's. The verdicts, the figures and the rejected damaged inputs were the same, and the
+logs of the five flat checks of release 1.1 equal this run's but for the times.

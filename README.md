@@ -195,7 +195,7 @@ DEFs of both levels and of the ECO'd top, and the netlists of both tops, equal b
 those of `make_signoff_4` and `make_signoff_5`, and the same channel miss
 (`runs/make_signoff.rst`). Commit d1dd11b, after that run, changes how a view read-back
 reports a read that stops and how three own checks choose their modes and corners. The own
-checks of release 1.0, their damaged inputs and the view read-backs, run again at d1dd11b on
+checks of both releases, their damaged inputs and the view read-backs, run again at d1dd11b on
 final data equal byte for byte to that run's, gave the same verdicts and figures. The figures
 below come from `make_signoff_6`, and equal those of the two earlier runs:
 

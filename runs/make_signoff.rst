@@ -215,10 +215,47 @@ changed. The three layout pictures, drawn again from this run's final data
 (``make picture-final-rx``, ``make picture-final-top`` and ``build/track_hold/final.png``),
 equal the committed ones byte for byte.
 
-Commit d1dd11b, after this run, lets a view read-back whose read stops end its session cleanly
-after the fail record, so that ``views-check`` reports the reason, and gives ``flat_timing``,
-``port_budgets`` and ``clock_slew`` one chooser of modes and corners. ``make own-checks``,
-``make own-checks-bad``, ``make own-checks-eco``, ``make views-check`` and
+Changes after the releases
+--------------------------
+
+Release 1.0 is commit ecaf4c1, which records run ``make_signoff_3`` at commit a94a0da, and
+release 1.1 is commit 65727b2, which records run ``make_signoff_4`` at commit 86c72cf. What
+changed after each of these runs is given below in commit order, with the reruns that checked
+it.
+
+The commits after ``make_signoff_3`` up to edc4981, the release 1.0 commit among them, change
+documents and run records, with two exceptions that touch no flow stage. Commit 84dac3d adds
+the target ``make interface-slack`` to ``flow/views/Makefile.inc`` (its script,
+``tests/tables/interface_slack.tcl``, is older), and commit 6754a3f rewrites a comment in
+``flow/antenna/Makefile.inc``. The RTL and testbench of release 1.0 are locked as they stand
+at edc4981.
+
+The commits after ``make_signoff_4`` up to the release 1.1 commit 65727b2 change only
+documents, run records and the figure in ``signoff/pending``.
+
+Commits 36ddcc1 and d735461 fold repeated code of ``model/gen_cases.py`` and
+``eco/track_hold/change.tcl`` into helpers. The cases regenerate unchanged, and the ECO
+rebuilt from the folded script wrote the same DEF and netlist as ``make_signoff_4`` (compared
+byte for byte).
+
+Commit 1d43b17 adds six faults planted in the hold logic to the ECO's sign-off configuration,
+so its check ``faults`` now judges the run ``hold``, and runs them in ``make ci``. It changes
+no design file. Run ``make_signoff_5`` at this commit signed off all three designs again.
+
+Commit 7071247 writes the planted faults' patches from a generator
+(``tests/cases/track_hold_faults.sh``) and gives the two ECO-only sign-off targets one recipe.
+
+Commit 06a6e23 moves code that the own checks, the view read-backs, the damaged cases, the
+pictures and the top's two finish stages had in common into shared files. Run
+``make_signoff_6`` at this commit signed off all three designs again. The DEFs of both levels
+and of the ECO'd top, and the netlists of both tops, equal those of ``make_signoff_4`` and
+``make_signoff_5`` byte for byte, and ``channels`` misses by the same figures.
+
+Commit d1dd11b, after run ``make_signoff_6``, lets a view read-back whose read stops end its
+session cleanly after the fail record, so that ``views-check`` reports the reason, and gives
+``flat_timing``, ``port_budgets`` and ``clock_slew`` one chooser of modes and corners.
+``make own-checks``, ``make own-checks-bad``, ``make own-checks-eco``, ``make views-check`` and
 ``make views-check-bad`` were run again at that commit on final data equal byte for byte to
-this run's. The verdicts, the figures and the rejected damaged inputs were the same, and the
-logs of the five flat checks of release 1.1 equal this run's but for the times.
+that run's. The verdicts, the figures and the rejected damaged inputs were the same, and the
+logs of the five flat checks of release 1.1 equal those of ``make_signoff_6`` but for the
+times.

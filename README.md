@@ -141,12 +141,23 @@ Stages are rebuilt when the content of their sources changes, through stamps in 
 
 ## Release 1.0
 
-Release 1.0 is commit ecaf4c1. Its figures come from the clean run `make_signoff_3` at commit
-a94a0da. The commits between those two and up to edc4981 change documents and run records,
-with two exceptions that touch no flow stage: 84dac3d adds the target `make interface-slack`
-to `flow/views/Makefile.inc` (its script, `tests/tables/interface_slack.tcl`, is older), and
-6754a3f rewrites a comment in `flow/antenna/Makefile.inc`. The RTL and testbench of release
-1.0 are locked as they stand at edc4981. Its one open item is the plain-channel rule above.
+Release 1.0 is commit ecaf4c1. It quotes the clean run `make_signoff_3` at commit a94a0da
+(4,980 s), in which `tdu_rx` passes sign-off with 30 checks and `tdu` with 31, and every own
+check passes except `channels`. Its figures are in *Targets and results* above. The RTL and
+testbench of release 1.0 are locked as they stand at edc4981.
+
+These items are open in release 1.0 (see *What is open*):
+
+- Plain channels at the top, 1,009 empty row stretches over 30 um, the one row in
+  `signoff/pending`
+- Two SRAM input nets of the partition over 200 on the stricter antenna deck
+- Mutant survivors that change no pin value
+- The ECO's repeater search between partitions, which follows one buffer on each net
+
+The commits after the release up to edc4981 add `make interface-slack` and otherwise change
+documents, run records and one comment, with no flow stage touched (`runs/make_signoff.rst`,
+*Changes after the releases*).
+
 `make signoff` builds the hand-off views of both levels under `build/views/tdu/` and
 `build/views/tdu_rx/`, and `make views` writes them again from the final data:
 
@@ -178,26 +189,13 @@ interpolator setting during a fade while the other streams keep tracking
   against the patched synthesis, and has a `[frozen]` table and goals of its own.
 - The design review of the change is DR-32 to DR-36 in `doc/design_review.rst`.
 
-Release 1.1 is commit 65727b2, which records the clean run `make_signoff_4` at commit 86c72cf.
-That run rebuilt and signed off release 1.0 in the same run, and the commits between the two
-change only documents, run records and the figure in `signoff/pending` (`runs/make_signoff.rst`).
-Two later commits fold repeated code of `eco/track_hold/change.tcl` and `model/gen_cases.py`
-into helpers. The ECO rebuilt from them wrote the same DEF and netlist as `make_signoff_4`
-(compared byte for byte), and the cases regenerate unchanged. Commit 1d43b17 then adds six
-faults planted in the hold logic to the ECO's sign-off configuration, so that its check
-`faults` now judges the run `hold`, and runs them in `make ci`; it changes no design file. The
-clean run `make_signoff_5` at commit 1d43b17 (6,296 s) signed off all three again. Commit
-7071247 writes the planted faults' patches from a generator and gives the two ECO-only sign-off
-targets one recipe. Commit 06a6e23 moves code that the own checks, the view read-backs, the
-damaged cases, the pictures and the top's two finish stages had in common into shared files.
-The clean run `make_signoff_6` at commit 06a6e23 (6,246 s) signed off all three again, with the
-DEFs of both levels and of the ECO'd top, and the netlists of both tops, equal byte for byte to
-those of `make_signoff_4` and `make_signoff_5`, and the same channel miss
-(`runs/make_signoff.rst`). Commit d1dd11b, after that run, changes how a view read-back
-reports a read that stops and how three own checks choose their modes and corners. The own
-checks of both releases, their damaged inputs and the view read-backs, run again at d1dd11b on
-final data equal byte for byte to that run's, gave the same verdicts and figures. The figures
-below come from `make_signoff_6`, and equal those of the two earlier runs:
+Release 1.1 is commit 65727b2, which records the clean run `make_signoff_4` at commit 86c72cf
+(5,938 s). That run also rebuilt and signed off release 1.0. The figures below come from the
+clean run `make_signoff_6` at commit 06a6e23 (6,246 s), in which `tdu_rx`, `tdu` and
+`tdu_track_hold` pass sign-off and every own check at both tops passes except `channels`. Its
+DEFs and netlists equal those of `make_signoff_4` byte for byte, so the layout figures are
+those of the release run. The ECO's sign-off passes 33 checks there, one more than in
+`make_signoff_4`, because its check `faults` now judges the planted faults:
 
 | Target | Limit or goal | Result | Source |
 |---|---|---|---|
@@ -224,6 +222,19 @@ The block tables of the ECO'd block are in `doc/block_tables_1_1.rst`.
 The ECO'd top is in `doc/images/tdu_1_1_final.png` (run `make_signoff_4`, written again
 byte for byte by runs `make_signoff_5` and `make_signoff_6`). At the scale of the picture it
 looks like release 1.0, because 102 cells were added to 18,496.
+
+These items are open in release 1.1 (see *What is open*):
+
+- Plain channels at the top, 1,008 empty row stretches over 30 um on the ECO'd block
+- The antenna, mutant and repeater-search items of release 1.0
+- A `CONTROL` write that releases a hold and restarts the smoothing must wait for
+  `STATUS.busy` at 0 (DR-33)
+- No mutant drawn by sign-off falls on the hold logic, and six planted faults stand in
+- The read-back decode adds about 1.9 mm of wire, at no cost in slack
+
+Later commits add the planted faults and fold repeated code of the ECO, the model, the own
+checks and the views into helpers and shared files, and the clean runs `make_signoff_5` and
+`make_signoff_6` rebuilt the same layout (`runs/make_signoff.rst`, *Changes after the releases*).
 
 The partitions keep their 1.0 layout and views. `make signoff` writes the 1.1 views of the top
 under `build/track_hold/views/tdu/`, with the same names as above, and copies the partition's

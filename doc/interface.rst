@@ -305,7 +305,7 @@ Powers and fits use exact integer arithmetic.
    32,735. ``ip_offset`` is ``v >> 5`` and ``ip_phase`` is ``v & 31``.
 8. With ``CONTROL.update`` set, the four settings are sent to the partitions
    together, except to a stream whose ``CONTROL.hold`` bit is set (release
-   1.1, see below).
+   1.1 and later, see below).
 
 The first ``eq_*`` output that shows a new setting leaves the pins at most
 700 cycles, plus the sample path's fixed latency, after the last sample of the
@@ -359,7 +359,8 @@ sign-extended to 32 bits.
        [6] update, [7] restart (write 1; reads 1 until the next solve has
        loaded the measurement, so a read-modify-write must write it 0 unless
        it wants a new restart), [11:8] hold, one bit per stream r in bit
-       8 + r (release 1.1; release 1.0 reads 0 there and ignores the bits)
+       8 + r (release 1.1 and 1.2; release 1.0 reads 0 there and ignores the
+       bits)
    * - 0x101
      - ``PILOT_LENGTH``
      - RW
@@ -430,8 +431,8 @@ sign-extended to 32 bits.
      - Entry e = (address - 0x200) / 2 of the correlation memory: the even
        address gives bits [31:0], the odd one bits [47:32] in [15:0]
 
-Holding a stream's setting (release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Holding a stream's setting (releases 1.1 and 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``CONTROL.hold`` (bits [11:8], reset 0) lets firmware hold the interpolator
 setting of one stream, during a fade or while that receive chain's front end
@@ -439,29 +440,42 @@ changes its gain, while the other streams keep tracking. With every hold bit
 at 0 the unit behaves as release 1.0, and the reset value of ``CONTROL`` stays
 0x0000_0051.
 
-* While ``hold[r]`` is 1, a solve's update leaves ``INTERP[r]`` and
-  partition r's setting unchanged: ``ip_load`` of partition r does not pulse.
-  The solve, its smoothing, ``STATUS`` and the other streams' updates go on
-  as before, and the smoothed state keeps following the measurements.
-* A write to ``INTERP[r]`` while ``hold[r]`` is 1 sends the written value to
+In release 1.2 a solve takes ``hold`` in its first cycle, together with
+``restart``, ``shift`` and ``update``, and its update uses the bits taken
+then. A ``CONTROL`` write therefore acts on exactly one solve, whichever
+cycle it lands in.
+
+* While the solve has taken ``hold[r]`` as 1, its update leaves
+  ``INTERP[r]`` and partition r's setting unchanged: ``ip_load`` of partition
+  r does not pulse. The solve, its smoothing, ``STATUS`` and the other
+  streams' updates go on as before, and the smoothed state keeps following
+  the measurements.
+* A write to ``INTERP[r]`` while stream r is held sends the written value to
   partition r, as at any other time.
-* When ``hold[r]`` returns to 0, nothing is sent at once. The next solve's
-  update sends stream r the setting computed from the state smoothed
-  meanwhile, together with the other streams.
-* The update reads ``hold`` in the cycle that it loads the ``INTERP``
-  registers, so a write to ``CONTROL`` made in that same cycle applies from
-  the next update.
-* ``hold`` is in the ``clk`` domain: ``rst_n`` clears it, ``reg_rst_n``
-  leaves it as it is.
+* When ``hold[r]`` returns to 0, nothing is sent at once. The next solve that
+  takes the bit as 0 sends stream r the setting computed from the state
+  smoothed meanwhile, together with the other streams.
+* A write that lands before a solve's first cycle acts on that solve. A write
+  in its first cycle or later acts on the next solve, because the solve has
+  taken the bits from before the write.
+* ``CONTROL`` reads back the written bits at once, so a read does not show
+  which solve the write acts on.
+* ``hold`` and the bits that a solve has taken are in the ``clk`` domain:
+  ``rst_n`` clears both, ``reg_rst_n`` leaves them as they are.
+
+Release 1.1 differs in one point. Its update reads ``hold`` when it loads the
+``INTERP`` registers, 17 cycles after the solve's first cycle, and before a
+``CONTROL`` write of that same cycle. A write that lands from the first cycle
+up to the cycle before the update therefore acts on the hold of this solve
+but on the restart, shift and update of the next.
 
 Note that the smoothed state follows the held stream's measurements during
 the hold, so a fade still reaches the setting that the release sends. To leave
 the fade out, release the hold together with ``CONTROL.restart``, so that the
 first solve after the release loads its state from a clean block (and the
-other streams' state too). A solve takes ``restart``, ``shift`` and ``update``
-in its first cycle but ``hold`` 17 cycles later, in its update, so write such
-a ``CONTROL`` value while ``STATUS.busy`` is 0 for both to act on the same
-solve.
+other streams' state too). In release 1.2 one ``CONTROL`` write does both for
+the same solve at any time. With release 1.1 you must make that write while
+``STATUS.busy`` is 0 for both to act on the same solve.
 
 A correlation memory entry holds ``{tag[7:0], Q[19:0], I[19:0]}`` at address
 ``{bank, r, t, lag[2:0]}``, with ``tag = {bank, r[1:0], t[1:0], lag[2:0]}``.
@@ -490,18 +504,24 @@ Requests that meet
        before the previous solve and update end.
    * - Write to ``CONTROL`` (set, length) during a block
      - The block keeps the values taken at its start.
-   * - Write to ``CONTROL.shift``, ``CONTROL.update`` or ``BASE_DELAY`` during
-       a solve
-     - The solve reads them in its first cycle; a later write applies to the
-       next solve.
+   * - Write to ``CONTROL`` or ``BASE_DELAY`` during a solve
+     - The solve takes ``restart``, ``shift``, ``update`` and the base delay,
+       and in release 1.2 also ``hold``, in its first cycle as they stood
+       before a write of that cycle. A write in the first cycle or later
+       applies to the next solve. A restart written in the first cycle of a
+       solve that takes a restart itself is lost, because the request is
+       cleared one cycle later.
+   * - Write to ``CONTROL.hold`` during a solve (release 1.1)
+     - The update reads ``hold`` as it stands before a write of the update's
+       own cycle. A write up to the cycle before the update holds or frees
+       streams in this update, and a write in the update's cycle or later
+       applies from the next one.
    * - Write to ``INTERP[r]`` in the cycle that a solve updates
-     - With ``hold[r]`` at 0, the solve's update wins and the write is lost.
-       With ``hold[r]`` at 1 (release 1.1) the update does not touch stream
-       r, so the write stands and is sent. In any other cycle the later of
-       the two stands.
-   * - Write to ``CONTROL`` in the cycle that a solve updates (release 1.1)
-     - The update is held by the ``hold`` bits as they stood before the
-       write; the written bits apply from the next update.
+     - If the update loads stream r, it wins and the write is lost. If the
+       update holds stream r, the write stands and is sent. Release 1.2
+       decides this by the ``hold[r]`` that the solve took in its first
+       cycle, release 1.1 by ``hold[r]`` before any ``CONTROL`` write of the
+       update's cycle. In any other cycle the later of the two stands.
    * - ``ip_load`` while the offset is still stepping
      - The new offset becomes the target at once; stepping continues toward
        it one sample per cycle.

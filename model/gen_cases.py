@@ -522,7 +522,7 @@ def signed12(value):
     return value - 4096 if value & 0x800 else value
 
 
-def replay(folder, name, lags):
+def replay(folder, name, lags, release=model.RELEASE):
     """Expected lines of a case as decoded from its stimulus and register files."""
     words = [int(line, 16) for line in (folder / f"{name}_stim.hex").read_text().split()]
     stimulus = Stimulus(len(words))
@@ -538,7 +538,7 @@ def replay(folder, name, lags):
             break
         value = int(line, 16)
         writes.append((value >> 44, (value >> 32) & 0x3FF, value & 0xFFFFFFFF))
-    return expect_lines(stimulus.solves(model.Unit(lags), writes))
+    return expect_lines(stimulus.solves(model.Unit(lags, release), writes))
 
 
 def check(folder):
@@ -557,6 +557,17 @@ def check(folder):
             failed.append(f"{name}_expect.hex does not follow from {name}_stim.hex and {name}_regs.hex")
         else:
             print(f"  replayed {name}: {len(lines)} expected lines agree")
+
+    # Release 1.2 takes hold in the solve's first cycle. The case's writes
+    # all land while the unit is idle, so its expectations must not change.
+    try:
+        lines = replay(folder, "hold", lags, "1.2")
+        if lines != (folder / "hold_expect.hex").read_text().split():
+            failed.append("hold_expect.hex does not follow in release 1.2")
+        else:
+            print(f"  replayed hold in release 1.2: {len(lines)} expected lines agree")
+    except (OSError, ValueError) as error:
+        failed.append(f"hold does not replay in release 1.2: {error}")
 
     # regenerate and compare byte by byte
     with tempfile.TemporaryDirectory() as scratch:

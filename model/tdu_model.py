@@ -23,6 +23,13 @@ SHIFT_MAX = 5
 SOLVE_CYCLES = 700
 STROBE_HOLDOFF = 4
 
+# cycles from a solve's first cycle (fit_done) to its update (set_load)
+UPDATE_DELAY = 17
+
+# 1.1 adds CONTROL.hold, 1.2 takes it in the solve's first cycle
+RELEASES = ("1.0", "1.1", "1.2")
+RELEASE = "1.1"
+
 # register map
 PILOT_BASE = 0x000
 CONTROL = 0x100
@@ -39,6 +46,9 @@ RX_SMOOTH_BASE = 0x131
 TX_SMOOTH_BASE = 0x135
 INTERP_BASE = 0x140
 CORR_BASE = 0x200
+
+# event of Unit.solve's during list for reg_rst_n
+PORT_RESET = "reg_rst_n"
 
 CONTROL_RESET = 0x51
 PILOT_LENGTH_RESET = 0xFF
@@ -318,8 +328,11 @@ class Solve:
 class Unit:
     """Registers, correlation memory and solves of the top level."""
 
-    def __init__(self, lags):
+    def __init__(self, lags, release=RELEASE):
+        if release not in RELEASES:
+            raise ValueError(f"release {release} is not one of {', '.join(RELEASES)}")
         self.lags = lags
+        self.release = release
         self.pilot = [0] * 256
         self.write(CONTROL, CONTROL_RESET)
         self.restart = 0
@@ -329,6 +342,7 @@ class Unit:
         self.regs = {}
         self.corr = {}
         self.state = None
+        self.update_hold = 0
         self.solves = 0
         self.missed = 0
         self.blocks = 0
@@ -344,7 +358,7 @@ class Unit:
             self.update = (data >> 6) & 1
             if (data >> 7) & 1:
                 self.restart = 1
-            self.hold = (data >> 8) & 0xF
+            self.hold = 0 if self.release == "1.0" else (data >> 8) & 0xF
         elif address == PILOT_LENGTH:
             self.length_field = data & 0xFF
         elif address == BASE_DELAY:
@@ -380,15 +394,36 @@ class Unit:
         """rst_n: every clk register returns to its reset value, the SRAMs keep their words."""
         pilot = self.pilot
         corr = self.corr
-        self.__init__(self.lags)
+        self.__init__(self.lags, self.release)
         self.pilot = pilot
         self.corr = corr
 
     def reset_port(self):
-        """reg_rst_n: only the reg_clk half of the port, so no register changes."""
+        """reg_rst_n: only the reg_clk half of the port, so no register changes.
 
-    def solve(self, block, samples_i, samples_q, valid, meeting=()):
-        """Solve one block. meeting holds the writes performed in the cycle of its update."""
+        The hold that a solve took in 1.2 is a clk register too, and stays.
+        """
+
+    def solve(self, block, samples_i, samples_q, valid, during=()):
+        """Solve one block, with the writes and port resets that land during it.
+
+        Each event of during is (offset, address, data), or (offset,
+        PORT_RESET, None) for reg_rst_n, in cycles from the solve's first
+        cycle. The update lies at offset UPDATE_DELAY.
+        """
+        during = sorted(during, key=lambda event: event[0])
+        if during and during[0][0] < 0:
+            raise ValueError(f"write at offset {during[0][0]} lies before the solve")
+
+        # take restart, shift, update and base delay, and hold from 1.2 on
+        restart = self.state is None or self.restart
+        taken_restart = self.restart
+        shift = self.shift
+        update = self.update
+        base_delay = self.base_delay
+        if self.release == "1.2":
+            self.update_hold = self.hold
+
         chips = pilot_chips(self.pilot, block.pilot_set, block.length)
         acc = correlate(samples_i, samples_q, valid, block.start, chips, self.lags)
 
@@ -403,29 +438,35 @@ class Unit:
         measured = [common] + receiver + transmitter
 
         # smooth, or load after reset and restart
-        if self.state is None or self.restart:
+        if restart:
             self.state = list(measured)
-            self.restart = 0
         else:
-            self.state = [smooth(s, x, self.shift) for s, x in zip(self.state, measured)]
+            self.state = [smooth(s, x, shift) for s, x in zip(self.state, measured)]
+
+        # The taken restart clears the request one cycle late, so a restart
+        # written in the first cycle of a solve that takes one is lost.
+        self.perform([event for event in during if event[0] == 0])
+        if taken_restart:
+            self.restart = 0
+        self.perform([event for event in during if 0 < event[0] < UPDATE_DELAY])
 
         # form and send the settings to the streams not held
-        settings = [setting(self.base_delay, self.state[0], self.state[1 + r]) for r in range(STREAMS)]
-        held = self.hold
-        if self.update:
+        settings = [setting(base_delay, self.state[0], self.state[1 + r]) for r in range(STREAMS)]
+        held = self.update_hold if self.release == "1.2" else self.hold
+        if update:
             for r, (_, offset, phase) in enumerate(settings):
                 if not (held >> r) & 1:
                     self.interp[r] = (phase << 10) | offset
 
-        # The update reads hold before a write of its own cycle, and wins over
-        # an INTERP write to a stream that it loads.
-        for address, data in meeting:
-            if address == CONTROL and (data >> 7) & 1:
-                raise ValueError("restart written in the cycle of an update")
-            stream = address - INTERP_BASE
-            if 0 <= stream < STREAMS and self.update and not (held >> stream) & 1:
-                continue
-            self.write(address, data)
+        # The update wins over an INTERP write of its own cycle to a stream
+        # that it loads. In 1.1 it also reads hold before a CONTROL write of
+        # that cycle.
+        for event in during:
+            stream = event[1] - INTERP_BASE if event[1] != PORT_RESET else -1
+            lost = 0 <= stream < STREAMS and update and not (held >> stream) & 1
+            if event[0] == UPDATE_DELAY and not lost:
+                self.perform([event])
+        self.perform([event for event in during if event[0] > UPDATE_DELAY])
 
         # publish the results
         self.solves += 1
@@ -442,7 +483,15 @@ class Unit:
             self.regs[TX_SMOOTH_BASE + n] = word32(self.state[5 + n])
 
         return Solve(self.solves, block, acc, tau, flags, common, receiver, transmitter,
-                     list(self.state), settings, bool(self.update), held=held if self.update else 0)
+                     list(self.state), settings, bool(update), held=held if update else 0)
+
+    def perform(self, events):
+        """Apply writes and port resets in the order given."""
+        for _, address, data in events:
+            if address == PORT_RESET:
+                self.reset_port()
+            else:
+                self.write(address, data)
 
     def expected_registers(self, bank):
         """Address and value of every register checked after a solve."""

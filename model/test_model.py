@@ -133,7 +133,7 @@ class RingAndMemory(unittest.TestCase):
         self.assertNotIn(model.corr_address(0, 0, 0, LAGS), unit.corr)
 
 
-def small_run(blocks, length=16, interval=800, delays=None):
+def small_run(blocks, length=16, interval=800, delays=None, release=model.RELEASE):
     """Unit with a pilot at a given lag in each block, 2 unless given."""
     rng = random.Random(12)
     chips = random_chips(rng, length)
@@ -147,7 +147,7 @@ def small_run(blocks, length=16, interval=800, delays=None):
         for k in range(4):
             for n in range(length):
                 samples_i[k][start + n + delay] = sum(100 * chips[t][n] for t in range(4))
-    unit = model.Unit(LAGS)
+    unit = model.Unit(LAGS, release)
     unit.pilot = chip_words(chips)
     unit.length_field = length - 1
     return unit, samples_i, samples_q, valid, strobe
@@ -334,16 +334,33 @@ def setting_words(result):
     return [phase << 10 | offset for _, offset, phase in result.settings]
 
 
-def solve_blocks(unit, samples_i, samples_q, valid, count, meetings=None, length=16, interval=800):
-    """Solve the blocks of small_run one by one, with writes performed in the cycle of an update."""
-    meetings = meetings or {}
+def solve_blocks(unit, samples_i, samples_q, valid, count, events=None, length=16, interval=800):
+    """Solve the blocks of small_run one by one, with the events that land during each solve.
+
+    events maps a solve's index to (offset, address, data) tuples. A negative
+    offset is performed before the solve starts.
+    """
+    events = events or {}
     results = []
     for number in range(count):
         start = 10 + interval * number
         block = model.Block(number + 1, start, start + length - 1 + LAGS - 1, 0, length, number & 1)
+        before = [event for event in events.get(number, ()) if event[0] < 0]
+        unit.perform(sorted(before, key=lambda event: event[0]))
+        during = [event for event in events.get(number, ()) if event[0] >= 0]
         unit.blocks += 1
-        results.append(unit.solve(block, samples_i, samples_q, valid, meetings.get(number, ())))
+        result = unit.solve(block, samples_i, samples_q, valid, during)
+        result.registers = unit.expected_registers(block.bank)
+        results.append(result)
     return results
+
+
+def measurement(result):
+    return [result.common] + result.receiver + result.transmitter
+
+
+def in_update(*writes):
+    return [(model.UPDATE_DELAY, address, data) for address, data in writes]
 
 
 class Hold(unittest.TestCase):
@@ -406,7 +423,7 @@ class Hold(unittest.TestCase):
         # hold set in the cycle of solve 1's update, so it applies from solve 2
         unit, samples_i, samples_q, valid, _ = small_run(3, delays=[1, 2, 1])
         solves = solve_blocks(unit, samples_i, samples_q, valid, 3,
-                              {1: [(model.CONTROL, hold_control(0b0001))]})
+                              {1: in_update((model.CONTROL, hold_control(0b0001)))})
         self.assertEqual(solves[1].held, 0)
         self.assertEqual(unit.interp[0], solves[1].settings[0][2] << 10 | solves[1].settings[0][1])
         self.assertEqual(solves[2].held, 0b0001)
@@ -416,7 +433,7 @@ class Hold(unittest.TestCase):
         unit, samples_i, samples_q, valid, _ = small_run(3, delays=[1, 2, 1])
         unit.write(model.CONTROL, hold_control(0b0001))
         solves = solve_blocks(unit, samples_i, samples_q, valid, 3,
-                              {1: [(model.CONTROL, hold_control(0))]})
+                              {1: in_update((model.CONTROL, hold_control(0)))})
         self.assertEqual([s.held for s in solves], [0b0001, 0b0001, 0])
         self.assertEqual(unit.read(model.INTERP_BASE), setting_words(solves[2])[0])
 
@@ -425,20 +442,24 @@ class Hold(unittest.TestCase):
 
         # the update wins on a stream that it loads
         unit, samples_i, samples_q, valid, _ = small_run(1)
-        solves = solve_blocks(unit, samples_i, samples_q, valid, 1, {0: [(model.INTERP_BASE + 3, word)]})
+        solves = solve_blocks(unit, samples_i, samples_q, valid, 1, {0: in_update((model.INTERP_BASE + 3, word))})
         self.assertEqual(unit.interp[3], setting_words(solves[0])[3])
 
         # the write stands on a held stream, and with update off
         for control in (hold_control(0b1000), hold_control(0, update=0)):
             unit, samples_i, samples_q, valid, _ = small_run(1)
             unit.write(model.CONTROL, control)
-            solve_blocks(unit, samples_i, samples_q, valid, 1, {0: [(model.INTERP_BASE + 3, word)]})
+            solve_blocks(unit, samples_i, samples_q, valid, 1, {0: in_update((model.INTERP_BASE + 3, word))})
             self.assertEqual(unit.interp[3], word)
 
-    def test_restart_in_the_update_cycle_is_refused(self):
-        unit, samples_i, samples_q, valid, _ = small_run(1)
-        with self.assertRaises(ValueError):
-            solve_blocks(unit, samples_i, samples_q, valid, 1, {0: [(model.CONTROL, hold_control(1) | 1 << 7)]})
+    def test_restart_in_the_update_cycle(self):
+        # the restart waits for the next solve, as in every other cycle after the first
+        unit, samples_i, samples_q, valid, _ = small_run(3, delays=[1, 2, 1])
+        solves = solve_blocks(unit, samples_i, samples_q, valid, 3,
+                              {1: in_update((model.CONTROL, hold_control(1) | 1 << 7))})
+        self.assertNotEqual(solves[1].smoothed, measurement(solves[1]))
+        self.assertEqual([s.held for s in solves], [0, 0, 1])
+        self.assertEqual(solves[2].smoothed, measurement(solves[2]))
 
     def test_resets(self):
         unit, samples_i, samples_q, valid, strobe = small_run(1)
@@ -458,6 +479,148 @@ class Hold(unittest.TestCase):
         self.assertEqual(unit.read(model.STATUS), 0)
         self.assertEqual(unit.pilot, pilot)
         self.assertEqual(unit.corr, corr)
+
+
+RELEASE_WITH_RESTART = hold_control(0) | 1 << 7
+OFFSETS = range(-1, model.UPDATE_DELAY + 2)
+
+
+def acting_solve(flags):
+    return "solve 1" if flags[0] else "solve 2"
+
+
+class HoldSync(unittest.TestCase):
+
+    def release_with_restart(self, release, offset):
+        """Hold stream 1 over solve 0, then release it with a restart at offset from solve 1."""
+        unit, samples_i, samples_q, valid, _ = small_run(3, delays=[1, 2, 1], release=release)
+        unit.write(model.CONTROL, hold_control(0b0010))
+        solves = solve_blocks(unit, samples_i, samples_q, valid, 3,
+                              {1: [(offset, model.CONTROL, RELEASE_WITH_RESTART)]})
+        restarted = [s.smoothed == measurement(s) for s in solves[1:]]
+        released = [not (s.held >> 1) & 1 for s in solves[1:]]
+        return unit, solves, restarted, released
+
+    def test_release_with_restart_acts_on_one_solve(self):
+        print()
+        for offset in OFFSETS:
+            _, solves, restarted, released = self.release_with_restart("1.2", offset)
+            first = offset < 0
+            print(f"  1.2 write at f{offset:+d}: restart on {acting_solve(restarted)}, "
+                  f"release on {acting_solve(released)}")
+            self.assertEqual(restarted, [first, not first], f"restart written at f{offset:+d}")
+            self.assertEqual(released, [first, True], f"hold released at f{offset:+d}")
+            kept = interp_words(solves[0])[1]
+            self.assertEqual(interp_words(solves[1])[1], setting_words(solves[1])[1] if first else kept)
+            self.assertEqual(interp_words(solves[2]), setting_words(solves[2]))
+
+    def test_release_with_restart_splits_in_1_1(self):
+        print()
+        for offset in OFFSETS:
+            _, _, restarted, released = self.release_with_restart("1.1", offset)
+            print(f"  1.1 write at f{offset:+d}: restart on {acting_solve(restarted)}, "
+                  f"release on {acting_solve(released)}")
+            self.assertEqual(restarted, [offset < 0, offset >= 0])
+            self.assertEqual(released, [offset < model.UPDATE_DELAY, True])
+
+    def test_control_reads_back_at_once(self):
+        for offset in range(0, model.UPDATE_DELAY + 2):
+            unit, _, _, _ = self.release_with_restart("1.2", offset)
+            self.assertEqual(unit.read(model.CONTROL) >> 8, 0)
+        unit, samples_i, samples_q, valid, _ = small_run(1, release="1.2")
+        solve_blocks(unit, samples_i, samples_q, valid, 1, {0: [(5, model.CONTROL, hold_control(0b1010))]})
+        self.assertEqual(unit.read(model.CONTROL), hold_control(0b1010))
+        self.assertEqual(unit.update_hold, 0)
+
+    def test_hold_set_acts_on_one_solve(self):
+        for offset in OFFSETS:
+            unit, samples_i, samples_q, valid, _ = small_run(3, delays=[1, 2, 1], release="1.2")
+            solves = solve_blocks(unit, samples_i, samples_q, valid, 3,
+                                  {1: [(offset, model.CONTROL, hold_control(0b0100))]})
+            self.assertEqual([s.held for s in solves], [0, 0b0100 if offset < 0 else 0, 0b0100])
+            self.assertEqual(interp_words(solves[2])[2], interp_words(solves[1])[2])
+
+    def test_first_cycle_write_follows_restart_shift_and_update(self):
+        unit, samples_i, samples_q, valid, _ = small_run(3, delays=[1, 2, 1], release="1.2")
+        unit.write(model.CONTROL, hold_control(0b0100))
+        written = hold_control(0, update=0) & ~(7 << 3) | 1 << 7
+        solves = solve_blocks(unit, samples_i, samples_q, valid, 3, {1: [(0, model.CONTROL, written)]})
+        self.assertTrue(solves[1].updated)
+        self.assertEqual(solves[1].held, 0b0100)
+        self.assertNotEqual(solves[1].smoothed, measurement(solves[1]))
+        self.assertFalse(solves[2].updated)
+        self.assertEqual(solves[2].smoothed, measurement(solves[2]))
+        self.assertEqual(interp_words(solves[2]), interp_words(solves[1]))
+
+    def test_restart_in_the_first_cycle_of_a_restart(self):
+        # the taken restart clears the request in the next cycle
+        for offset, again in ((0, False), (1, True)):
+            unit, samples_i, samples_q, valid, _ = small_run(3, delays=[1, 2, 1], release="1.2")
+            solves = solve_blocks(unit, samples_i, samples_q, valid, 3,
+                                  {1: [(-1, model.CONTROL, RELEASE_WITH_RESTART),
+                                       (offset, model.CONTROL, RELEASE_WITH_RESTART)]})
+            self.assertEqual(solves[1].smoothed, measurement(solves[1]))
+            self.assertEqual(solves[2].smoothed == measurement(solves[2]), again)
+
+    def test_interp_write_against_the_taken_hold(self):
+        word = 5 << 10 | 200
+        for offset in range(0, model.UPDATE_DELAY + 2):
+
+            # stream 2 held when the solve starts, released during it
+            unit, samples_i, samples_q, valid, _ = small_run(1, release="1.2")
+            unit.write(model.CONTROL, hold_control(0b0100))
+            solve_blocks(unit, samples_i, samples_q, valid, 1,
+                         {0: [(0, model.CONTROL, hold_control(0)), (offset, model.INTERP_BASE + 2, word)]})
+            self.assertEqual(unit.interp[2], word, f"INTERP[2] written at f{offset:+d}")
+
+            # stream 2 free when the solve starts, held during it
+            unit, samples_i, samples_q, valid, _ = small_run(1, release="1.2")
+            solves = solve_blocks(unit, samples_i, samples_q, valid, 1,
+                                  {0: [(0, model.CONTROL, hold_control(0b0100)),
+                                       (offset, model.INTERP_BASE + 2, word)]})
+            stands = offset > model.UPDATE_DELAY
+            self.assertEqual(unit.interp[2], word if stands else setting_words(solves[0])[2])
+
+    def test_resets(self):
+        # reg_rst_n during the solve keeps the bits and the value taken
+        unit, samples_i, samples_q, valid, _ = small_run(2, delays=[1, 2], release="1.2")
+        unit.write(model.CONTROL, hold_control(0b1001))
+        solves = solve_blocks(unit, samples_i, samples_q, valid, 2,
+                              {1: [(3, model.CONTROL, hold_control(0)), (8, model.PORT_RESET, None)]})
+        self.assertEqual([s.held for s in solves], [0b1001, 0b1001])
+        self.assertEqual(unit.update_hold, 0b1001)
+        self.assertEqual(unit.read(model.CONTROL), hold_control(0))
+        unit.reset_port()
+        self.assertEqual(unit.update_hold, 0b1001)
+
+        # rst_n clears both, and the next solve updates every stream
+        unit.write(model.CONTROL, hold_control(0b0110))
+        unit.reset_core()
+        self.assertEqual(unit.update_hold, 0)
+        self.assertEqual(unit.read(model.CONTROL), model.CONTROL_RESET)
+        self.assertEqual(unit.release, "1.2")
+        result = solve_blocks(unit, samples_i, samples_q, valid, 1)[0]
+        self.assertEqual(result.held, 0)
+        self.assertEqual(interp_words(result), setting_words(result))
+
+
+class Releases(unittest.TestCase):
+
+    def test_release_1_0_ignores_hold(self):
+        unit = model.Unit(LAGS, "1.0")
+        unit.write(model.CONTROL, hold_control(0b1010))
+        self.assertEqual(unit.read(model.CONTROL), hold_control(0))
+        unit, samples_i, samples_q, valid, strobe = small_run(2, release="1.0")
+        writes = [(750, model.CONTROL, hold_control(0b1111))]
+        solves = unit.run_stimulus(strobe, samples_i, samples_q, valid, writes)
+        self.assertEqual(interp_words(solves[1]), setting_words(solves[1]))
+
+    def test_unknown_release(self):
+        with self.assertRaises(ValueError):
+            model.Unit(LAGS, "1.3")
+
+    def test_default_release(self):
+        self.assertEqual(model.Unit(LAGS).release, "1.1")
 
 
 class SamplePath(unittest.TestCase):

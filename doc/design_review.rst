@@ -15,11 +15,14 @@ the same outline with the fixes of DR-23, DR-26 and DR-27, on its global route
 (run ``tdu_channels_13``) and its routed layout (run ``tdu_channels_14``). See
 ``runs/tdu_channels.rst``. DR-32 to DR-36 come from a review of the release
 1.1 change to ``CONTROL.hold``, its specification and its RTL patch
-(``eco/track_hold/rtl.patch``), before the layout was changed. The
-fixes describe the design as built through placement. Testbench runs are
-selected with ``+test=NAME`` in ``tb/tdu_tb.sv``, and the four-state
-simulation runs with ``make fourstate``. Neither has a run record yet. Checks
-marked "not yet run" need the clock tree or the routed layout.
+(``eco/track_hold/rtl.patch``), before the layout was changed. DR-37 to
+DR-45 come from a review of the release 1.2 change, its specification, its
+RTL patch (``eco/hold_sync/rtl.patch``) and the spare-cell plan, before
+either layout was changed. The fixes describe the design as built through
+placement. Testbench runs are selected with ``+test=NAME`` in
+``tb/tdu_tb.sv``, and the four-state simulation runs with ``make fourstate``.
+Neither has a run record yet. Checks marked "not yet run" need the clock tree
+or the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -475,6 +478,204 @@ marked "not yet run" need the clock tree or the routed layout.
      - ``make scan-shift-top`` with ``SCAN_TOP_NETLIST`` set to the ECO's
        netlist, and the crossings and shift-mode hold of
        ``signoff/tdu_track_hold.toml``
+   * - DR-37
+     - none
+     - The same-cycle cases were run in a directed simulation of the
+       patched ``tdu_solve`` and ``tdu_regs`` (Icarus, requests through the
+       register port, ``clk`` at 8 ns, ``reg_clk`` at 32 ns, every path on
+       lag 2). A ``CONTROL`` write that sets ``hold[2]`` and is performed in
+       cycle f - 2 or f - 1 holds stream 2 at the update in f + 17
+       (``ip_load`` 1011). Performed in any cycle from f to f + 18,
+       including the update's own cycle, it leaves that update whole (1111)
+       and holds stream 2 from the next solve. A write that clears the hold
+       gives the mirror image. ``INTERP[2]`` written in f + 17 is lost to the
+       update when the solve took ``hold[2]`` as 0, and stands (0x452C,
+       ``ip_load`` 1111) when it took 1. A write in f + 18 always stands.
+       The release 1.1 RTL in the same testbench changes outcome between
+       f + 16 and f + 17 instead. Every outcome is the one the interface
+       gives.
+     - None
+     - The directed simulation. Run ``hold`` must first be moved to the
+       new timing (DR-43).
+   * - DR-38
+     - low
+     - One ``CONTROL`` write releases a hold and restarts the smoothing in
+       two different solves when a restart is already pending. With
+       ``hold[1]`` set and a restart written earlier in the block
+       (0x0000_02E9), a write of 0x0000_00E9 performed in cycle f lets the
+       solve take the pending restart and still hold stream 1 (``ip_load``
+       1101). The request is cleared in f + 1, which drops the new restart,
+       and the next solve releases stream 1 without a restart (1111), so the
+       release sends a setting smoothed from block f. Performed in f - 1,
+       both act on this solve, and from f + 1 on both act on the next,
+       because a written bit 7 outranks the clear. Without a pending
+       restart, every cycle from f - 2 to f + 18 gives both in one solve.
+       The interface says that in release 1.2 a ``CONTROL`` write acts on
+       exactly one solve, whichever cycle it lands in, and that one write
+       does both for the same solve at any time.
+     - Open, in the interface. Qualify both sentences with the case of a
+       pending restart, which the table of requests that meet already
+       describes, and ask for the release to be written while
+       ``STATUS.busy`` is 0 when a restart may be pending. The RTL keeps the
+       restart behaviour of release 1.0.
+     - Directed simulation with a pending restart, writes in f - 1 to
+       f + 2. The model performs writes of the first cycle before it clears
+       the taken restart, so it gives the same outcome (read, not run).
+   * - DR-39
+     - none
+     - With holds 0110 taken by a solve, ``reg_rst_n`` alone in f + 5
+       leaves ``update_hold`` at 0110, the update in f + 17 loads streams 0
+       and 3 (``ip_load`` 1001), and ``CONTROL`` reads 0x0000_0651 once the
+       port is released. ``rst_n`` alone in f + 5 clears ``hold`` and
+       ``update_hold`` and ends the solve without an update. ``CONTROL`` then
+       reads 0x0000_0051, and the next solve loads all four streams. Both
+       are as the interface gives them. Note that the clearing of
+       ``update_hold`` cannot be seen at the pins, because after ``rst_n`` no
+       update comes before the next ``fit_done`` loads the register again.
+     - None
+     - Directed simulation, and the reset cases of run ``hold``, whose
+       expectations do not change in release 1.2
+   * - DR-40
+     - high
+     - The plan lets a spare flop take the leaf net of the register that
+       precedes it in the chain, but most registers of the top hang on
+       gated leaves. Of the 1,830 scan flops of the release 1.1 top, 373 are
+       on the 61 nets of ungated ``clk`` (``clknet_*_clk_spine_regs``) and
+       363 on ``solve_clk``. The registers beside the strobe gates,
+       ``pilot_set[0]`` and ``track_hold[0..3]``, are on ``config_clk``
+       (``clknet_3_7`` and ``clknet_3_6``), whose gate opens for a write to
+       ``CONTROL``, ``PILOT_LENGTH`` or ``BASE_DELAY``, for
+       ``restart_taken`` (cycle f + 1) and in reset. A spare there is clocked
+       in cycle f only when such a write is performed in that very cycle, so
+       ``update_hold`` stays 0 and no hold ever acts. Scan shift still
+       passes, because ``scan_en`` opens every gate. Also, 38 of the 56
+       ungated leaf nets already carry 8 loads, the fanout limit.
+     - Open, in the plan. Take the spare clocks from an ungated ``clk`` leaf
+       (or a ``solve_clk`` leaf, whose gate is open while ``fit_done`` is
+       high) that has at most four loads. ``clknet_leaf_25_clk_spine_regs``
+       fits. Its ``sg13g2_buf_16`` at (1,169.76, 926.10) um drives only
+       ``set_load``, ``restart_taken`` and the dummy load ``clkload143``,
+       its D pins have +0.129 ns of hold at the fast corner, and the strobe
+       gates stand about 75 um away.
+     - A check in layout B that the clock net of every new flop is an
+       ungated ``clk`` leaf within the fanout limit, and the equivalence
+       check of DR-44
+   * - DR-41
+     - low
+     - The ``clk`` chains of the release 1.1 top hold 2,327, 2,331, 2,335
+       and 2,332 flops. Four spares in chain 2 make the longest chain 2,339
+       flops, and every pattern shifts four cycles longer. In chain 0 or 1
+       the longest stays at 2,335. One of the two new links will usually
+       cross to another leaf (as in DR-36, where ``pilot_set[0]`` and
+       ``pilot_set[1]`` hang on different leaves). Each island holds two
+       flops and two MUX2, so the fix uses two islands, and the spares'
+       clock pins stand at the end of new branches of up to about 400 um.
+       Their clock is therefore later than that of the leaf's own
+       registers, which costs shift hold on the link into the first spare,
+       and the branch's load delays every register on that leaf in both
+       modes, while the flat hold of release 1.1 is +0.020 ns. With ``SCE``
+       at 1 the flop takes ``SCD`` and ignores the MUX2 at ``D``, so the
+       feedback from Q adds no shift path, and the loop runs through the
+       flop. Under ``test_mode`` the synchronized reset follows the ``rst_n``
+       pin, which the tester holds high, so the spares shift.
+     - Open, in the plan. Stitch the spares into chain 0 or 1 after a
+       register of their own leaf, and take ``RESET_B`` from a branch of the
+       synchronized reset (such as ``net2208`` of ``set_load``, 6 loads),
+       not from the net of the ``rst_n`` pin, which would add a release
+       that is not synchronized.
+     - ``make scan-shift`` on the netlist of layout B, and shift-mode and
+       flat hold at the fast corner on its extracted wires
+   * - DR-42
+     - none
+     - The change adds two kinds of path. From the ``fit_done`` register at
+       (1,310.88, 1,058.40) um, and from ``track_hold``, through the MUX2 to
+       a spare's ``D`` the budget is one cycle (8.333 ns), because
+       ``fit_done`` is high in cycle f only and a write performed in f - 1
+       must be taken. From ``update_hold`` through the eight strobe gates to
+       ``ip_load`` and the enables of ``ip_offset`` and ``ip_phase`` the
+       budget is 17 cycles, from the edge that ends f to the edge that ends
+       f + 17. The solve's 16 steps and the ``set_load`` register set it,
+       and no ``fit_done`` can load the bits again sooner, because a new
+       block never starts before the previous solve and update end. On the
+       extracted release 1.1 top the same start and end points have
+       +4.14 ns (``fit_done`` to ``u_solve.base[12]``) and +4.32 ns
+       (``track_hold`` to ``ip_phase[12]``) of setup at the slow corner, and
+       +0.34 ns of hold from ``fit_done`` at the fast corner. ``fit_done``
+       drives a single buffer, so four select pins keep it within the
+       fanout limit.
+     - None. Both paths are timed as single-cycle paths and need no
+       exception in the SDC.
+     - Setup and hold of layout B at sign-off. The slacks above come from
+       OpenSTA on ``build/track_hold/final.odb`` with its SPEF.
+   * - DR-43
+     - medium
+     - The release 1.1 run ``hold`` cannot pass on the release 1.2 RTL. It
+       flips hold bits with requests at 9 cycles around the update
+       (``HOLD_SWEEP`` 4 on each side) and expects the first write that
+       misses the update to lie 17 cycles (``HOLD_AFTER_FIRST``) after the
+       first one that misses a cleared ``CONTROL.update``. In release 1.2
+       every write of that sweep is performed after cycle f, so every set
+       leaves its stream updated and every clear leaves it held.
+       ``sweep_edge`` then stops with "every write of the sweep has the
+       same outcome", and the distance of the two edges becomes 0. The
+       ``INTERP`` sweeps and the reset cases keep their expectations. This
+       was read from ``eco/track_hold/tb.patch``. The release 1.1 testbench
+       was not run on the 1.2 RTL, because its Verilator build did not
+       finish within the review.
+     - Open. ``eco/hold_sync/tb.patch`` must centre the hold sweeps on the
+       solve's first cycle, expect the hold edge at the ``CONTROL.update``
+       edge, and take ``m_hold`` into the testbench model in the solve's
+       first cycle.
+     - Run ``hold`` of the release 1.2 testbench, and the faults of DR-44
+   * - DR-44
+     - medium
+     - Three of the six planted faults of release 1.1 (``hold_ignored``,
+       ``hold_streams_swapped`` and ``hold_write_early``) edit the line
+       ``solve_load = {4{set_load}} & ~track_hold``, which the 1.2 patch
+       replaces. Their patches fail on the 1.2 ``tdu_regs.sv``, and
+       ``tests/cases/track_hold_faults.sh`` would stop with "changes
+       nothing". The other three still apply. The new register has no
+       faults of its own: taken every cycle (the 1.1 timing), taken with
+       ``set_load``, taken one cycle late, bits swapped, and the mask left
+       on ``track_hold``. The fault taken one cycle late differs only for a
+       write performed in cycle f, so the sweep must hit f - 1, f and f + 1
+       exactly. A fault that drops the reset of ``update_hold`` cannot be
+       caught (DR-39) and is left out as equivalent. In layout B a spare
+       whose ``RESET_B`` stays on its tie, or whose MUX2 inputs are swapped,
+       has another next-state function, and one whose ``SCE`` stays tied
+       breaks its chain. An equivalence check that matches registers by name
+       does not find ``update_hold`` among the spares, however, and a
+       comparison of next-state functions alone does not see a spare on a
+       gated leaf (DR-40).
+     - Open. Add the five faults, written against the 1.2 sources, to
+       ``signoff/tdu_hold_sync.toml`` with ``hold_not_read``,
+       ``held_write_lost`` and ``hold_not_reset``. The equivalence check of
+       layout B must map the four spare flops onto
+       ``u_solve.update_hold[0..3]`` and compare their clock nets.
+     - ``make check-faults-hold-sync``, and the equivalence check of
+       layout B
+   * - DR-45
+     - low
+     - The plan moves "the inputs of the gates that form the masked update
+       strobes", but each ``track_hold[r]`` net of the release 1.1 top
+       drives five loads: a ``sg13g2_nor2b_1`` that forms the true strobe
+       (pin A, ``track_hold_eco_58`` to ``_61``), a ``sg13g2_nand2b_1``
+       that forms the inverted strobe (pin A_N, ``track_hold_eco_62`` to
+       ``_65``), the flop's own enable inverter, the read-back
+       ``sg13g2_a21o_1`` through a ``sg13g2_buf_8``, and the next ``SCD``.
+       If only the true strobes move, a write between f and f + 17 leaves
+       the inverted strobe, which reaches five other gates of the update
+       (``_20541_``, ``_20545_``, ``_20548_``, ``_21710_`` and ``_25332_``),
+       masking with the written bits while the true strobe masks with the
+       taken ones, and the two halves of one stream's update disagree. If
+       the read-back moves, ``CONTROL`` no longer reads the written bits at
+       once.
+     - Open, in the plan. Name the eight pins that move (A of
+       ``track_hold_eco_58`` to ``_61`` and A_N of ``track_hold_eco_62`` to
+       ``_65``), and leave the other three loads of each net on
+       ``track_hold``.
+     - The equivalence check of layout B against the 1.2 synthesis, and the
+       ``CONTROL`` read-back of run ``hold``
 
 For the outline of run ``tdu_channels_8``, reviewed before detailed routing,
 these were also worked through without a failing case. At the hub ends

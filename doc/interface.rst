@@ -442,8 +442,10 @@ at 0 the unit behaves as release 1.0, and the reset value of ``CONTROL`` stays
 
 In release 1.2 a solve takes ``hold`` in its first cycle, together with
 ``restart``, ``shift`` and ``update``, and its update uses the bits taken
-then. A ``CONTROL`` write therefore acts on exactly one solve, whichever
-cycle it lands in.
+then. A ``CONTROL`` write therefore acts on one solve, whichever cycle it
+lands in. The one exception is a restart written in the first cycle of a
+solve that takes an earlier, pending restart: that solve takes the pending
+one, and the new request is cleared with it (see `Requests that meet`_).
 
 * While the solve has taken ``hold[r]`` as 1, its update leaves
   ``INTERP[r]`` and partition r's setting unchanged: ``ip_load`` of partition
@@ -474,8 +476,10 @@ the hold, so a fade still reaches the setting that the release sends. To leave
 the fade out, release the hold together with ``CONTROL.restart``, so that the
 first solve after the release loads its state from a clean block (and the
 other streams' state too). In release 1.2 one ``CONTROL`` write does both for
-the same solve at any time. With release 1.1 you must make that write while
-``STATUS.busy`` is 0 for both to act on the same solve.
+the same solve at any time while no restart is pending. If ``CONTROL.restart``
+still reads 1, make the write while ``STATUS.busy`` is 0. With release 1.1
+you must always make that write while ``STATUS.busy`` is 0 for both to act on
+the same solve.
 
 A correlation memory entry holds ``{tag[7:0], Q[19:0], I[19:0]}`` at address
 ``{bank, r, t, lag[2:0]}``, with ``tag = {bank, r[1:0], t[1:0], lag[2:0]}``.

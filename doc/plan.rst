@@ -231,6 +231,62 @@ Mode       ``test_mode``  ``scan_en``  Clocks and state
                                        synchronizers bypassed, gates open
 =========  =============  ===========  ========================================
 
+Spare cells
+-----------
+
+Release 1.2 adds spare cells to the top's base layers, so that a later change
+of function can be made in the metal and via masks alone. The spares are
+grouped in islands. Every island contains the same 19 cells:
+
+=====================  =====  ==============================================
+Cell                   Count  Use in a late fix
+=====================  =====  ==============================================
+``sg13g2_sdfrbpq_1``   2      register with reset, on a scan chain
+``sg13g2_inv_1``       2      inversion, constant 1 from a tie
+``sg13g2_nand2_1``     2      gating, decode
+``sg13g2_nor2_1``      2      gating, decode
+``sg13g2_a21oi_1``     1      AND-OR (inverted), a select or a set term
+``sg13g2_o21ai_1``     1      OR-AND (inverted), a mask with an override
+``sg13g2_mux2_1``      2      a register's enable, a bypass
+``sg13g2_buf_2``       2      a second driver where a net would exceed its
+                              fanout of 8
+``sg13g2_tielo``       5      ties of the island's own inputs
+=====================  =====  ==============================================
+
+The 14 spares have 34 inputs, and every one of them is tied low through a
+tie cell of its own island, at most 7 inputs on a tie, so that no tie net
+passes the fanout limit of 8. A fix cuts a tie connection and makes the new
+one in metal only. Outputs are left unconnected.
+
+There are 20 islands, 380 cells in all, which is 2.0% of the 18,599 placed
+cells of the release 1.1 top. The islands stand where the top's registers are: the
+stage seeds 20 centres over the 1,844 registers of the top by farthest point,
+moves each centre to the mean of its registers ten times, and stands each
+island on the register nearest its centre, so that none falls into the empty
+ends of the arms or a gap between units. The legalizer then moves the island's
+cells into free sites nearby, with every start cell locked. Every register of
+the top must have an island within 400 um (Manhattan), which the stage checks.
+
+The spare flops are neither clocked nor in a scan chain in the base layout
+(``CLK``, ``D``, ``SCD``, ``SCE`` and ``RESET_B`` all tied low). Therefore the
+base keeps the top's logic, clock tree and chains exactly as in release 1.1,
+and its ``[frozen]`` table holds them. A fix that uses a spare flop connects
+its clock to a leaf net of the register's own clock, ungated where the
+register is ungated (most of the top's leaves are gated, and a gated leaf
+would clock the spare only when its gate opens). Its reset comes from a
+branch of the synchronized reset of that domain, never from the pin, and its
+``SCE`` from the ``scan_en`` tree. The spare is stitched in metal into a chain
+just ahead of a register on the same leaf, so that full scan holds in the
+fixed layout and the shift path into that register sees no skew. Each of
+these nets must have room under the fanout limit of 8. A spare buffer of the
+island takes the new loads where no net near the island has room.
+
+Targets of the base layout (``signoff/tdu_spares.toml``): 380 cells added, no
+start cell moved, removed or resized, and at most 200 nets routed again, which
+are the 100 new tie nets and room for the router to move as many neighbours.
+The partitions have no spares. A change inside ``tdu_rx`` still needs a new
+partition layout with its own sign-off.
+
 Derivations
 -----------
 

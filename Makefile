@@ -43,14 +43,24 @@ include flow/antenna/Makefile.inc
 # release 1.1 ECO on the released top
 include eco/track_hold/Makefile.inc
 
+# release 1.2: spare cells in the top's base layers, and a metal-only change on them
+include eco/spares/Makefile.inc
+include eco/hold_sync/Makefile.inc
+
 # Rebuild both levels to GDS, run the sign-off command on each, then the project's own checks,
-# and then the same for release 1.1, the ECO on the released top. The partition's sign-off runs
-# beside the top's flow, which needs only the partition's views, and the ECO's layout beside
-# the top's sign-off. After that, release 1.0's checks and views run beside release 1.1's
-# sign-off. Every step runs even after a failure, so one run lists every miss.
+# and then the same for release 1.1, the ECO on the released top, and for release 1.2, its
+# spares' base (A) and the metal-only change on it (B). The partition's sign-off runs beside
+# the top's flow, which needs only the partition's views, and the later layouts beside the
+# top's sign-off. After that, the steps of each release run side by side, A's after release
+# 1.0's. Every step runs even after a failure, so one run lists every miss.
 .PHONY: signoff
 SIGNOFF_STEPS := own-checks scan-shift fourstate views views-check views-check-bad tables
 SIGNOFF_ECO_STEPS := signoff-eco own-checks-eco tables-eco scan-shift-eco fourstate-eco views-eco
+SIGNOFF_SPARES_STEPS := signoff-spares own-checks-spares scan-shift-spares
+SIGNOFF_HOLD_SYNC_STEPS := signoff-hold-sync own-checks-hold-sync tables-hold-sync scan-shift-hold-sync \
+  fourstate-hold-sync views-hold-sync
+SIGNOFF_LAYOUTS := final-eco synth-eco final-spares $(SP_BUILD)/final.png synth-hold-sync final-hold-sync \
+  $(HS_BUILD)/final.png
 SIGNOFF_THREADS := THREADS=5 TOP_THREADS=8
 SIGNOFF_RUN ?= make_signoff
 SIGNOFF_LOGS := build/signoff_logs
@@ -70,38 +80,43 @@ signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_THREADS) signoff-rx > $(SIGNOFF_LOGS)/signoff_rx.log 2>&1 & rx=$$!; \
 	$(MAKE) --no-print-directory $(SIGNOFF_THREADS) final-top || failed="$$failed final-top"; \
 	wait $$rx || failed="$$failed signoff-rx"; tail -n 40 $(SIGNOFF_LOGS)/signoff_rx.log; \
-	echo "signoff: final-eco beside signoff-top"; \
-	$(MAKE) --no-print-directory $(SIGNOFF_THREADS) final-eco synth-eco > $(SIGNOFF_LOGS)/final_eco.log 2>&1 & eco=$$!; \
+	echo "signoff: layouts of releases 1.1 and 1.2 beside signoff-top"; \
+	$(MAKE) --no-print-directory $(SIGNOFF_THREADS) $(SIGNOFF_LAYOUTS) > $(SIGNOFF_LOGS)/final_eco.log 2>&1 & eco=$$!; \
 	echo "signoff: signoff-top"; $(MAKE) --no-print-directory $(SIGNOFF_THREADS) signoff-top || failed="$$failed signoff-top"; \
 	wait $$eco || failed="$$failed final-eco"; cat $(SIGNOFF_LOGS)/final_eco.log; \
-	echo "signoff: release 1.1 steps beside release 1.0 steps, log $(SIGNOFF_LOGS)/release_1_1.log"; \
+	echo "signoff: release 1.1 and 1.2 steps beside release 1.0 steps, logs in $(SIGNOFF_LOGS)"; \
 	( $(call signoff_steps,$(SIGNOFF_ECO_STEPS),$(SIGNOFF_LOGS)/failed_1_1) ) > $(SIGNOFF_LOGS)/release_1_1.log 2>&1 & steps=$$!; \
+	( $(call signoff_steps,$(SIGNOFF_HOLD_SYNC_STEPS),$(SIGNOFF_LOGS)/failed_1_2) ) > $(SIGNOFF_LOGS)/release_1_2.log 2>&1 & hold_sync=$$!; \
 	$(call signoff_steps,$(SIGNOFF_STEPS),$(SIGNOFF_LOGS)/failed_1_0); \
-	wait $$steps; cat $(SIGNOFF_LOGS)/release_1_1.log; \
+	( $(call signoff_steps,$(SIGNOFF_SPARES_STEPS),$(SIGNOFF_LOGS)/failed_1_2_base) ) > $(SIGNOFF_LOGS)/release_1_2_base.log 2>&1; \
+	wait $$steps; wait $$hold_sync; \
+	cat $(SIGNOFF_LOGS)/release_1_1.log $(SIGNOFF_LOGS)/release_1_2_base.log $(SIGNOFF_LOGS)/release_1_2.log; \
 	failed="$$failed$$(cat $(SIGNOFF_LOGS)/failed_* 2>/dev/null | tr -d '\n')"; \
 	echo "signoff: $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-# function checks of both levels and of release 1.1's patched top, without layout
+# function checks of both levels and of the patched tops of releases 1.1 and 1.2, without layout
 .PHONY: check-function model-check fourstate ci
 
-# The three run side by side, because mutants take most of the time.
+# The four run side by side, because mutants take most of the time.
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-FUNCTION_CORES ?= 5
+FUNCTION_CORES ?= 4
 
-check-function: eco-sources
-	@mkdir -p build/signoff build/track_hold
+check-function: eco-sources hold-sync-sources
+	@mkdir -p build/signoff build/track_hold build/hold_sync
 	@signoff run signoff/tdu_rx.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) \
 	  --out build/signoff/ci_tdu_rx > build/signoff_ci_tdu_rx.log 2>&1 & rx=$$!; \
 	signoff run signoff/tdu.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) \
 	  --out build/signoff/ci_tdu > build/signoff_ci_tdu.log 2>&1 & top=$$!; \
 	signoff run signoff/tdu_track_hold.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) \
 	  --out build/track_hold/signoff_ci > build/track_hold/signoff_ci.log 2>&1 & eco=$$!; \
+	signoff run signoff/tdu_hold_sync.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) \
+	  --out build/hold_sync/signoff_ci > build/hold_sync/signoff_ci.log 2>&1 & hold_sync=$$!; \
 	rx_status=0; wait $$rx || rx_status=$$?; top_status=0; wait $$top || top_status=$$?; \
-	eco_status=0; wait $$eco || eco_status=$$?; \
-	cat build/signoff_ci_tdu_rx.log build/signoff_ci_tdu.log build/track_hold/signoff_ci.log; \
-	test $$rx_status -eq 0 -a $$top_status -eq 0 -a $$eco_status -eq 0
+	eco_status=0; wait $$eco || eco_status=$$?; hold_sync_status=0; wait $$hold_sync || hold_sync_status=$$?; \
+	cat build/signoff_ci_tdu_rx.log build/signoff_ci_tdu.log build/track_hold/signoff_ci.log build/hold_sync/signoff_ci.log; \
+	test $$rx_status -eq 0 -a $$top_status -eq 0 -a $$eco_status -eq 0 -a $$hold_sync_status -eq 0
 
 # model self-tests and committed cases
 model-check:
@@ -116,4 +131,5 @@ fourstate:
 	@echo "four-state: damaged RTL rejected"
 
 # the README's test command
-ci: model-check fourstate fourstate-eco check-function check-faults-eco ci-flow early-top
+ci: model-check fourstate fourstate-eco fourstate-hold-sync check-function check-faults-eco check-faults-hold-sync \
+  ci-flow early-top

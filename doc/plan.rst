@@ -264,8 +264,13 @@ stage seeds 20 centres over the 1,844 registers of the top by farthest point,
 moves each centre to the mean of its registers ten times, and stands each
 island on the register nearest its centre, so that none falls into the empty
 ends of the arms or a gap between units. The legalizer then moves the island's
-cells into free sites nearby, with every start cell locked. Every register of
-the top must have an island within 400 um (Manhattan), which the stage checks.
+cells into free sites nearby, with every start cell locked, and keeps them
+from under the Metal2 of existing routes, so that the tie nets reach their
+pins without moving other nets. In the dense middle of the spine this spreads
+an island over up to about 220 um. Every register of the top must have an
+island's first spare flop within 400 um (Manhattan), which the stage checks.
+The tie nets are routed below Metal5, so that a fix that cuts them leaves the
+upper masks alone.
 
 The spare flops are neither clocked nor in a scan chain in the base layout
 (``CLK``, ``D``, ``SCD``, ``SCE`` and ``RESET_B`` all tied low). Therefore the
@@ -284,6 +289,10 @@ island takes the new loads where no net near the island has room.
 Targets of the base layout (``signoff/tdu_spares.toml``): 380 cells added, no
 start cell moved, removed or resized, and at most 200 nets routed again, which
 are the 100 new tie nets and room for the router to move as many neighbours.
+A fix of a few registers from the spares (``signoff/tdu_hold_sync.toml``) adds,
+removes, moves and resizes nothing and routes at most 60 nets again: per
+register its data, output, select, clock, reset and scan nets, the chain links
+it cuts into, the tie nets it cuts and the nets whose loads it moves.
 The partitions have no spares. A change inside ``tdu_rx`` still needs a new
 partition layout with its own sign-off.
 

@@ -64,3 +64,55 @@ fourstate-hold-sync: $(HS_SRC)/READY
 	@grep -q "^FAIL .*eq_valid" $(HS_BUILD)/fourstate/bad.log \
 	  || { tail -n 5 $(HS_BUILD)/fourstate/bad.log; echo "$(HS_NAME): the damaged RTL failed for another reason"; exit 1; }
 	@echo "four-state: damaged patched RTL rejected"
+
+# metal-only change on the spares' top
+.PHONY: metal-top final-hold-sync signoff-hold-sync own-checks-hold-sync scan-shift-hold-sync \
+        views-hold-sync tables-hold-sync
+
+HS_START := $(SP_BUILD)/final.odb
+
+metal-top: $(HS_BUILD)/routed.odb
+final-hold-sync: $(HS_BUILD)/final.gds
+
+$(HS_BUILD)/routed.odb: $(HS_START) $(call stamped,$(HS_DIR)/metal.tcl flow/lib/eco_route.tcl $(TOP_FLOW))
+	$(call release_stage,$(HS_NAME),$(HS_BUILD),START_DB=$(HS_START),metal,$(HS_DIR)/metal.tcl)
+
+$(HS_BUILD)/eco_slow.spef: $(HS_BUILD)/routed.odb $(call stamped,flow/tdu/extract.tcl $(ECO_FLOW))
+	$(call release_stage,$(HS_NAME),$(HS_BUILD),ROUTED_DB=$(HS_BUILD)/routed.odb,extract,flow/tdu/extract.tcl)
+
+$(HS_BUILD)/reports/routed_slack.txt: $(HS_BUILD)/eco_slow.spef $(call stamped,$(ECO_DIR)/timing.tcl)
+	$(call release_stage,$(HS_NAME),$(HS_BUILD),ROUTED_DB=$(HS_BUILD)/routed.odb TAG=routed,timing,$(ECO_DIR)/timing.tcl)
+
+$(HS_BUILD)/final.odb: $(HS_BUILD)/reports/routed_slack.txt $(call stamped,$(ECO_DIR)/finish.tcl flow/tdu/outputs.tcl $(ECO_FLOW))
+	$(call release_stage,$(HS_NAME),$(HS_BUILD),,finish,$(ECO_DIR)/finish.tcl)
+
+$(HS_BUILD)/final.gds: $(HS_BUILD)/final.odb $(call stamped,$(TOP_RX_GDS) flow/tdu/gds.py)
+	$(call release_gds,$(HS_NAME),$(HS_BUILD))
+
+$(HS_BUILD)/final.png: $(HS_BUILD)/final.odb $(call stamped,flow/tdu/picture.py flow/lib/layout_picture.py)
+	$(call release_picture,$(HS_NAME),$(HS_BUILD))
+
+# every sign-off check of release 1.2
+signoff-hold-sync: $(HS_BUILD)/final.gds $(HS_BUILD)/synth.v
+	signoff run signoff/tdu_hold_sync.toml -D views=$(TOP_VIEW_DIR) --out $(HS_BUILD)/signoff_full -j 5
+
+# own checks, scan shift, views and tables of release 1.2, each in folders of its own
+HS_CHECKS := CHECK_OUT=$(HS_BUILD)/checks CHECK_BAD=$(HS_BUILD)/checks/bad \
+  CHECK_TOP_SIGNOFF=$(HS_BUILD)/signoff_full CHECK_TOP_DB=$(HS_BUILD)/final.odb CHECK_TOP_LAYOUT=$(HS_BUILD)/final.gds
+
+own-checks-hold-sync:
+	@$(MAKE) --no-print-directory own-checks $(HS_CHECKS)
+
+scan-shift-hold-sync: $(HS_BUILD)/final.odb
+	@$(MAKE) --no-print-directory scan-shift-top SCAN_TOP_NETLIST=$(HS_BUILD)/final.v SCAN_OUT=$(SCAN_BUILD)/$(HS_NAME)
+
+views-hold-sync: $(HS_BUILD)/final.gds
+	@$(MAKE) --no-print-directory views-check VIEWS_TOP_BUILD=$(HS_BUILD) VIEWS_OUT=$(HS_BUILD)/views
+
+HS_TABLES_OUT ?= doc/block_tables_1_2.rst
+
+tables-hold-sync:
+	@test -n "$(TABLES_RUN)" || { echo "tables: name the run that made the data, TABLES_RUN=<run>"; exit 1; }
+	python3 tests/tables/block_tables.py --run $(TABLES_RUN) --checks $(HS_BUILD)/checks \
+	  --top-signoff $(HS_BUILD)/signoff_full --rx-signoff $(TABLES_RX_SIGNOFF) --out $(HS_TABLES_OUT) \
+	  --release 1.2 --command "make tables-hold-sync TABLES_RUN=<run>"

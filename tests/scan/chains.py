@@ -67,16 +67,21 @@ class Module:
         self.cells = data["cells"]
         self.ports = data["ports"]
         self.drivers = {}
+        self.readers = set()
         self.shorts = []
         for port, info in self.ports.items():
             for index, bit in enumerate(info["bits"]):
                 if info["direction"] == "input":
                     self.add_driver(bit, ("port", port, index))
+                else:
+                    self.readers.add(bit)
         for cell_name, cell in self.cells.items():
             for pin, bits in cell["connections"].items():
                 if cell.get("port_directions", {}).get(pin) == "output":
                     for index, bit in enumerate(bits):
                         self.add_driver(bit, ("cell", cell_name, pin, index))
+                else:
+                    self.readers.update(bits)
 
     def add_driver(self, bit, driver):
         if isinstance(bit, str):
@@ -106,6 +111,25 @@ class Tracer:
     def pass_through(self, cell_type):
         info = self.liberty.get(cell_type)
         return pass_kind(info) if info else None
+
+    # A tie cell's output or a constant, through buffers and inverters
+    def is_constant(self, module, bit):
+        driver, _ = self.source(module, bit)
+        if driver[0] == "constant":
+            return True
+        if driver[0] != "cell":
+            return False
+        info = self.liberty.get(module.cells[driver[1]]["type"])
+        return bool(info) and not any(pin.get("direction") == "input" for pin in info["pins"].values())
+
+    # An unused spare register: its clock is tied and no cell or port reads its outputs
+    def is_unused_spare(self, module, cell_name):
+        cell = module.cells[cell_name]
+        outputs = [bit for pin, bits in cell["connections"].items()
+                   if cell.get("port_directions", {}).get(pin) == "output" for bit in bits]
+        clock = module.pin_bit(cell_name, "CLK")
+        return (clock is not None and self.is_constant(module, clock)
+                and not any(bit in module.readers for bit in outputs))
 
     def is_scan_flop(self, cell_type):
         info = self.liberty.get(cell_type)
@@ -223,11 +247,14 @@ class Tracer:
         registers = 0
         own = 0
         off_chain = []
+        spares = []
         macros = 0
         for cell_name, cell in module.cells.items():
             cell_type = cell["type"]
             info = self.liberty.get(cell_type)
-            if info and info["sequential"]:
+            if info and info["sequential"] and cell_name not in used and self.is_unused_spare(module, cell_name):
+                spares.append(cell_name)
+            elif info and info["sequential"]:
                 registers += 1
                 own += 1
                 if cell_name not in used:
@@ -247,7 +274,7 @@ class Tracer:
                           f" {', '.join(off_chain[:3])}{more}")
 
         result = {"module": name, "chains": chains, "registers": registers, "macros": macros,
-                  "errors": errors, "off_chain": off_chain}
+                  "errors": errors, "off_chain": off_chain, "spares": sorted(spares)}
         self.results[name] = result
         return result
 
@@ -279,7 +306,8 @@ def main():
             start = f"scan_in[{chain['start']}]" if chain["start"] is not None else "nowhere"
             lines.append(f"{name} chain {chain['chain']} length {length} from {start}"
                          f" inverted {chain['parity']} first {chain['first']} last {chain['last']}")
-        lines.append(f"{name} registers {inner['registers']} macros {inner['macros']}")
+        lines.append(f"{name} registers {inner['registers']} macros {inner['macros']}"
+                     f" unused spare registers {len(inner['spares'])}")
         for error in inner["errors"]:
             lines.append(f"{name} error {error}")
         for cell_name in inner["off_chain"]:

@@ -31,6 +31,22 @@ tdu_rx,setup_slack_ns,0.364394
 tdu_rx,synth_cells,18335
 tdu_rx,timed_endpoints,9621
 tdu_rx,wire_length_um,822428
+tdu_spares,bench_sample_latency_cycles,12
+tdu_spares,bench_samples_per_kcycle,1000
+tdu_spares,bench_solve_cycles,206
+tdu_spares,cell_area_um2,295559
+tdu_spares,core_area_um2,5.65265e+06
+tdu_spares,die_area_um2,5.65308e+06
+tdu_spares,excepted_endpoints,1560
+tdu_spares,exceptions,16
+tdu_spares,hold_slack_ns,0.038743
+tdu_spares,max_delays_ns,48.333
+tdu_spares,period_ns,8.333
+tdu_spares,power_mw,89.4931
+tdu_spares,setup_slack_ns,0.36115
+tdu_spares,synth_cells,15632
+tdu_spares,timed_endpoints,9720
+tdu_spares,wire_length_um,1.32903e+06
 tdu_track_hold,bench_sample_latency_cycles,12
 tdu_track_hold,bench_samples_per_kcycle,1000
 tdu_track_hold,bench_solve_cycles,206

@@ -20,7 +20,7 @@ start = "build/spares/final.odb"
 keep = ["ports", "base_layers", "pins", "pin_order", "outline"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = ["u_regs.track_hold[0]", "u_regs.track_hold[1]", "u_regs.track_hold[2]", "u_regs.track_hold[3]"]
-reason = "The change moves two loads of each track_hold net to the taken bit and adds the spare MUX2, so the four nets are routed again below Metal5. In layout A each of them climbed to Metal5 through one Via4, which the new route no longer needs (run tdu_hold_sync_try2). Every other net keeps Via4 and Metal5 as they are."
+reason = "The change moves two loads of each track_hold net to the taken bit and adds the spare MUX2, so the four nets are routed again below Metal5. In layout A each of them climbed to Metal5 through one Via4, which the new route below Metal5 no longer has (run hold_sync_3, runs/release_1_2.rst). Every other net keeps Via4 and Metal5 as they are."
 
 # the change's own targets, from the spare-cell plan (doc/plan.rst)
 [[goal]]
@@ -53,30 +53,31 @@ figure = "bench_sample_latency_cycles"
 max = 12
 
 # Faults of the taken hold bits, each planted in the patched copy of the RTL, that the bench's
-# runs hold_sync and hold_reset must catch. tests/cases/hold_sync_faults.sh writes the patches.
+# run hold must catch. tests/cases/hold_sync_faults.sh writes the patches. A fault that drops
+# the reset of update_hold is left out, because no output shows it (DR-39, DR-44).
 [[fault]]
 patch = "tests/cases/hold_sync_fault_hold_not_taken.patch"
-fails = "bench:run/test=hold_sync,seed=13"
+fails = "bench:run/test=hold,seed=12"
 
 [[fault]]
 patch = "tests/cases/hold_sync_fault_hold_taken_late.patch"
-fails = "bench:run/test=hold_sync,seed=13"
+fails = "bench:run/test=hold,seed=12"
 
 [[fault]]
 patch = "tests/cases/hold_sync_fault_hold_taken_at_update.patch"
-fails = "bench:run/test=hold_sync,seed=13"
+fails = "bench:run/test=hold,seed=12"
 
 [[fault]]
 patch = "tests/cases/hold_sync_fault_hold_streams_swapped.patch"
-fails = "bench:run/test=hold_sync,seed=13"
+fails = "bench:run/test=hold,seed=12"
 
 [[fault]]
 patch = "tests/cases/hold_sync_fault_hold_kept_forever.patch"
-fails = "bench:run/test=hold_sync,seed=13"
+fails = "bench:run/test=hold,seed=12"
 
 [[fault]]
 patch = "tests/cases/hold_sync_fault_hold_lost_in_port_reset.patch"
-fails = "bench:run/test=hold_reset,seed=14"
+fails = "bench:run/test=hold,seed=12"
 
 [timing]
 max_slew_ns = 1.0

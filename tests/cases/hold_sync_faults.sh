@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Planted faults of release 1.2
+# Each is one sed edit of a patched copy of the RTL that 'make hold-sync-sources'
+# writes, turned into a patch for 'patch -p1' from the top of the checkout. Run
+# from there, after 'make hold-sync-sources'.
+set -euo pipefail
+
+source_dir=build/hold_sync/src/rtl
+for file in tdu_regs.sv tdu_solve.sv; do
+  test -f "$source_dir/$file" || { echo "hold_sync_faults: $source_dir/$file is missing, run make hold-sync-sources"; exit 1; }
+done
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+
+take='        update_hold <= track_hold;'
+mask='assign solve_load = {4{set_load}} \& ~update_hold;'
+
+# fault NAME FILE WHAT SED-SCRIPT: the edit must change the file
+fault() {
+  local name=$1 source_file=$source_dir/$2 what=$3 script=$4 out=tests/cases/hold_sync_fault_$1.patch
+  cp "$source_file" "$work/edited.sv"
+  sed -i "$script" "$work/edited.sv"
+  if cmp -s "$source_file" "$work/edited.sv"; then
+    echo "hold_sync_faults: $name changes nothing"
+    exit 1
+  fi
+  {
+    echo "deliberate test bug: $what"
+    echo
+    diff -u --label "a/$source_file" --label "b/$source_file" "$source_file" "$work/edited.sv" || true
+  } > "$out"
+  echo "wrote $out"
+}
+
+fault hold_not_taken tdu_regs.sv "the update reads hold as it stands, as in release 1.1" \
+  "s/$mask/assign solve_load = {4{set_load}} \& ~track_hold;/"
+fault hold_taken_late tdu_solve.sv "the solve takes hold one cycle after its first" \
+  "s/^$take/        update_hold <= update_hold;/; s/^        step <= step + 5'd1;/&\n        if (step == 5'd0) update_hold <= track_hold;/"
+fault hold_taken_at_update tdu_solve.sv "the solve takes hold in the cycle before its update" \
+  "s/^$take/        update_hold <= update_hold;/; s/^          busy <= 1'b0;/&\n          update_hold <= track_hold;/"
+fault hold_streams_swapped tdu_solve.sv "the solve takes hold bit r for stream 3 - r" \
+  "s/^$take/        update_hold <= {track_hold[0], track_hold[1], track_hold[2], track_hold[3]};/"
+fault hold_kept_forever tdu_solve.sv "a hold bit once taken is never released" \
+  "s/^$take/        update_hold <= update_hold | track_hold;/"
+fault hold_lost_in_port_reset tdu_regs.sv "the update ignores the taken hold bits while reg_rst_n is asserted" \
+  "s/$mask/assign solve_load = {4{set_load}} \& ~(update_hold \& {4{pin_reg_rst_n}});/"

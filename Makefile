@@ -56,7 +56,7 @@ include eco/hold_sync/Makefile.inc
 .PHONY: signoff
 SIGNOFF_STEPS := own-checks scan-shift fourstate views views-check views-check-bad tables
 SIGNOFF_ECO_STEPS := signoff-eco own-checks-eco tables-eco scan-shift-eco fourstate-eco views-eco
-SIGNOFF_SPARES_STEPS := signoff-spares own-checks-spares scan-shift-spares
+SIGNOFF_SPARES_STEPS := signoff-spares own-checks-spares scan-shift-spares scan-shift-spares-bad
 SIGNOFF_HOLD_SYNC_STEPS := signoff-hold-sync own-checks-hold-sync tables-hold-sync scan-shift-hold-sync \
   fourstate-hold-sync views-hold-sync
 SIGNOFF_LAYOUTS := final-eco synth-eco final-spares $(SP_BUILD)/final.png synth-hold-sync final-hold-sync \

@@ -513,11 +513,10 @@ or the routed layout.
        The interface says that in release 1.2 a ``CONTROL`` write acts on
        exactly one solve, whichever cycle it lands in, and that one write
        does both for the same solve at any time.
-     - Open, in the interface. Qualify both sentences with the case of a
-       pending restart, which the table of requests that meet already
-       describes, and ask for the release to be written while
-       ``STATUS.busy`` is 0 when a restart may be pending. The RTL keeps the
-       restart behaviour of release 1.0.
+     - Fixed in the interface (Holding a stream's setting): the one-write,
+       one-solve rule names this exception, and a release with a restart is
+       made while ``STATUS.busy`` is 0 when ``CONTROL.restart`` still reads
+       1. The RTL keeps the restart behaviour of release 1.0.
      - Directed simulation with a pending restart, writes in f - 1 to
        f + 2. The model performs writes of the first cycle before it clears
        the taken restart, so it gives the same outcome (read, not run).
@@ -550,13 +549,10 @@ or the routed layout.
        ``update_hold`` stays 0 and no hold ever acts. Scan shift still
        passes, because ``scan_en`` opens every gate. Also, 38 of the 56
        ungated leaf nets already carry 8 loads, the fanout limit.
-     - Open, in the plan. Take the spare clocks from an ungated ``clk`` leaf
-       (or a ``solve_clk`` leaf, whose gate is open while ``fit_done`` is
-       high) that has at most four loads. ``clknet_leaf_25_clk_spine_regs``
-       fits. Its ``sg13g2_buf_16`` at (1,169.76, 926.10) um drives only
-       ``set_load``, ``restart_taken`` and the dummy load ``clkload143``,
-       its D pins have +0.129 ns of hold at the fast corner, and the strobe
-       gates stand about 75 um away.
+     - Fixed in the plan (Spare cells) and in ``eco/hold_sync/metal.tcl``,
+       which clocks each spare from a ``clknet_*_clk_spine_regs`` leaf with
+       room under the fanout limit and no wire on Metal5. Layout B takes
+       the leaves 16, 18 and 35 of that tree.
      - A check in layout B that the clock net of every new flop is an
        ungated ``clk`` leaf within the fanout limit, and the equivalence
        check of DR-44
@@ -578,11 +574,11 @@ or the routed layout.
        feedback from Q adds no shift path, and the loop runs through the
        flop. Under ``test_mode`` the synchronized reset follows the ``rst_n``
        pin, which the tester holds high, so the spares shift.
-     - Open, in the plan. Stitch the spares into chain 0 or 1 after a
-       register of their own leaf, and take ``RESET_B`` from a branch of the
-       synchronized reset (such as ``net2208`` of ``set_load``, 6 loads),
-       not from the net of the ``rst_n`` pin, which would add a release
-       that is not synchronized.
+     - Partly fixed. ``RESET_B`` comes from the reset tree of
+       ``u_solve.update``, which is the synchronized reset. The spares go
+       ahead of the register nearest their island on their own leaf, which
+       puts all four in chain 2 (2,335 to 2,339 flops, four more shift
+       cycles per pattern). Chains 0 and 1 were not preferred.
      - ``make scan-shift`` on the netlist of layout B, and shift-mode and
        flat hold at the fast corner on its extracted wires
    * - DR-42
@@ -622,10 +618,10 @@ or the routed layout.
        was read from ``eco/track_hold/tb.patch``. The release 1.1 testbench
        was not run on the 1.2 RTL, because its Verilator build did not
        finish within the review.
-     - Open. ``eco/hold_sync/tb.patch`` must centre the hold sweeps on the
-       solve's first cycle, expect the hold edge at the ``CONTROL.update``
-       edge, and take ``m_hold`` into the testbench model in the solve's
-       first cycle.
+     - Fixed in ``eco/hold_sync/tb.patch``: the sweeps of run ``hold``
+       expect the release 1.2 outcome, and the run also releases a hold with
+       a restart by a write in every cycle from f - 3 to f + 20 and resets
+       each domain with holds set and a solve in flight.
      - Run ``hold`` of the release 1.2 testbench, and the faults of DR-44
    * - DR-44
      - medium
@@ -647,11 +643,12 @@ or the routed layout.
        does not find ``update_hold`` among the spares, however, and a
        comparison of next-state functions alone does not see a spare on a
        gated leaf (DR-40).
-     - Open. Add the five faults, written against the 1.2 sources, to
-       ``signoff/tdu_hold_sync.toml`` with ``hold_not_read``,
-       ``held_write_lost`` and ``hold_not_reset``. The equivalence check of
-       layout B must map the four spare flops onto
-       ``u_solve.update_hold[0..3]`` and compare their clock nets.
+     - Fixed: six faults of the taken bits are planted in
+       ``signoff/tdu_hold_sync.toml``, written by
+       ``tests/cases/hold_sync_faults.sh``. A fault that drops the reset of
+       ``update_hold`` is left out, because no output shows it. The
+       equivalence check of layout B matches the spares to
+       ``u_solve.update_hold[0..3]``, with their clocks and resets.
      - ``make check-faults-hold-sync``, and the equivalence check of
        layout B
    * - DR-45
@@ -670,10 +667,9 @@ or the routed layout.
        taken ones, and the two halves of one stream's update disagree. If
        the read-back moves, ``CONTROL`` no longer reads the written bits at
        once.
-     - Open, in the plan. Name the eight pins that move (A of
-       ``track_hold_eco_58`` to ``_61`` and A_N of ``track_hold_eco_62`` to
-       ``_65``), and leave the other three loads of each net on
-       ``track_hold``.
+     - Fixed in ``eco/hold_sync/metal.tcl``, which moves exactly the pins
+       of the loads of ``track_hold[r]`` whose other input lies on the
+       ``set_load`` tree, and finds these eight.
      - The equivalence check of layout B against the 1.2 synthesis, and the
        ``CONTROL`` read-back of run ``hold``
 

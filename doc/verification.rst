@@ -458,3 +458,87 @@ sources:
 The gate-level runs (``gatesim``) of the patched top are not part of these
 checks, and ``make check-function-eco`` leaves them out as ``make
 check-function`` does.
+
+Release 1.2: the hold taken with the solve
+------------------------------------------
+
+Release 1.2 makes a solve take ``hold`` in its first cycle, together with
+``restart``, ``shift`` and ``update`` (``doc/interface.rst``, "Holding a
+stream's setting"). ``eco/hold_sync/rtl.patch`` and ``eco/hold_sync/tb.patch``
+are applied after the patches of release 1.1 to copies in
+``build/hold_sync/src`` (``make hold-sync-sources``), and
+``designs/tdu_hold_sync.json`` names those copies. The bench keeps the 12 runs
+of release 1.1, and the run ``hold`` takes the new tests, because sign-off
+allows 12 runs at most. You run its function checks with ``make
+check-function-hold-sync`` and its faults with ``make check-faults-hold-sync``.
+
+The bench's reference masks each update with the hold bits that the solve took
+in its first cycle. The run ``hold`` now performs three parts, each after a
+reset of both domains:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Part
+     - What it checks
+   * - Release 1.1 tests
+     - The case ``hold`` and the sweeps of release 1.1, with the outcomes of
+       release 1.2. Every hold write of the sweep around the update now acts
+       on the next solve, so each trial has one expected value, and the
+       write to ``INTERP`` lies 18 request offsets after the first
+       ``CONTROL.update`` write that misses the solve. The relations that held
+       only in release 1.1 (the hold edge 17 offsets after the update edge)
+       are gone.
+   * - ``hold_sync``
+     - Finds the solve's first cycle from writes that clear
+       ``CONTROL.update``, then releases one held stream, keeps a second
+       held and asks for a restart by one ``CONTROL`` write in each cycle
+       from f - 3 to f + 20. For every cycle the reference decides which solve
+       takes both, and the outputs, ``INTERP``, ``CONTROL``, ``STATUS``, the
+       delay registers and the following solve are compared.
+   * - ``hold_reset``
+     - ``reg_rst_n`` alone at 15 points from before the first cycle to past
+       the update, with two streams held (the update still masks them), then
+       ``rst_n`` alone at four points of a solve (every stream is updated by
+       the next solve).
+
+The run ``hold`` ends in cycle 188,635, about 3 s alone. On the patched RTL
+the 12 runs pass, with the figures of release 1.0 (``samples_per_kcycle``
+1,000, ``solve_cycles`` 206, ``sample_latency_cycles`` 12), lines covered
+100% and branches 99.73% (the branch left open is the one in ``tdu_pilot``).
+
+``signoff/tdu_hold_sync.toml`` lists six faults of the taken bits, written by
+``tests/cases/hold_sync_faults.sh`` against the 1.2 copy of the RTL. The run
+``hold`` caught each of them (``--only faults`` before the clean run):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Fault
+     - Change
+     - First error in ``hold``
+   * - ``hold_not_taken``
+     - The update reads ``track_hold``, as in release 1.1
+     - ``INTERP[1]`` reads 0x15ff after ``hold[1]`` was set near an update,
+       for 0x2a00
+   * - ``hold_taken_at_update``
+     - The solve takes the bits with ``set_load``
+     - The same
+   * - ``hold_streams_swapped``
+     - Bit r masks stream 3 - r
+     - Stream 2's output fits none of its settings
+   * - ``hold_kept_forever``
+     - The taken bits never change after the first solve
+     - Solve 5 reads a delay register that differs from the case
+   * - ``hold_taken_late``
+     - The bits are taken one cycle after the first cycle
+     - Stream 0's output in ``hold_sync``, for the write in cycle f only
+   * - ``hold_lost_in_port_reset``
+     - The update ignores the taken bits while ``reg_rst_n`` is low
+     - Stream 0's output in ``hold_reset``
+
+A fault that drops the reset of ``update_hold`` is not planted, because no
+output can show it: after ``rst_n`` the next update needs a new ``fit_done``,
+which loads the bits first (DR-39).

@@ -33,7 +33,7 @@ define release_picture
 	@echo "wrote $(2)/final.png"
 endef
 
-.PHONY: spares-top final-spares signoff-spares own-checks-spares scan-shift-spares tables-spares
+.PHONY: spares-top final-spares signoff-spares own-checks-spares scan-shift-spares scan-shift-spares-bad
 
 spares-top: $(SP_BUILD)/routed.odb
 final-spares: $(SP_BUILD)/final.gds
@@ -74,3 +74,17 @@ own-checks-spares:
 
 scan-shift-spares: $(SP_BUILD)/final.odb
 	@$(MAKE) --no-print-directory scan-shift-top SCAN_TOP_NETLIST=$(SP_BUILD)/final.v SCAN_OUT=$(SCAN_BUILD)/$(SP_NAME)
+
+# The scan trace must count a clocked spare flop as a register on no chain
+SP_SCAN_BAD := tests/cases/scan_spare_bad.sed
+
+scan-shift-spares-bad: $(SP_BUILD)/final.odb $(SCAN_TEST) $(SP_SCAN_BAD)
+	@mkdir -p $(SCAN_BUILD)
+	@echo "scan: spares' top damaged by $(SP_SCAN_BAD), expected to fail"
+	@if LEVEL=tdu RX_NETLIST=$(SCAN_RX_NETLIST) TOP_NETLIST=$(SP_BUILD)/final.v OUT=$(SCAN_BUILD)/spares_bad \
+	  DAMAGE=$(SP_SCAN_BAD) tests/scan/run.sh > $(SCAN_BUILD)/spares_bad.log 2>&1; then \
+	  echo "the damaged netlist passed"; exit 1; fi
+	@grep -E '^(FAIL|SCAN)' $(SCAN_BUILD)/spares_bad.log
+	@grep -q '^FAIL tdu: .*on no chain, spare_0_sdfrbpq_1' $(SCAN_BUILD)/spares_bad.log \
+	  || { echo "missed the clocked spare"; exit 1; }
+	@echo "scan: clocked spare rejected"

@@ -27,6 +27,7 @@ mkdir -p "$out/netlist"
 
 # copy the netlists, damaged when asked
 netlists=""
+damaged=0
 # Number the copies, because both levels' final netlists are named final.v.
 index=0
 for source in "${sources[@]}"; do
@@ -36,12 +37,15 @@ for source in "${sources[@]}"; do
   if [ -n "${DAMAGE:-}" ]; then
     echo "scan: damaging $source with $DAMAGE"
     sed -f "$DAMAGE" "$source" > "$copy"
-    cmp -s "$source" "$copy" && { echo "scan: $DAMAGE changed nothing in $source"; echo "SCAN FAIL $level"; exit 1; }
+    cmp -s "$source" "$copy" || damaged=1
   else
     cp "$source" "$copy"
   fi
   netlists="$netlists $copy"
 done
+if [ -n "${DAMAGE:-}" ] && [ "$damaged" -eq 0 ]; then
+  echo "scan: $DAMAGE changed nothing"; echo "SCAN FAIL $level"; exit 1
+fi
 
 # model the cells from Liberty and the memories as stubs
 echo "scan: cell models from $(basename "$cell_lib")"

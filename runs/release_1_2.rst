@@ -1,0 +1,125 @@
+Spare cells and the metal-only change of release 1.2
+====================================================
+
+Release 1.2 has two layouts of the top. Layout A (``make spares-top``,
+``eco/spares/spares.tcl``) adds 20 islands of spare cells to the base layers of the release 1.1
+top. Layout B (``make metal-top``, ``eco/hold_sync/metal.tcl``) then makes the change of
+function of release 1.2, ``update_hold[3:0]``, from A's spares in metal and vias only. Both
+start from a database that make rebuilds, and the partitions keep their 1.0 layout and views.
+The plan is in ``doc/plan.rst`` (Spare cells), and the review of the change is DR-37 to DR-45
+in ``doc/design_review.rst``.
+
+Layout A
+--------
+
+The stage seeds 20 island centres over the 1,844 registers of the 1.1 top, stands each island
+on the register nearest its centre, creates its 14 spares and 5 ``sg13g2_tielo`` there, and
+legalizes only the new cells with every start cell locked. Every spare input is tied low, at
+most 7 on a tie.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - ``spares_1``
+     - Legalizer and router free
+     - 100 tie nets and 131 existing nets routed again, 15 of them clock nets (``clk_spine``
+       among them). Sign-off (``spares_signoff_1``) failed ``frozen``, whose ``logic`` and
+       ``clock_tree`` listed the 40 spare flops as added, and ``goals`` with 231 nets
+       rerouted against 200
+   * - ``spares_2``
+     - Clock nets and nets on Metal5 held by dropping their guides
+     - Stopped after 5 iterations at 59 Metal2 shorts between tie nets and held nets over the
+       new cells' pins
+   * - ``spares_3``
+     - Placement blockages over the existing Metal2 near the islands (176,494 shapes read from
+       the start's DEF), 60 um vertical reach of the legalizer
+     - Four spare flops found no place
+   * - ``spares_4``
+     - The same with 200 um
+     - No new cell under existing Metal2, 3 existing nets moved, reach 323.9 um. Two tie nets
+       of island 19 climbed to Metal5, which layout B then changed (``hold_sync_4``)
+   * - ``spares_5``
+     - Global routing of the tie nets below Metal5
+     - One tie net (``spare_10_zero_1``) still reached Metal5 through the detailed router
+   * - ``spares_6``
+     - Detailed routing below Metal5 too, with every net that reaches Metal5 held
+     - Adopted: 0 router violations, 4 existing nets moved, no tie net above Metal4
+
+The spare flops are new, tied and unread, so ``signoff/tdu_spares.toml`` lists them in
+``frozen.except`` with that reason. The check then holds the top's logic and clock tree
+against the 1.1 database. The scan trace counts the 40 as unused spares apart from the
+registers (``tests/scan/chains.py``), and ``make scan-shift-spares-bad`` shows that a spare
+flop with a real clock is still reported as a register on no chain.
+
+The flow's own timing of the routed wires (setup at the slow corner, hold at the fast
+corner, functional mode, partition views):
+
+=========================  =========  ========
+Layout                     Setup, ns  Hold, ns
+=========================  =========  ========
+Release 1.1                0.379      0.041
+A, ``spares_6``            0.366      0.041
+B, ``hold_sync_5``         0.326      0.041
+=========================  =========  ========
+
+Layout B
+--------
+
+The stage finds each part of the change by query and writes it to
+``build/hold_sync/reports/change.txt``. For each stream r it takes a spare flop and a spare
+MUX2 from the island nearest the strobes and ``track_hold[r]``, loads ``track_hold[r]`` when
+``fit_done`` is high and keeps the flop's value otherwise, resets the flop from the reset tree
+of ``u_solve.update``, and moves the hold inputs of the two masked strobes of the stream (A of
+``track_hold_eco_58`` to ``_61``, A_N of ``track_hold_eco_62`` to ``_65``) to the flop's
+output. The flops hang on ungated ``clk`` leaves and go into a chain ahead of a register on
+the same leaf. In the adopted run the spares come from islands 16, 19 and 0, 260 to 279 um
+from their loads, and all four join chain 2, which grows from 2,335 to 2,339 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - ``hold_sync_1``
+     - On ``spares_1``, touched nets routed again on every layer
+     - 37 nets rerouted, ``equiv`` passes, ``frozen`` finds 7 Via4 changes on Metal5, one of
+       them on ``ring0_data[28]``, which the change does not touch
+   * - ``hold_sync_2``
+     - Router held below Metal5 by dropping the guides of every other net
+     - Stopped at 4 Metal2 shorts against nets that could not move
+   * - ``hold_sync_3``
+     - Only nets on Metal5 held, and the taps pass over nets with a Via4
+     - 0 violations. The four ``track_hold`` nets each lose the Via4 to Metal5 that they had
+       in A, because they must be routed again. It also put two spares ahead of
+       ``u_reset_sync.stage1``, so synchronizer stages are now passed over
+   * - ``hold_sync_4``
+     - On ``spares_4``
+     - Two tie nets of island 19 lose their Via4, which led to ``spares_5`` and ``spares_6``
+   * - ``hold_sync_5``
+     - On ``spares_6``
+     - Adopted: 35 nets routed, 0 violations, 37 nets rerouted in all, ``frozen``,
+       ``equiv``, ``structure``, ``crossings``, ``slack`` and ``electrical`` pass
+
+The frozen check of ``signoff/tdu_hold_sync.toml`` holds Via4, Metal5, TopVia1, TopMetal1,
+TopVia2 and TopMetal2, with the four ``track_hold`` nets in ``frozen.except``. A probe with
+every layer held and no exception (``hold_sync_masks``, not committed) lists the masks that B
+changes against A:
+
+===========================  ===================================================
+Mask                         Changes
+===========================  ===================================================
+Metal1, Via1                 32 nets, at the pins of the spares and moved pins
+Metal2, Via2, Metal3         37 nets
+Via3, Metal4                 23 nets
+Via4, Metal5                 one Via4 and its Metal5 pad on each of the four
+                             ``track_hold`` nets, removed
+TopVia1, TopMetal1, TopVia2,
+TopMetal2                    none
+===========================  ===================================================
+
+A branch-only edit of the old ``track_hold`` wires, which would keep their Via4, was not
+tried.

@@ -59,7 +59,7 @@ SIGNOFF_ECO_STEPS := signoff-eco own-checks-eco tables-eco scan-shift-eco fourst
 SIGNOFF_SPARES_STEPS := signoff-spares own-checks-spares scan-shift-spares scan-shift-spares-bad
 SIGNOFF_HOLD_SYNC_STEPS := signoff-hold-sync own-checks-hold-sync tables-hold-sync scan-shift-hold-sync \
   fourstate-hold-sync views-hold-sync
-SIGNOFF_LAYOUTS := final-eco synth-eco final-spares $(SP_BUILD)/final.png synth-hold-sync final-hold-sync \
+SIGNOFF_LAYOUTS := final-eco synth-eco final-spares $(SP_BUILD)/spares.png synth-hold-sync final-hold-sync \
   $(HS_BUILD)/final.png
 SIGNOFF_THREADS := THREADS=5 TOP_THREADS=8
 SIGNOFF_RUN ?= make_signoff

@@ -61,6 +61,14 @@ $(SP_BUILD)/final.gds: $(SP_BUILD)/final.odb $(call stamped,$(TOP_RX_GDS) flow/t
 $(SP_BUILD)/final.png: $(SP_BUILD)/final.odb $(call stamped,flow/tdu/picture.py flow/lib/layout_picture.py)
 	$(call release_picture,$(SP_NAME),$(SP_BUILD))
 
+# the spares' top with every spare cell marked
+$(SP_BUILD)/spares.png: $(SP_BUILD)/final.odb $(call stamped,flow/tdu/spares_picture.py flow/lib/layout_picture.py)
+	@echo "$(SP_NAME): picture of the spare cells"
+	@klayout -b -rd def_file=$(SP_BUILD)/final.def -rd image=$@ -rd macros="$(TOP_MACROS)" \
+	  -rd partition=$(TOP_VIEW_DIR)/tdu_rx.lef -r flow/tdu/spares_picture.py > $(SP_BUILD)/spares_picture.log 2>&1 \
+	  || { tail -n 5 $(SP_BUILD)/spares_picture.log; exit 1; }
+	@tail -n 1 $(SP_BUILD)/spares_picture.log
+
 # every sign-off check of the spares' top
 signoff-spares: $(SP_BUILD)/final.gds $(ECO_BUILD)/synth.v
 	signoff run signoff/tdu_spares.toml -D views=$(TOP_VIEW_DIR) --out $(SP_BUILD)/signoff_full -j 5

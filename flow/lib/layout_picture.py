@@ -8,7 +8,7 @@ PLATFORM = os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2")
 SRAM = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram")
 
 
-def save_picture(def_file, image, macros, more_lefs=()):
+def load_view(def_file, macros, more_lefs=()):
     # read the DEF with the kit's LEFs, the memories' and any others, and the kit's layer map
     options = pya.LoadLayoutOptions()
     config = options.lefdef_config
@@ -24,5 +24,10 @@ def save_picture(def_file, image, macros, more_lefs=()):
     view.load_layer_props(f"{PLATFORM}/sg13g2.lyp")
     view.max_hier()
     view.zoom_fit()
+    return view
+
+
+def save_picture(def_file, image, macros, more_lefs=()):
+    view = load_view(def_file, macros, more_lefs)
     view.save_image(image, 1600, 1600)
     print(f"wrote {image}")

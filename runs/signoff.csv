@@ -15,6 +15,22 @@ tdu,setup_slack_ns,0.390989
 tdu,synth_cells,15527
 tdu,timed_endpoints,9696
 tdu,wire_length_um,1.30436e+06
+tdu_hold_sync,bench_sample_latency_cycles,12
+tdu_hold_sync,bench_samples_per_kcycle,1000
+tdu_hold_sync,bench_solve_cycles,206
+tdu_hold_sync,cell_area_um2,295559
+tdu_hold_sync,core_area_um2,5.65265e+06
+tdu_hold_sync,die_area_um2,5.65308e+06
+tdu_hold_sync,excepted_endpoints,1568
+tdu_hold_sync,exceptions,16
+tdu_hold_sync,hold_slack_ns,0.038957
+tdu_hold_sync,max_delays_ns,48.333
+tdu_hold_sync,period_ns,8.333
+tdu_hold_sync,power_mw,89.5232
+tdu_hold_sync,setup_slack_ns,0.325675
+tdu_hold_sync,synth_cells,14670
+tdu_hold_sync,timed_endpoints,9744
+tdu_hold_sync,wire_length_um,1.33241e+06
 tdu_rx,bench_sample_latency_cycles,12
 tdu_rx,bench_samples_per_kcycle,1000
 tdu_rx,bench_solve_cycles,206

@@ -9,9 +9,9 @@ them. The ports and registers are specified in *Marmoset-TDU interface*
 (``doc/interface.rst``), and the figures measured on the final layout are in
 *Marmoset-TDU block tables* (``doc/block_tables.rst``). The outline and the pin
 plan are fixed, so the positions in this guide hold for later runs as well.
-They are read from the routed top of run ``make_signoff_3``, the release run. Release 1.1
-keeps them, which the ``frozen`` check of its sign-off shows (ports, pins, pin order
-and outline unchanged from the release 1.0 database).
+They are read from the routed top of run ``make_signoff_3``, the release run. Releases 1.1
+and 1.2 keep them, which the ``frozen`` check of each sign-off shows (ports, pins, pin order
+and outline unchanged from the database before).
 
 Outline
 -------
@@ -645,6 +645,11 @@ of each chain is traced from the final netlists by ``make scan-shift`` (in
 In release 1.1 the four ``CONTROL.hold`` flops follow ``pilot_set[0]`` in
 chain 2, which grows from 2,331 to 2,335 flops. ``make scan-shift-eco`` traces
 and shifts the chains of its netlist (``build/scan/track_hold/tdu/chains.txt``).
+In release 1.2 the four spare flops that hold the taken bits join chain 2 as
+well, ahead of ``u_pilot.read_issued``, ``u_pilot.prefetch0[14]`` and
+``missed_count[0]``, so it holds 2,339 flops. The 36 unused spare flops are on
+no chain, with their clock and inputs tied low and nothing reading them
+(``make scan-shift-hold-sync``, ``build/scan/hold_sync/tdu/chains.txt``).
 
 No chain mixes clocks, so the chains carry no lockup latches. Shift hold
 across the hub, from partition to partition and from ``u_rx1`` into the spine,

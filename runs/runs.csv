@@ -91,3 +91,17 @@ track_hold_signoff_1,tdu,sign-off with --record of the track-hold top on track_h
 make_signoff_4,both,clean make signoff of releases 1.0 and 1.1 (tdu_rx, tdu, tdu_track_hold SIGNOFF PASS; channels fails at both tops),0.373,0.000,0.039,,0,290043,,make_signoff.rst
 make_signoff_5,both,clean make signoff of releases 1.0 and 1.1 with the planted faults (tdu_rx, tdu, tdu_track_hold SIGNOFF PASS; channels fails at both tops),0.373,0.000,0.039,,0,290043,,make_signoff.rst
 make_signoff_6,both,clean make signoff of releases 1.0 and 1.1 after the shared check and finish code (tdu_rx, tdu, tdu_track_hold SIGNOFF PASS; channels fails at both tops),0.373,0.000,0.039,,0,290043,,make_signoff.rst
+spares_1,tdu,spare-cell islands (legalizer and router free; 131 existing nets moved),,,,,0,,,release_1_2.rst
+spares_2,tdu,spare-cell islands (clock and Metal5 nets held; stopped at 59 violations),,,,,59,,,release_1_2.rst
+spares_3,tdu,spare-cell islands (Metal2 keep-out; 4 flops not placed),,,,,,,,release_1_2.rst
+spares_4,tdu,spare-cell islands (Metal2 keep-out; tie nets on Metal5),,,,,0,,,release_1_2.rst
+spares_5,tdu,spare-cell islands (tie nets globally routed below Metal5; one still above),,,,,0,,,release_1_2.rst
+spares_6,tdu,spare-cell islands (router below Metal5; adopted),0.366,0.000,0.041,,0,,,release_1_2.rst
+spares_signoff_1,tdu,sign-off of spares_1 (frozen and nets_rerouted fail),0.354,0.000,0.039,,0,295559,,release_1_2.rst
+spares_signoff_2,tdu,sign-off with --record of layout A on spares_6 (SIGNOFF PASS),0.361,0.000,0.039,,0,295559,,release_1_2.rst
+hold_sync_1,tdu,metal-only change on spares_1 (touched nets on every layer; Via4 changes),,,,,0,,,release_1_2.rst
+hold_sync_2,tdu,metal-only change (all other nets held; stopped at 4 shorts),,,,,4,,,release_1_2.rst
+hold_sync_3,tdu,metal-only change (Metal5 nets held; track_hold nets lose their Via4),0.358,0.000,0.042,,0,,,release_1_2.rst
+hold_sync_4,tdu,metal-only change on spares_4 (tie nets lose their Via4),,,,,0,,,release_1_2.rst
+hold_sync_5,tdu,metal-only change on spares_6 (adopted),0.326,0.000,0.041,,0,,,release_1_2.rst
+hold_sync_signoff_1,tdu,sign-off with --record of layout B on hold_sync_5 (SIGNOFF PASS),0.326,0.000,0.039,,0,295559,,release_1_2.rst

@@ -17,8 +17,10 @@ the same outline with the fixes of DR-23, DR-26 and DR-27, on its global route
 1.1 change to ``CONTROL.hold``, its specification and its RTL patch
 (``eco/track_hold/rtl.patch``), before the layout was changed. DR-37 to
 DR-45 come from a review of the release 1.2 change, its specification, its
-RTL patch (``eco/hold_sync/rtl.patch``) and the spare-cell plan, before
-either layout was changed. The fixes describe the design as built through
+RTL patch (``eco/hold_sync/rtl.patch``) and the spare-cell plan. It was
+written against the release 1.1 layout, before the stages of layouts A and B
+were adopted, and the trial runs of those stages did not feed it. The fixes
+of DR-37 onward describe the release 1.2 layouts as built. The other fixes describe the design as built through
 placement. Testbench runs are selected with ``+test=NAME`` in
 ``tb/tdu_tb.sv``, and the four-state simulation runs with ``make fourstate``.
 Neither has a run record yet. Checks marked "not yet run" need the clock tree

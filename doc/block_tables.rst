@@ -1,7 +1,7 @@
 Marmoset-TDU block tables
 =========================
 
-These tables describe the assembled block of release 1.0, the top with its four receive partitions, on the final data of run ``make_signoff_6``. They are written by ``tests/tables/block_tables.py`` from the own checks' outputs and the ``signoff`` reports of both levels, so do not edit them by hand. To write them again, run ``make tables TABLES_RUN=<run>``.
+These tables describe the assembled block of release 1.0, the top with its four receive partitions, on the final data of run ``make_signoff_7``. They are written by ``tests/tables/block_tables.py`` from the own checks' outputs and the ``signoff`` reports of both levels, so do not edit them by hand. To write them again, run ``make tables TABLES_RUN=<run>``.
 
 Flat timing
 -----------
@@ -382,36 +382,36 @@ The verdicts of every own check on the same data, with the reason of each failur
    * - ``flat_timing``
      - PASS
      -
-     - 86
+     - 90
    * - ``tap_spread``
      - PASS
      -
-     - 38
+     - 34
    * - ``clock_insertion``
      - PASS
      -
-     - 44
+     - 34
    * - ``hold_share``
      - PASS
      -
-     - 5
+     - 4
    * - ``utilization``
      - PASS
      -
-     - 3
+     - 2
    * - ``channels``
      - FAIL
      - 1009 empty row stretches over 30 um, longest 812.16 um in row ROW_315
-     - 4
+     - 3
    * - ``tm2_spacing``
      - PASS
      -
-     - 2
+     - 1
    * - ``clock_slew``
      - PASS
      -
-     - 40
+     - 29
    * - ``port_budgets``
      - PASS
      -
-     - 108
+     - 93

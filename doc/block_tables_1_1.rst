@@ -1,7 +1,7 @@
 Marmoset-TDU block tables, release 1.1
 ======================================
 
-These tables describe the assembled block of release 1.1, the top with its four receive partitions, on the final data of run ``make_signoff_6``. They are written by ``tests/tables/block_tables.py`` from the own checks' outputs and the ``signoff`` reports of both levels, so do not edit them by hand. To write them again, run ``make tables-eco TABLES_RUN=<run>``.
+These tables describe the assembled block of release 1.1, the top with its four receive partitions, on the final data of run ``make_signoff_7``. They are written by ``tests/tables/block_tables.py`` from the own checks' outputs and the ``signoff`` reports of both levels, so do not edit them by hand. To write them again, run ``make tables-eco TABLES_RUN=<run>``.
 
 Flat timing
 -----------
@@ -382,27 +382,27 @@ The verdicts of every own check on the same data, with the reason of each failur
    * - ``flat_timing``
      - PASS
      -
-     - 97
+     - 90
    * - ``tap_spread``
      - PASS
      -
-     - 47
+     - 36
    * - ``clock_insertion``
      - PASS
      -
-     - 50
+     - 40
    * - ``hold_share``
      - PASS
      -
-     - 7
+     - 5
    * - ``utilization``
      - PASS
      -
-     - 2
+     - 3
    * - ``channels``
      - FAIL
      - 1008 empty row stretches over 30 um, longest 812.16 um in row ROW_315
-     - 5
+     - 3
    * - ``tm2_spacing``
      - PASS
      -
@@ -410,8 +410,8 @@ The verdicts of every own check on the same data, with the reason of each failur
    * - ``clock_slew``
      - PASS
      -
-     - 41
+     - 32
    * - ``port_budgets``
      - PASS
      -
-     - 123
+     - 91

@@ -504,13 +504,15 @@ reset of both domains:
        the next solve).
 
 The run ``hold`` ends in cycle 188,635, about 3 s alone. On the patched RTL
-the 12 runs pass, with the figures of release 1.0 (``samples_per_kcycle``
+(run ``make_signoff_7``) the 12 runs pass, with the figures of release 1.0 (``samples_per_kcycle``
 1,000, ``solve_cycles`` 206, ``sample_latency_cycles`` 12), lines covered
 100% and branches 99.73% (the branch left open is the one in ``tdu_pilot``).
 
 ``signoff/tdu_hold_sync.toml`` lists six faults of the taken bits, written by
 ``tests/cases/hold_sync_faults.sh`` against the 1.2 copy of the RTL. The run
-``hold`` caught each of them (``--only faults`` before the clean run):
+``hold`` caught all six in the sign-off run of release 1.2 inside the clean run
+``make_signoff_7`` (530 s) and in ``.ci/run`` at commit 8197a41 (452 s). The
+first error of each, from ``--only faults`` on the same sources:
 
 .. list-table::
    :header-rows: 1

@@ -215,6 +215,46 @@ changed. The three layout pictures, drawn again from this run's final data
 (``make picture-final-rx``, ``make picture-final-top`` and ``build/track_hold/final.png``),
 equal the committed ones byte for byte.
 
+Run ``make_signoff_7``
+----------------------
+
+Commit 8197a41, 5,968 s at the same thread counts, from a fresh clone with an empty
+``build/`` linked under /var/cache. The run adds release 1.2: after the top's flow it builds
+the layouts of releases 1.1 and 1.2 beside the top's sign-off (the ECO, then layout A with
+its spare cells and layout B with the change in metal), and then runs the steps of each
+release side by side, those of A after release 1.0's. Its outcome:
+
+.. code-block:: text
+
+   SIGNOFF PASS tdu_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tdu: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS tdu_track_hold: 33 passed; not applicable: rebuilt        (faults 6 of 6, 404 s)
+   SIGNOFF PASS tdu_spares: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS tdu_hold_sync: 33 passed; not applicable: rebuilt         (faults 6 of 6, 530 s)
+
+   channels   FAIL channels: 1009 empty row stretches over 30 um, longest 812.16 um in row ROW_315
+   channels   FAIL channels: 1008 empty row stretches over 30 um, longest 812.16 um in row ROW_315
+   channels   FAIL channels: 992 empty row stretches over 30 um, longest 812.16 um in row ROW_315   (A)
+   channels   FAIL channels: 992 empty row stretches over 30 um, longest 812.16 um in row ROW_315   (B)
+
+   SCAN PASS tdu_rx, SCAN PASS tdu for releases 1.0, 1.1, A and B
+   SCAN FAIL tdu on the damaged spares' netlist, "scan: clocked spare rejected"
+   FOURSTATE PASS, damaged RTL rejected (all three releases)
+   PASS views-check (17 read-backs) for releases 1.0, 1.1 and 1.2, every damaged 1.0 view rejected
+   signoff: 5968 s
+   signoff: failed: own-checks own-checks-eco own-checks-hold-sync own-checks-spares
+
+Every own check of the four tops passes but ``channels``, whose miss is the one row of
+``signoff/pending``. The record check compared the figures of A and B with
+``runs/signoff.csv`` (18 of 18 items each). The final DEFs and netlists of the partition and
+of the 1.0 and 1.1 tops equal those of ``make_signoff_6`` byte for byte, and those of A and B
+equal the layouts of runs ``spares_6`` and ``hold_sync_5`` behind the recorded sign-off runs
+(``runs/release_1_2.rst``). ``.ci/run`` ran beside it at a lower priority for its first 30
+minutes. The three block tables were written by
+this run (``doc/block_tables.rst``, ``doc/block_tables_1_1.rst`` and
+``doc/block_tables_1_2.rst``), and the two pictures of release 1.2 (``doc/images/tdu_1_2_final.png``
+and ``doc/images/tdu_1_2_spares.png``) come from its final data.
+
 Changes after the releases
 --------------------------
 

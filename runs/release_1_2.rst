@@ -1,7 +1,9 @@
 Spare cells and the metal-only change of release 1.2
 ====================================================
 
-Release 1.2 has two layouts of the top. Layout A (``make spares-top``,
+Release 1.2 has two layouts of the top, both rebuilt and signed off in the clean run
+``make_signoff_7`` (``runs/make_signoff.rst``), whose final data equal the adopted runs below
+byte for byte. Layout A (``make spares-top``,
 ``eco/spares/spares.tcl``) adds 20 islands of spare cells to the base layers of the release 1.1
 top. Layout B (``make metal-top``, ``eco/hold_sync/metal.tcl``) then makes the change of
 function of release 1.2, ``update_hold[3:0]``, from A's spares in metal and vias only. Both
@@ -117,9 +119,30 @@ Metal2, Via2, Metal3         37 nets
 Via3, Metal4                 23 nets
 Via4, Metal5                 one Via4 and its Metal5 pad on each of the four
                              ``track_hold`` nets, removed
-TopVia1, TopMetal1, TopVia2,
-TopMetal2                    none
+TopVia1 to TopMetal2         none
 ===========================  ===================================================
 
 A branch-only edit of the old ``track_hold`` wires, which would keep their Via4, was not
 tried.
+
+Timing before and after
+-----------------------
+
+The own check ``flat_timing`` times the block flat, with both levels' extracted parasitics,
+in both modes at both corners. Before is layout A (``spares_signoff_2``), after is layout B
+(``hold_sync_signoff_1``), and release 1.1 equals A in every figure:
+
+=====  ======  ===============  ===============  ==============  ==============
+Mode   Corner  Setup WNS, A     Setup WNS, B     Hold WNS, A     Hold WNS, B
+=====  ======  ===============  ===============  ==============  ==============
+func   slow    0.356            0.326            0.092           0.092
+func   fast    3.473            3.473            0.020           0.020
+shift  slow    24.943           24.942           0.092           0.092
+shift  fast    26.588           26.588           0.020           0.020
+=====  ======  ===============  ===============  ==============  ==============
+
+No path fails. In A the worst setup path lies inside ``u_rx3`` (its bank 1 memory to
+``bank1_word[7]``). In B it is ``run`` to ``u_pilot.prefetch0[11]`` at +0.326 ns. One of the
+spares now hangs on the clock leaf of ``u_pilot.prefetch0[14]``, but the 30 ps were not traced
+to a cause. The sign-off runs of A and B time the top with the partitions' views at +0.361
+and +0.326 ns of setup and +0.039 ns of hold.

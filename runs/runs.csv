@@ -88,9 +88,9 @@ track_hold_eco_3,tdu,track-hold ECO (fill check: repair_design resized locked st
 track_hold_eco_4,tdu,track-hold ECO (equivalence fails on read_data[8..11]),-0.094,,0.041,,0,,,track_hold_eco.rst
 track_hold_eco_5,tdu,track-hold ECO (routed clean; adopted),0.379,0.000,0.041,,0,,,track_hold_eco.rst
 track_hold_signoff_1,tdu,sign-off with --record of the track-hold top on track_hold_eco_5 (SIGNOFF PASS),0.373,0.000,0.039,,0,290043,,track_hold_eco.rst
-make_signoff_4,both,clean make signoff of releases 1.0 and 1.1 (tdu_rx, tdu, tdu_track_hold SIGNOFF PASS; channels fails at both tops),0.373,0.000,0.039,,0,290043,,make_signoff.rst
-make_signoff_5,both,clean make signoff of releases 1.0 and 1.1 with the planted faults (tdu_rx, tdu, tdu_track_hold SIGNOFF PASS; channels fails at both tops),0.373,0.000,0.039,,0,290043,,make_signoff.rst
-make_signoff_6,both,clean make signoff of releases 1.0 and 1.1 after the shared check and finish code (tdu_rx, tdu, tdu_track_hold SIGNOFF PASS; channels fails at both tops),0.373,0.000,0.039,,0,290043,,make_signoff.rst
+make_signoff_4,both,"clean make signoff of releases 1.0 and 1.1 (tdu_rx, tdu, tdu_track_hold SIGNOFF PASS; channels fails at both tops)",0.373,0.000,0.039,,0,290043,,make_signoff.rst
+make_signoff_5,both,"clean make signoff of releases 1.0 and 1.1 with the planted faults (tdu_rx, tdu, tdu_track_hold SIGNOFF PASS; channels fails at both tops)",0.373,0.000,0.039,,0,290043,,make_signoff.rst
+make_signoff_6,both,"clean make signoff of releases 1.0 and 1.1 after the shared check and finish code (tdu_rx, tdu, tdu_track_hold SIGNOFF PASS; channels fails at both tops)",0.373,0.000,0.039,,0,290043,,make_signoff.rst
 spares_1,tdu,spare-cell islands (legalizer and router free; 131 existing nets moved),,,,,0,,,release_1_2.rst
 spares_2,tdu,spare-cell islands (clock and Metal5 nets held; stopped at 59 violations),,,,,59,,,release_1_2.rst
 spares_3,tdu,spare-cell islands (Metal2 keep-out; 4 flops not placed),,,,,,,,release_1_2.rst
@@ -105,3 +105,4 @@ hold_sync_3,tdu,metal-only change (Metal5 nets held; track_hold nets lose their 
 hold_sync_4,tdu,metal-only change on spares_4 (tie nets lose their Via4),,,,,0,,,release_1_2.rst
 hold_sync_5,tdu,metal-only change on spares_6 (adopted),0.326,0.000,0.041,,0,,,release_1_2.rst
 hold_sync_signoff_1,tdu,sign-off with --record of layout B on hold_sync_5 (SIGNOFF PASS),0.326,0.000,0.039,,0,295559,,release_1_2.rst
+make_signoff_7,both,clean make signoff of releases 1.0 1.1 and 1.2 (tdu_rx tdu tdu_track_hold tdu_spares tdu_hold_sync SIGNOFF PASS; channels fails at every top),0.326,0.000,0.039,,0,295559,,make_signoff.rst

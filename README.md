@@ -18,13 +18,15 @@ the north side of the horizontal arm. The routed partition alone is in
 `doc/images/tdu_rx_final.png`.
 
 **Both levels are signed off** (`SIGNOFF PASS` at `tdu_rx` and at `tdu` in the clean run
-`make_signoff_3`, commit a94a0da, and again in `make_signoff_6`, commit 06a6e23), and every own
+`make_signoff_3`, commit a94a0da, and again in `make_signoff_6` and `make_signoff_7`), and every own
 check of the assembled block passes but one: the spine's rows keep plain stretches over
 30 um, which the specification does not allow. That miss is open in `signoff/pending` with its
 figure and cause, so the block is handed off as release 1.0 with that item open. Release 1.1
 adds `CONTROL.hold`, a per-stream hold of the delay tracking, as a functional ECO on the
 released top. It is signed off as `tdu_track_hold` with the same open item (see *Release 1.1*
-below).
+below). Release 1.2 adds spare-cell islands to the top's base layers (`tdu_spares`) and then
+makes a solve take the hold bits in its first cycle by a change in metal and vias alone
+(`tdu_hold_sync`), both signed off in the clean run `make_signoff_7` (see *Release 1.2*).
 
 ## Targets and results
 
@@ -82,8 +84,9 @@ One target is missed, and it is the only row in `signoff/pending`:
   stretches in the horizontal arm. It is not adopted yet: its trial sign-off run failed on the scan
   chain's last crossing, on slew, load and clock fanout limits and on two Metal4 spacing
   markers beside the clock trunk at the hub, and the review of it raised DR-28 to DR-31
-  (`runs/tdu_channels.rst`). The release 1.1 ECO does not move this item: its block has
-  1,008 stretches, the longest 812.16 um (runs `make_signoff_4` to `make_signoff_6`).
+  (`runs/tdu_channels.rst`). The later releases do not move this item: the release 1.1 block
+  has 1,008 stretches and both release 1.2 blocks 992, whose spare cells fill a few, the
+  longest 812.16 um in each (run `make_signoff_7`).
 
 These are not failing checks, so they have no row there, but they are weaknesses of the
 releases:
@@ -96,8 +99,16 @@ releases:
   run no net from a partition output, through its buffers, feeds more than one buffer.
 - Release 1.1 reads `hold` 17 cycles after a solve takes `restart`, `shift` and `update`, so a
   `CONTROL` write that must release a hold and restart the smoothing in one solve has to wait
-  for `STATUS.busy` at 0 (DR-33). The interface says so; no flops were added to take the bits
-  together.
+  for `STATUS.busy` at 0 (DR-33). Release 1.2 takes the bits together. In both, a restart
+  written in the first cycle of a solve that takes a pending restart is lost (DR-38), which
+  the interface states.
+- The partition has no spare cells, so a change of function inside `tdu_rx` still needs new
+  base layers, a partition layout with its own sign-off and new partition views at every top.
+- Release 1.2's metal change routes the four `track_hold` nets again below Metal5, which
+  removes one Via4 and its Metal5 pad from each, so the Via4 and Metal5 masks change at those
+  four points. A branch-only edit of the old wires was not tried (`runs/release_1_2.rst`).
+- The four spare flops of release 1.2 join scan chain 2, the longest, which grows from 2,335
+  to 2,339 flops (DR-41 asked for chain 0 or 1).
 - None of the 50 mutants that sign-off drew on the patched RTL fell on the hold logic. Six
   faults planted there by hand (`[[fault]]` in `signoff/tdu_track_hold.toml`) stand in for them,
   and the run `hold` catches each one (`doc/verification.rst`).
@@ -112,13 +123,15 @@ sign-off, together with Yosys (with `read_slang`), OpenROAD, Verilator, Icarus V
 Python 3 and the IHP SG13G2 PDK at `$PDK_ROOT` with OpenROAD-flow-scripts' platform at
 `$FLOW_HOME`.
 
-The test command is `make ci`. From a clean checkout on 15 cores it took 19 minutes
-(`.ci/run` at commit 06a6e23, 1,157 s, of which 336 s in the planted faults of release 1.1).
+The test command is `make ci`. From a clean checkout on 15 cores it took 30 minutes
+(`.ci/run` at commit 8197a41, 1,778 s, of which 372 s and 452 s in the planted faults of
+releases 1.1 and 1.2), at a lower priority on a machine that was running `make signoff` at the
+same time. At commit 06a6e23, before release 1.2's checks were added, it took 1,157 s.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-tests and cases, four-state simulation of both releases, `signoff run --only lock,design,bench,coverage,mutants` at both levels and for release 1.1, the planted faults of release 1.1, the partition through placement with its floorplan check and early sign-off, and the top's early sign-off |
-| `make signoff SIGNOFF_RUN=<run>` | Both levels of release 1.0 to GDS, the sign-off command at each level, the own checks, the scan shift simulation, the four-state simulation, the hand-off views with their read-back and the block tables, then the same for release 1.1 on the ECO'd top (6,246 s in run `make_signoff_6`) |
+| `make ci` | The test command: model self-tests and cases, four-state simulation of the three releases, `signoff run --only lock,design,bench,coverage,mutants` at both levels and for releases 1.1 and 1.2, the planted faults of releases 1.1 and 1.2, the partition through placement with its floorplan check and early sign-off, and the top's early sign-off |
+| `make signoff SIGNOFF_RUN=<run>` | Both levels of release 1.0 to GDS, the sign-off command at each level, the own checks, the scan shift simulation, the four-state simulation, the hand-off views with their read-back and the block tables, then the same for release 1.1 on the ECO'd top and for release 1.2's layouts A and B (5,968 s in run `make_signoff_7`) |
 | `make views`, `make views-check`, `make views-check-bad` | The hand-off views of both levels in `build/views/`, read back against the layout, and each read-back on a damaged view |
 | `make tables TABLES_RUN=<run>` | `doc/block_tables.rst` from the final data of both levels |
 | `make interface-slack` | Worst flat setup and hold across the partitions' pins by interface, at the slow and fast corners |
@@ -130,6 +143,12 @@ The test command is `make ci`. From a clean checkout on 15 cores it took 19 minu
 | `make eco-top`, `make final-eco`, `make signoff-eco` | The release 1.1 ECO on the released top, its fill and GDS, and its full sign-off run |
 | `make check-faults-eco` | Sign-off's `faults` check of release 1.1: six faults planted in the hold logic, each of which the run `hold` must catch |
 | `make own-checks-eco`, `make scan-shift-eco`, `make fourstate-eco`, `make views-eco`, `make tables-eco TABLES_RUN=<run>` | Release 1.1's own checks, scan shift, four-state simulation, views with their read-back, and `doc/block_tables_1_1.rst` |
+| `make hold-sync-sources`, `make synth-hold-sync` | The patched copy of the RTL and testbench of release 1.2 (both releases' patches), and its synthesis |
+| `make spares-top`, `make final-spares`, `make signoff-spares` | Release 1.2's layout A: spare-cell islands in the 1.1 top, its fill and GDS, and its full sign-off run |
+| `make metal-top`, `make final-hold-sync`, `make signoff-hold-sync` | Release 1.2's layout B: the change in metal on A's spares, its GDS, and its full sign-off run |
+| `make check-function-hold-sync`, `make check-faults-hold-sync`, `make fourstate-hold-sync` | Release 1.2's function checks, its six planted faults, and its four-state simulation |
+| `make own-checks-spares`, `make scan-shift-spares`, `make scan-shift-spares-bad` | Layout A's own checks and scan shift, and the scan trace on a clocked spare |
+| `make own-checks-hold-sync`, `make scan-shift-hold-sync`, `make views-hold-sync`, `make tables-hold-sync TABLES_RUN=<run>` | Layout B's own checks, scan shift, views of release 1.2 with their read-back, and `doc/block_tables_1_2.rst` |
 | `make antenna-strict` | The stricter copy of the kit's antenna deck on both levels' GDS, markers listed by net |
 | `make place-rx`, `make place-top` | Synthesis through placement of each level |
 | `make check-floorplan-rx` | Holds the placed partition to its floorplan and scan targets |
@@ -156,7 +175,7 @@ These items are open in release 1.0 (see *What is open*):
 
 The commits after the release up to edc4981 add `make interface-slack` and otherwise change
 documents, run records and one comment, with no flow stage touched (`runs/make_signoff.rst`,
-*Changes after the releases*).
+*Changes after the releases*). The clean run `make_signoff_7` rebuilt both levels byte for byte.
 
 `make signoff` builds the hand-off views of both levels under `build/views/tdu/` and
 `build/views/tdu_rx/`, and `make views` writes them again from the final data:
@@ -233,8 +252,9 @@ These items are open in release 1.1 (see *What is open*):
 - The read-back decode adds about 1.9 mm of wire, at no cost in slack
 
 Later commits add the planted faults and fold repeated code of the ECO, the model, the own
-checks and the views into helpers and shared files, and the clean runs `make_signoff_5` and
-`make_signoff_6` rebuilt the same layout (`runs/make_signoff.rst`, *Changes after the releases*).
+checks and the views into helpers and shared files, and the clean runs `make_signoff_5`,
+`make_signoff_6` and `make_signoff_7` rebuilt the same layout (`runs/make_signoff.rst`,
+*Changes after the releases*).
 
 The partitions keep their 1.0 layout and views. `make signoff` writes the 1.1 views of the top
 under `build/track_hold/views/tdu/`, with the same names as above, and copies the partition's
@@ -245,6 +265,84 @@ under `build/track_hold/views/tdu/`, with the same names as above, and copies th
 | `tdu` layout, abstract, netlist, timing models, parasitics and constraints in `build/track_hold/views/tdu/` | 1.1 |
 | `tdu_rx` views in `build/track_hold/views/tdu_rx/` and `build/views/tdu_rx/` | 1.0, used by both releases |
 | `tdu` views in `build/views/tdu/` | 1.0 |
+
+## Release 1.2
+
+Release 1.2 makes a solve take `CONTROL.hold` in its first cycle, together with `restart`,
+`shift` and `update`, so that one `CONTROL` write acts on one solve (`doc/interface.rst`,
+*Holding a stream's setting*). The change is the kind that comes after the base layers have
+gone to the fab, so release 1.2 has two layouts of the top:
+
+- Layout A, `tdu_spares`: the 1.1 top with 20 islands of spare cells (380 cells) in its base
+  layers (`make spares-top`, `eco/spares/spares.tcl`). No start cell moves, and the top's
+  logic, clock tree and chains stay as in release 1.1. The plan of the islands is in
+  `doc/plan.rst` (*Spare cells*).
+- Layout B, `tdu_hold_sync`: A with the change made in metal and vias only, from A's spares
+  (`make metal-top`, `eco/hold_sync/metal.tcl`). Four spare flops and four spare MUX2 become
+  `update_hold[3:0]`, and the eight hold inputs of the masked update strobes move to them. No
+  cell is added, removed, moved or resized. Its views are release 1.2.
+- `eco/hold_sync/rtl.patch` and `eco/hold_sync/tb.patch` apply after release 1.1's patches to
+  a copy in `build/hold_sync/src/`. The bench keeps 12 runs, and the run `hold` takes the new
+  tests (`doc/verification.rst`). Six faults of the taken bits are planted in
+  `signoff/tdu_hold_sync.toml`.
+- The design review of the change is DR-37 to DR-45, and the trial runs of both layouts are in
+  `runs/release_1_2.rst`.
+
+The figures below come from the clean run `make_signoff_7` at commit 8197a41 (5,968 s),
+which rebuilt and signed off releases 1.0 and 1.1 in the same run. The final DEFs and
+netlists of A and B equal those behind the runs that recorded their figures
+(`runs/signoff.csv`) byte for byte, and those of releases 1.0 and 1.1 equal run
+`make_signoff_6`. The later commits change only documents and run records.
+
+| Target | Limit or goal | A, `tdu_spares` | B, `tdu_hold_sync` |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 33 checks |
+| `cells_added` | A: the plan's 380; B: 0 | 380 | 0 |
+| `cells_moved`, `cells_removed`, `cells_resized` | 0 | 0, 0, 0 | 0, 0, 0 |
+| `nets_rerouted` | A: at most 200; B: at most 60 | 104 | 37 |
+| Frozen against the layout before | A: ports, placement, pins, pin order, outline, logic, clock tree; B: ports, base layers, pins, pin order, outline, Via4 to TopMetal2 | unchanged, 40 new spare flops listed with their reason | unchanged, the four `track_hold` nets listed for Via4 and Metal5 with their reason |
+| Equivalence | proved | with the 1.1 synthesis | with the 1.2 synthesis |
+| Faults planted in the taken bits | each caught | not listed | 6 of 6 caught by the run `hold` |
+| Top setup and hold, partitions by their views | met | +0.361 ns, +0.039 ns | +0.326 ns, +0.039 ns |
+| Main clock, flat, both levels extracted | met | setup +0.356 ns, hold +0.020 ns | setup +0.326 ns, hold +0.020 ns |
+| Skew, insertion, taps | 0.6 ns, 5.1 ns, 60 ps | 0.356 ns, 3.000 ns, 4.3 ps | 0.356 ns, 3.000 ns, 4.3 ps |
+| Hold buffers, top | under 8% | 2.93% | 2.93% |
+| Plain channels at the top | at most 30 um | **not met**: 992 stretches, the longest 812.16 um | **not met**: the same |
+| Scan shift | every chain shifts | met, 40 spares unused and off-chain | met, chain 2 grows from 2,335 to 2,339 flops, 36 spares unused |
+| Bench, 12 runs | pass, 1.0 figures | pass (1.1 bench) | pass: 1,000 samples per kcycle, 206 solve cycles, 12 cycles latency |
+| Coverage and mutants | 90%, 85% and 70% | pass (the 1.1 RTL) | lines 100%, branches 99.7%, mutants 27 of 30 and 16 of 20 |
+| Four-state simulation of the patched RTL | no unknown control output | the 1.1 RTL (`make fourstate-eco`) | pass, damaged copy rejected |
+| Power, IR drop | 1.5% | 89.5 mW, 0.10% | 89.5 mW, 0.10% |
+
+The block tables of release 1.2 are in `doc/block_tables_1_2.rst`. Layout A with its spare
+cells marked is `doc/images/tdu_1_2_spares.png`.
+
+The masks that B changes against A, from the frozen check with every layer held (a probe, not
+committed, see `runs/release_1_2.rst`), are Metal1 to Metal4 with Via1 to Via3, and one Via4
+with its Metal5 pad on each of the four `track_hold` nets, which the change routes again below
+Metal5. TopVia1, TopMetal1, TopVia2 and TopMetal2 do not change, and Via4 and Metal5 are held
+for every other net.
+
+The picture of B is `doc/images/tdu_1_2_final.png` (run `make_signoff_7`). At its scale it
+looks like release 1.1, because the spares are 380 small cells among 18,599.
+
+These items are open in release 1.2 (see *What is open*):
+
+- Plain channels, 992 stretches on both blocks, the longest 812.16 um
+- The partition has no spare cells
+- The Via4 and Metal5 points of the four `track_hold` nets, and the chain that the spares join
+- A restart written in the first cycle of a solve that takes a pending restart is lost (DR-38)
+- The antenna, mutant and repeater-search items of release 1.0
+
+`make signoff` writes the 1.2 views of the top, from B, under `build/hold_sync/views/tdu/`,
+with the partition's 1.0 views beside them in `build/hold_sync/views/tdu_rx/`:
+
+| View | Release |
+|---|---|
+| `tdu` views in `build/hold_sync/views/tdu/` | 1.2, from layout B |
+| `tdu` views in `build/track_hold/views/tdu/` | 1.1 |
+| `tdu` views in `build/views/tdu/` | 1.0 |
+| `tdu_rx` views in every `views/tdu_rx/` | 1.0, used by all three releases |
 
 ## Documents
 

@@ -258,8 +258,9 @@ and ``doc/images/tdu_1_2_spares.png``) come from its final data.
 Changes after the releases
 --------------------------
 
-Release 1.0 is commit ecaf4c1, which records run ``make_signoff_3`` at commit a94a0da, and
-release 1.1 is commit 65727b2, which records run ``make_signoff_4`` at commit 86c72cf. What
+Release 1.0 is commit ecaf4c1, which records run ``make_signoff_3`` at commit a94a0da,
+release 1.1 is commit 65727b2, which records run ``make_signoff_4`` at commit 86c72cf, and
+release 1.2 records run ``make_signoff_7`` at commit 8197a41. What
 changed after each of these runs is given below in commit order, with the reruns that checked
 it.
 
@@ -299,3 +300,6 @@ session cleanly after the fail record, so that ``views-check`` reports the reaso
 that run's. The verdicts, the figures and the rejected damaged inputs were the same, and the
 logs of the five flat checks of release 1.1 equal those of ``make_signoff_6`` but for the
 times.
+
+The commits after run ``make_signoff_7`` at 8197a41 change only documents, run records, the
+figure in ``signoff/pending`` and the block tables and pictures that the run wrote.

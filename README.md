@@ -109,9 +109,11 @@ releases:
   four points. A branch-only edit of the old wires was not tried (`runs/release_1_2.rst`).
 - The four spare flops of release 1.2 join scan chain 2, the longest, which grows from 2,335
   to 2,339 flops (DR-41 asked for chain 0 or 1).
-- None of the 50 mutants that sign-off drew on the patched RTL fell on the hold logic. Six
-  faults planted there by hand (`[[fault]]` in `signoff/tdu_track_hold.toml`) stand in for them,
-  and the run `hold` catches each one (`doc/verification.rst`).
+- None of the 50 mutants that sign-off drew on the patched RTL of release 1.1 or of release 1.2
+  fell on the hold logic. Six faults planted there by hand in each release (`[[fault]]` in
+  `signoff/tdu_track_hold.toml` and `signoff/tdu_hold_sync.toml`) stand in for them, and the
+  run `hold` catches each one (`doc/verification.rst`). A fault that drops the reset of
+  `update_hold` is not planted, because no output can show it (DR-39).
 - The ECO's read-back decode sits at `read_data[8]`, about 1 mm from the two engine-state
   registers that it reads, which adds about 1.9 mm of wire. It costs no slack
   (`runs/track_hold_eco.rst`).
@@ -348,8 +350,10 @@ with the partition's 1.0 views beside them in `build/hold_sync/views/tdu_rx/`:
 
 - `doc/interface.rst`: ports, registers, arithmetic and timing at the pins of both levels.
 - `doc/integration.rst`: the guide for the team that places the block.
-- `doc/block_tables.rst` and `doc/block_tables_1_1.rst`: flat timing, clock and power tables of the assembled block, release 1.0 and release 1.1.
-- `doc/plan.rst`: floorplan, clocking, power, test and the derivation of sizes and margins.
+- `doc/block_tables.rst`, `doc/block_tables_1_1.rst` and `doc/block_tables_1_2.rst`: flat timing, clock and power tables of the assembled block, releases 1.0, 1.1 and 1.2.
+- `runs/make_signoff.rst`: the clean runs of `make signoff`, and what changed after each release.
+- `runs/release_1_2.rst`: the trial runs of release 1.2's spare cells and metal change, and the masks it changes.
+- `doc/plan.rst`: floorplan, clocking, power, test, spare cells and the derivation of sizes and margins.
 - `doc/design_review.rst`: the review table with the test or run that covers each finding.
 - `doc/verification.rst`: the testbench's runs, the directed cases and coverage.
 - `doc/checks.rst`: the project's own sign-off scripts.

@@ -50,6 +50,38 @@ most 7 on a tie.
      - Detailed routing below Metal5 too, with every net that reaches Metal5 held
      - Adopted: 0 router violations, 4 existing nets moved, no tie net above Metal4
 
+The stage writes the count and place of every spare cell to
+``build/spares/reports/spares.txt``. The islands of ``make_signoff_7``, each given by the
+place of its first spare flop, and the register that the stage stood it on:
+
+======  ==========  ==========  ==========================================
+Island  x (um)      y (um)      Register it stands on
+======  ==========  ==========  ==========================================
+0       1284.96     1081.08     ``u_peak.q_square[9]$_DFF_P_``
+1       44.16       1103.76     ``sample_q[33]$_DFF_P_``
+2       2310.72     1103.76     ``eq_q[45]$_DFF_P_``
+3       1234.56     60.48       ``reg_rdata[0]$_DFF_PN0_``
+4       1303.68     536.76      ``tx_smooth[73]$_DFFE_PN0P_``
+5       1253.28     1753.92     ``u_peak.q_square[32]$_DFF_P_``
+6       1670.40     1156.68     ``u_peak.peak_lag[25]$_DFFE_PP_``
+7       849.12      1031.94     ``u_pilot.prefetch1[7]$_DFFE_PP_``
+8       1276.80     733.32      ``u_solve.base[2]$_DFFE_PP_``
+9       1081.92     1398.60     ``u_peak.power_before[30]$_DFFE_PP_``
+10      1394.88     1031.94     ``tau_matrix[213]$_DFFE_PN0P_``
+11      1046.88     559.44      ``tx_delay[76]$_DFFE_PN0P_``
+12      1449.60     1031.94     ``corr_rdata[25]$_DFF_P_``
+13      1231.20     1462.86     ``u_peak.i_low[9]$_DFF_P_``
+14      59.04       1266.30     ``sample_i[2]$_DFF_P_``
+15      2311.20     1273.86     ``eq_i[14]$_DFF_P_``
+16      1010.40     1115.10     ``u_peak.remainder[23]$_DFF_P_``
+17      1164.00     102.06      ``pilot_wdata[14]$_DFF_P_``
+18      1127.52     1617.84     ``u_peak.i_high_low[10]$_DFF_P_``
+19      917.28      1031.94     ``set_phase[5]$_DFFE_PP_``
+======  ==========  ==========  ==========================================
+
+The farthest register from an island's first flop is ``set_offset[35]``, 323.9 um away
+(Manhattan), against the plan's 400 um.
+
 The spare flops are new, tied and unread, so ``signoff/tdu_spares.toml`` lists them in
 ``frozen.except`` with that reason. The check then holds the top's logic and clock tree
 against the 1.1 database. The scan trace counts the 40 as unused spares apart from the

@@ -125,10 +125,10 @@ sign-off, together with Yosys (with `read_slang`), OpenROAD, Verilator, Icarus V
 Python 3 and the IHP SG13G2 PDK at `$PDK_ROOT` with OpenROAD-flow-scripts' platform at
 `$FLOW_HOME`.
 
-The test command is `make ci`. From a clean checkout on 15 cores it took 30 minutes
-(`.ci/run` at commit 8197a41, 1,778 s, of which 372 s and 452 s in the planted faults of
-releases 1.1 and 1.2), at a lower priority on a machine that was running `make signoff` at the
-same time. At commit 06a6e23, before release 1.2's checks were added, it took 1,157 s.
+The test command is `make ci`. From a clean checkout on 15 cores it took 29 minutes
+(`.ci/run` at commit 5a9b572, 1,723 s, of which 296 s and 438 s in the planted faults of
+releases 1.1 and 1.2). At commit 8197a41, at a lower priority beside `make signoff`, it took
+1,778 s, and at commit 06a6e23, before release 1.2's checks were added, 1,157 s.
 
 | Command | What it does |
 |---|---|

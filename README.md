@@ -32,8 +32,9 @@ makes a solve take the hold bits in its first cycle by a change in metal and via
 
 Every figure comes from the clean run `make_signoff_3` at commit a94a0da (`runs/make_signoff.rst`),
 unless the row names another run. The clean runs `make_signoff_4` (commit 86c72cf),
-`make_signoff_5` (commit 1d43b17) and `make_signoff_6` (commit 06a6e23), which also signed off
-release 1.1, rebuilt both levels of release 1.0 to the same DEFs and figures.
+`make_signoff_5` (commit 1d43b17), `make_signoff_6` (commit 06a6e23) and `make_signoff_7`
+(commit 8197a41), which also signed off the later releases, rebuilt both levels of release 1.0
+to the same DEFs and figures.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -68,9 +69,10 @@ release 1.1, rebuilt both levels of release 1.0 to the same DEFs and figures.
 | Gate-level runs | every run from every start | pass at both levels from three random starts and all ones | both levels' sign-off |
 
 The flat tables of the assembled block (timing by mode and corner, taps, insertion and skew,
-hold buffers, IR drop) are in `doc/block_tables.rst`, written by `make tables` from the same
-run. The run records are in `runs/` (`runs/runs.csv` and one `.rst` for each deciding run), and
-`runs/signoff.csv` holds the figures that `signoff run --record` wrote for both levels.
+hold buffers, IR drop) are in `doc/block_tables.rst`, written by `make tables`, last in run
+`make_signoff_7` with the same figures. The run records are in `runs/` (`runs/runs.csv` and one
+`.rst` for each deciding run), and `runs/signoff.csv` holds the figures that
+`signoff run --record` wrote for both levels and for the tops of releases 1.1 and 1.2.
 
 ## What is open
 
@@ -296,26 +298,27 @@ netlists of A and B equal those behind the runs that recorded their figures
 (`runs/signoff.csv`) byte for byte, and those of releases 1.0 and 1.1 equal run
 `make_signoff_6`. The later commits change only documents and run records.
 
-| Target | Limit or goal | A, `tdu_spares` | B, `tdu_hold_sync` |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 33 checks |
-| `cells_added` | A: the plan's 380; B: 0 | 380 | 0 |
-| `cells_moved`, `cells_removed`, `cells_resized` | 0 | 0, 0, 0 | 0, 0, 0 |
-| `nets_rerouted` | A: at most 200; B: at most 60 | 104 | 37 |
-| Frozen against the layout before | A: ports, placement, pins, pin order, outline, logic, clock tree; B: ports, base layers, pins, pin order, outline, Via4 to TopMetal2 | unchanged, 40 new spare flops listed with their reason | unchanged, the four `track_hold` nets listed for Via4 and Metal5 with their reason |
-| Equivalence | proved | with the 1.1 synthesis | with the 1.2 synthesis |
-| Faults planted in the taken bits | each caught | not listed | 6 of 6 caught by the run `hold` |
-| Top setup and hold, partitions by their views | met | +0.361 ns, +0.039 ns | +0.326 ns, +0.039 ns |
-| Main clock, flat, both levels extracted | met | setup +0.356 ns, hold +0.020 ns | setup +0.326 ns, hold +0.020 ns |
-| Skew, insertion, taps | 0.6 ns, 5.1 ns, 60 ps | 0.356 ns, 3.000 ns, 4.3 ps | 0.356 ns, 3.000 ns, 4.3 ps |
-| Hold buffers, top | under 8% | 2.93% | 2.93% |
-| Plain channels at the top | at most 30 um | **not met**: 992 stretches, the longest 812.16 um | **not met**: the same |
-| Scan shift | every chain shifts | met, 40 spares unused and off-chain | met, chain 2 grows from 2,335 to 2,339 flops, 36 spares unused |
-| Bench, 12 runs | pass, 1.0 figures | pass (1.1 bench) | pass: 1,000 samples per kcycle, 206 solve cycles, 12 cycles latency |
-| Coverage and mutants | 90%, 85% and 70% | pass (the 1.1 RTL) | lines 100%, branches 99.7%, mutants 27 of 30 and 16 of 20 |
-| Four-state simulation of the patched RTL | no unknown control output | the 1.1 RTL (`make fourstate-eco`) | pass, damaged copy rejected |
-| Power, IR drop | 1.5% | 89.5 mW, 0.10% | 89.5 mW, 0.10% |
+| Target | Limit or goal | A, `tdu_spares` | B, `tdu_hold_sync` | Source |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 33 checks | `signoff run signoff/tdu_spares.toml`, `signoff/tdu_hold_sync.toml` |
+| `cells_added` | A: the plan's 380; B: 0 | 380 | 0 | sign-off `frozen` |
+| `cells_moved`, `cells_removed`, `cells_resized` | 0 | 0, 0, 0 | 0, 0, 0 | sign-off `frozen` |
+| `nets_rerouted` | A: at most 200; B: at most 60 | 104 | 37 | sign-off `frozen` |
+| Frozen against the layout before | A: ports, placement, pins, pin order, outline, logic, clock tree; B: ports, base layers, pins, pin order, outline, Via4 to TopMetal2 | unchanged, 40 new spare flops listed with their reason | unchanged, the four `track_hold` nets listed for Via4 and Metal5 with their reason | sign-off `frozen` |
+| Equivalence | proved | with the 1.1 synthesis | with the 1.2 synthesis | sign-off `equiv` |
+| Faults planted in the taken bits | each caught | not listed | 6 of 6 caught by the run `hold` | sign-off `faults` |
+| Top setup and hold, partitions by their views | met | +0.361 ns, +0.039 ns | +0.326 ns, +0.039 ns | sign-off `slack` |
+| Main clock, flat, both levels extracted | met | setup +0.356 ns, hold +0.020 ns | setup +0.326 ns, hold +0.020 ns | own check `flat_timing` |
+| Skew, insertion, taps | 0.6 ns, 5.1 ns, 60 ps | 0.356 ns, 3.000 ns, 4.3 ps | 0.356 ns, 3.000 ns, 4.3 ps | own checks `clock_insertion`, `tap_spread` |
+| Hold buffers, top | under 8% | 2.93% | 2.93% | own check `hold_share` |
+| Plain channels at the top | at most 30 um | **not met**: 992 stretches, the longest 812.16 um | **not met**: the same | own check `channels` |
+| Scan shift | every chain shifts | met, 40 spares unused and off-chain | met, chain 2 grows from 2,335 to 2,339 flops, 36 spares unused | `make scan-shift-spares`, `make scan-shift-hold-sync` |
+| Bench, 12 runs | pass, 1.0 figures | pass (1.1 bench) | pass: 1,000 samples per kcycle, 206 solve cycles, 12 cycles latency | sign-off `bench` |
+| Coverage and mutants | 90%, 85% and 70% | pass (the 1.1 RTL) | lines 100%, branches 99.7%, mutants 27 of 30 and 16 of 20 | sign-off `coverage`, `mutants` |
+| Four-state simulation of the patched RTL | no unknown control output | the 1.1 RTL (`make fourstate-eco`) | pass, damaged copy rejected | `make fourstate-hold-sync` |
+| Power, IR drop | 1.5% | 89.5 mW, 0.10% | 89.5 mW, 0.10% | sign-off `power`, `ir` |
 
+Every row is met but plain channels, which stays open as the one row of `signoff/pending`.
 The block tables of release 1.2 are in `doc/block_tables_1_2.rst`. Layout A with its spare
 cells marked is `doc/images/tdu_1_2_spares.png`.
 

@@ -74,7 +74,7 @@ HS_START := $(SP_BUILD)/final.odb
 metal-top: $(HS_BUILD)/routed.odb
 final-hold-sync: $(HS_BUILD)/final.gds
 
-$(HS_BUILD)/routed.odb: $(HS_START) $(call stamped,$(HS_DIR)/metal.tcl flow/lib/eco_route.tcl $(TOP_FLOW))
+$(HS_BUILD)/routed.odb: $(HS_START) $(call stamped,$(HS_DIR)/metal.tcl flow/lib/eco_route.tcl flow/lib/eco_netlist.tcl $(TOP_FLOW))
 	$(call release_stage,$(HS_NAME),$(HS_BUILD),START_DB=$(HS_START),metal,$(HS_DIR)/metal.tcl)
 
 $(HS_BUILD)/eco_slow.spef: $(HS_BUILD)/routed.odb $(call stamped,flow/tdu/extract.tcl $(ECO_FLOW))

@@ -2,6 +2,7 @@
 
 source flow/tdu/setup.tcl
 source flow/lib/eco_route.tcl
+source flow/lib/eco_netlist.tcl
 
 open_top_stage $::env(START_DB)
 set block [ord::get_db_block]
@@ -14,46 +15,8 @@ set touched_nets {}
 set net_serial 0
 set fanout_limit 8
 
-proc note {text} {
-  puts $text
-  puts $::change_log $text
-}
-
-proc driver {net} {
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      return $pin
-    }
-  }
-  return NULL
-}
-
-proc sinks {net} {
-  set pins {}
-  foreach pin [$net getITerms] {
-    if {[$pin isInputSignal]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-proc master_name {inst} {
-  return [[$inst getMaster] getName]
-}
-
-proc is_buffer {inst} {
-  return [regexp {^sg13g2_(buf|dlygate)} [master_name $inst]]
-}
-
 proc is_spare {inst} {
   return [string match spare_* [$inst getName]]
-}
-
-proc touch {net} {
-  if {$net ni $::touched_nets} {
-    lappend ::touched_nets $net
-  }
 }
 
 # Move a pin to a net; a spare's pin leaves its tie net
@@ -98,26 +61,6 @@ proc named {name} {
     error "the database holds no instance $name"
   }
   return $inst
-}
-
-# Nets that carry a net's value through buffers and delay cells
-proc buffer_tree {root} {
-  set tree [list $root]
-  set queue [list $root]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach pin [sinks $net] {
-      set inst [$pin getInst]
-      if {![is_buffer $inst] || [is_spare $inst]} continue
-      set output [[$inst findITerm X] getNet]
-      if {$output ne "NULL" && $output ni $tree} {
-        lappend tree $output
-        lappend queue $output
-      }
-    }
-  }
-  return $tree
 }
 
 # Vias of a net's wire that reach Metal5 or above
@@ -167,23 +110,24 @@ proc tap {tree count point island} {
   return $output
 }
 
-# Root of the buffer tree that drives a net
-proc tree_root {net} {
-  while {[set pin [driver $net]] ne "NULL" && [is_buffer [$pin getInst]]} {
-    set net [[[$pin getInst] findITerm A] getNet]
+# Spare cells, taken in order from an island
+set spare_cells [lmap inst [$block getInsts] {if {![is_spare $inst]} continue; set inst}]
+set used_spares {}
+
+proc free_spares {island kind} {
+  lmap inst $::spare_cells {
+    if {![string match "spare_${island}_${kind}_*" [$inst getName]] || $inst in $::used_spares} continue
+    set inst
   }
-  return $net
 }
 
-# Spare cells, taken in order from an island
-set used_spares {}
 proc spare {island kind} {
-  foreach inst [$::block getInsts] {
-    if {![string match "spare_${island}_${kind}_*" [$inst getName]] || $inst in $::used_spares} continue
-    lappend ::used_spares $inst
-    return $inst
+  set free [free_spares $island $kind]
+  if {[llength $free] == 0} {
+    error "island $island has no spare $kind left"
   }
-  error "island $island has no spare $kind left"
+  lappend ::used_spares [lindex $free 0]
+  return [lindex $free 0]
 }
 
 proc island_of {inst} {
@@ -200,9 +144,9 @@ proc island_of {inst} {
 set fit_done [[[named {fit_done$_DFF_PN0_}] findITerm Q] getNet]
 set set_load [[[named {set_load$_DFF_PN0_}] findITerm Q] getNet]
 set update_register [named {u_solve.update$_DFFE_PN0P_}]
-set reset_tree [buffer_tree [tree_root [[$update_register findITerm RESET_B] getNet]]]
-set fit_tree [buffer_tree $fit_done]
-set strobe_tree [buffer_tree $set_load]
+set reset_tree [dict keys [buffer_tree [source_net [[$update_register findITerm RESET_B] getNet]]]]
+set fit_tree [dict keys [buffer_tree $fit_done]]
+set strobe_tree [dict keys [buffer_tree $set_load]]
 note "fit_done [$fit_done getName], set_load [$set_load getName], reset of [$update_register getName]"
 
 # masked strobes
@@ -216,7 +160,7 @@ for {set r 0} {$r < 4} {incr r} {
   set hold_net [[$hold_register findITerm Q] getNet]
   lappend hold_nets $hold_net
   set pins {}
-  foreach net [buffer_tree $hold_net] {
+  foreach net [dict keys [buffer_tree $hold_net]] {
     foreach pin [sinks $net] {
       set inst [$pin getInst]
       if {[is_buffer $inst]} continue
@@ -246,10 +190,6 @@ foreach inst [$block getInsts] {
     dict set islands $island [centre $inst]
   }
 }
-set left [dict create]
-dict for {island point} $islands {
-  dict set left $island 2
-}
 set update_nets {}
 set new_registers {}
 for {set r 0} {$r < 4} {incr r} {
@@ -266,14 +206,13 @@ for {set r 0} {$r < 4} {incr r} {
   set loads [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
   set best {}
   dict for {island point} $islands {
-    if {[dict get $left $island] == 0} continue
+    if {[llength [free_spares $island sdfrbpq]] == 0 || [llength [free_spares $island mux]] == 0} continue
     set d [distance $point $loads]
     if {$best eq "" || $d < [lindex $best 0]} {
       set best [list $d $island]
     }
   }
   set island [lindex $best 1]
-  dict incr left $island -1
   set flop [spare $island sdfrbpq]
   set mux [spare $island mux]
   note "stream $r: [$flop getName] and [$mux getName], [format %.0f [micron [lindex $best 0]]] um from the loads"
@@ -302,8 +241,7 @@ for {set r 0} {$r < 4} {incr r} {
 # The new registers of an island hang on a leaf net of the clk tree near them and go into a
 # chain just ahead of a register on that same net, so that the shift path into that register
 # sees no skew. Synchronizer stages keep their scan inputs. scan_en and the reset come from the nearest net of their trees with room.
-set clock_root [tree_root [[$update_register findITerm CLK] getNet]]
-set scan_tree [buffer_tree [tree_root [[$update_register findITerm SCE] getNet]]]
+set scan_tree [dict keys [buffer_tree [source_net [[$update_register findITerm SCE] getNet]]]]
 set by_island [dict create]
 foreach flop $new_registers {
   dict lappend by_island [island_of $flop] $flop

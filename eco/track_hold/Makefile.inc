@@ -56,7 +56,7 @@ endef
 eco-top: $(ECO_BUILD)/routed.odb
 final-eco: $(ECO_BUILD)/final.gds
 
-$(ECO_BUILD)/routed.odb: $(ECO_START) $(call stamped,$(ECO_DIR)/eco.tcl $(ECO_DIR)/change.tcl $(ECO_FLOW))
+$(ECO_BUILD)/routed.odb: $(ECO_START) $(call stamped,$(ECO_DIR)/eco.tcl $(ECO_DIR)/change.tcl flow/lib/eco_netlist.tcl $(ECO_FLOW))
 	$(call eco_stage,eco,START_DB=$(ECO_START),$(ECO_DIR)/eco.tcl)
 
 # extraction and timing on the routed wires, the partition's views as at the top

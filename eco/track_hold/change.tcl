@@ -1,5 +1,7 @@
 # Track-hold change on the released top
 
+source flow/lib/eco_netlist.tcl
+
 set block [ord::get_db_block]
 set change_log [open $report_dir/change.txt w]
 set new_cells {}
@@ -8,11 +10,6 @@ set touched_nets {}
 set serial 0
 set net_serial 0
 set beside_register {}
-
-proc note {text} {
-  puts $text
-  puts $::change_log $text
-}
 
 # Find an instance or net by its synthesis name, with or without escaped brackets
 proc named {kind name} {
@@ -23,65 +20,6 @@ proc named {kind name} {
     }
   }
   error "the database holds no [string tolower $kind] $name"
-}
-
-proc driver {net} {
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      return $pin
-    }
-  }
-  return NULL
-}
-
-proc sinks {net} {
-  set pins {}
-  foreach pin [$net getITerms] {
-    if {[$pin isInputSignal]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-proc output_net {inst} {
-  foreach pin [$inst getITerms] {
-    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-      return [$pin getNet]
-    }
-  }
-  return NULL
-}
-
-proc master_name {inst} {
-  return [[$inst getMaster] getName]
-}
-
-proc is_logic {inst} {
-  set master [$inst getMaster]
-  return [expr {[$master getType] eq "CORE" && ![$master isSequential]}]
-}
-
-proc is_buffer {inst} {
-  return [regexp {^sg13g2_(buf|dlygate)} [master_name $inst]]
-}
-
-proc is_inverter {inst} {
-  return [regexp {^sg13g2_inv_} [master_name $inst]]
-}
-
-# Follow buffers and delay cells back to the net that a register or gate drives
-proc source_net {net} {
-  while {[set pin [driver $net]] ne "NULL" && [is_buffer [$pin getInst]]} {
-    set net [[[$pin getInst] findITerm A] getNet]
-  }
-  return $net
-}
-
-proc touch {net} {
-  if {$net ni $::touched_nets} {
-    lappend ::touched_nets $net
-  }
 }
 
 proc connect {inst pin_name net} {
@@ -152,26 +90,6 @@ proc place_at_loads {inst} {
 # Register Q nets by the released netlist's names
 proc register_q {name} {
   return [[[named Inst $name] findITerm Q] getNet]
-}
-
-# Nets that a net reaches through buffers, and through inverters when asked, with polarity
-proc buffer_tree {root {inverters 0}} {
-  set tree [dict create $root 1]
-  set queue [list $root]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach pin [sinks $net] {
-      set inst [$pin getInst]
-      if {![is_logic $inst]} continue
-      set inverting [is_inverter $inst]
-      if {![is_buffer $inst] && !($inverters && $inverting)} continue
-      set output [output_net $inst]
-      dict set tree $output [expr {[dict get $tree $net] ^ $inverting}]
-      lappend queue $output
-    }
-  }
-  return $tree
 }
 
 # The register that a clk-side copy of the held request loads from hold_NAME[bit]

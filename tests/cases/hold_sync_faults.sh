@@ -9,27 +9,14 @@ source_dir=build/hold_sync/src/rtl
 for file in tdu_regs.sv tdu_solve.sv; do
   test -f "$source_dir/$file" || { echo "hold_sync_faults: $source_dir/$file is missing, run make hold-sync-sources"; exit 1; }
 done
-work=$(mktemp -d)
-trap 'rm -rf "$work"' EXIT
+source tests/cases/fault_patch.sh
 
 take='        update_hold <= track_hold;'
 mask='assign solve_load = {4{set_load}} \& ~update_hold;'
 
-# fault NAME FILE WHAT SED-SCRIPT: the edit must change the file
+# fault NAME FILE WHAT SED-SCRIPT
 fault() {
-  local name=$1 source_file=$source_dir/$2 what=$3 script=$4 out=tests/cases/hold_sync_fault_$1.patch
-  cp "$source_file" "$work/edited.sv"
-  sed -i "$script" "$work/edited.sv"
-  if cmp -s "$source_file" "$work/edited.sv"; then
-    echo "hold_sync_faults: $name changes nothing"
-    exit 1
-  fi
-  {
-    echo "deliberate test bug: $what"
-    echo
-    diff -u --label "a/$source_file" --label "b/$source_file" "$source_file" "$work/edited.sv" || true
-  } > "$out"
-  echo "wrote $out"
+  write_fault_patch hold_sync "$source_dir/$2" "$1" "$3" "$4"
 }
 
 fault hold_not_taken tdu_regs.sv "the update reads hold as it stands, as in release 1.1" \

@@ -7,26 +7,13 @@ set -euo pipefail
 
 source_file=build/track_hold/src/rtl/tdu_regs.sv
 test -f "$source_file" || { echo "track_hold_faults: $source_file is missing, run make eco-sources"; exit 1; }
-work=$(mktemp -d)
-trap 'rm -rf "$work"' EXIT
+source tests/cases/fault_patch.sh
 
 mask='assign solve_load = {4{set_load}} \& ~track_hold;'
 
-# fault NAME WHAT SED-SCRIPT: the edit must change the file
+# fault NAME WHAT SED-SCRIPT
 fault() {
-  local name=$1 what=$2 script=$3 out=tests/cases/track_hold_fault_$1.patch
-  cp "$source_file" "$work/edited.sv"
-  sed -i "$script" "$work/edited.sv"
-  if cmp -s "$source_file" "$work/edited.sv"; then
-    echo "track_hold_faults: $name changes nothing"
-    exit 1
-  fi
-  {
-    echo "deliberate test bug: $what"
-    echo
-    diff -u --label "a/$source_file" --label "b/$source_file" "$source_file" "$work/edited.sv" || true
-  } > "$out"
-  echo "wrote $out"
+  write_fault_patch track_hold "$source_file" "$@"
 }
 
 fault hold_ignored "the solve's update loads every stream, held or not" \

@@ -301,5 +301,13 @@ that run's. The verdicts, the figures and the rejected damaged inputs were the s
 logs of the five flat checks of release 1.1 equal those of ``make_signoff_6`` but for the
 times.
 
-The commits after run ``make_signoff_7`` at 8197a41 change only documents, run records, the
-figure in ``signoff/pending`` and the block tables and pictures that the run wrote.
+The commits after run ``make_signoff_7`` at 8197a41 change documents, run records, the
+figure in ``signoff/pending`` and the block tables and pictures that the run wrote, with one
+exception. Commit 9529609 moves the netlist queries that ``eco/track_hold/change.tcl`` and
+``eco/hold_sync/metal.tcl`` both had into ``flow/lib/eco_netlist.tcl``, lets ``metal.tcl`` use
+the release 1.1 versions of ``source_net`` and ``buffer_tree`` and derive its free spares from
+the list of used ones, and moves the patch writer of the two fault generators into
+``tests/cases/fault_patch.sh``. The release 1.1 ECO, layout A and layout B, rebuilt from these
+scripts, gave final DEFs, netlists and change logs equal to those of ``make_signoff_7`` byte
+for byte, and both generators wrote their 12 patches unchanged. The sign-off runs were not
+repeated on this data, because it equals that of the run.

@@ -296,7 +296,9 @@ The figures below come from the clean run `make_signoff_7` at commit 8197a41 (5,
 which rebuilt and signed off releases 1.0 and 1.1 in the same run. The final DEFs and
 netlists of A and B equal those behind the runs that recorded their figures
 (`runs/signoff.csv`) byte for byte, and those of releases 1.0 and 1.1 equal run
-`make_signoff_6`. The later commits change only documents and run records.
+`make_signoff_6`. The later commits change documents and run records, and one folds code
+that the ECO scripts and fault generators repeated, whose rebuilt layouts equal the run's byte
+for byte (`runs/make_signoff.rst`, *Changes after the releases*).
 
 | Target | Limit or goal | A, `tdu_spares` | B, `tdu_hold_sync` | Source |
 |---|---|---|---|---|

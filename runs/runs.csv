@@ -106,3 +106,4 @@ hold_sync_4,tdu,metal-only change on spares_4 (tie nets lose their Via4),,,,,0,,
 hold_sync_5,tdu,metal-only change on spares_6 (adopted),0.326,0.000,0.041,,0,,,release_1_2.rst
 hold_sync_signoff_1,tdu,sign-off with --record of layout B on hold_sync_5 (SIGNOFF PASS),0.326,0.000,0.039,,0,295559,,release_1_2.rst
 make_signoff_7,both,clean make signoff of releases 1.0 1.1 and 1.2 (tdu_rx tdu tdu_track_hold tdu_spares tdu_hold_sync SIGNOFF PASS; channels fails at every top),0.326,0.000,0.039,,0,295559,,make_signoff.rst
+fold_rebuild_1,tdu,"1.1 ECO, layout A and layout B rebuilt after commit 9529609 (final DEFs, netlists and change logs equal make_signoff_7)",0.326,0.000,0.041,,0,,,make_signoff.rst

@@ -174,7 +174,81 @@ shift  fast    26.588           26.588           0.020           0.020
 =====  ======  ===============  ===============  ==============  ==============
 
 No path fails. In A the worst setup path lies inside ``u_rx3`` (its bank 1 memory to
-``bank1_word[7]``). In B it is ``run`` to ``u_pilot.prefetch0[11]`` at +0.326 ns. One of the
-spares now hangs on the clock leaf of ``u_pilot.prefetch0[14]``, but the 30 ps were not traced
-to a cause. The sign-off runs of A and B time the top with the partitions' views at +0.361
+``bank1_word[7]``). In B it is ``run`` to ``u_pilot.prefetch0[11]`` at +0.326 ns, and the loss is
+traced below. The sign-off runs of A and B time the top with the partitions' views at +0.361
 and +0.326 ns of setup and +0.039 ns of hold.
+
+Setup path into ``u_pilot.prefetch0[11]``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's worst setup slack falls by 30 ps because A's worst path, inside ``u_rx3``, keeps
+its +0.356 ns in B and is overtaken. The path from ``run`` to ``u_pilot.prefetch0[11]`` loses
+44 ps, from +0.370 ns in A to +0.326 ns in B. It is absent from A's ``flat_timing`` report,
+which keeps one path for each endpoint, because the path from ``pilot_req`` to the same
+register is worse in A (+0.361 ns). That path loses 24 ps and ends at +0.337 ns in B.
+
+The capture clock does not move. ``u_pilot.prefetch0[11]`` is clocked by
+``clknet_leaf_21_clk_spine_regs``, and the spare flop ``spare_19_sdfrbpq_2`` joins another
+leaf, ``clknet_leaf_16_clk_spine_regs``, beside ``u_pilot.prefetch0[14]``. The capture leaf
+keeps its 8 loads and gains 1.1 fF of wire (16.9 to 18.0 fF), mostly coupling to the new scan
+enable tap ``net3209``. Its clock still arrives at 10.934 ns with a slew of 0.037 to 0.038 ns,
+the reconvergence credit stays 0.054 ns, and the required time is 10.366 ns in both layouts.
+The launch clock at ``run`` arrives 2 ps later (2.872 ns), because the gated
+``u_regs.config_clk`` tree now runs beside the rerouted ``u_regs.track_hold[0]`` and
+``pilot_rdata[11]``.
+
+The other 43 ps are in the data path. None of its nets is in B's list of rerouted nets
+(``build/hold_sync/reports/rerouted_nets.txt``), but several of the listed nets now run beside
+it. Six nets of the path get 0.5 to 2.8 fF of new coupling to them in the extraction, which
+the flat timing counts as load to ground, since no crosstalk analysis is run. Each stage that
+drives such a net slows by 2 to 9 ps and hands a slower slew to the next. Two nets lose a
+neighbour and speed up a little. The changed stages are listed below, with wire capacitance
+from the slow extraction and delay measured from the previous stage's output, so that wire
+delay is included:
+
+==============================  ==============  =============  =============  ==============  ======
+Stages                          Net driven      Wire, fF       Slew, ns       Delay, ns       Change
+                                                (A / B)        (A / B)        (A / B)         (ps)
+==============================  ==============  =============  =============  ==============  ======
+Clock tree, arrival at ``run``  see below       45.2 / 47.0    0.090 / 0.091  2.870 / 2.872   +2
+``run``, ``_20414_``            ``_00133_``     111.4 / 112.5  0.780 / 0.787  1.213 / 1.219   +6
+``fanout2157`` to               ``net2151``     18.9 / 20.5    0.234 / 0.244  1.006 / 1.020   +14
+``fanout2155``
+``hold3714``, ``wire2028``      ``net3708``     12.4 / 13.4    0.126 / 0.132  1.016 / 1.025   +9
+``load_slew4154``               ``net4148``     38.5 / 37.5    0.285 / 0.280  0.320 / 0.316   -4
+``_21385_``, ``fanout2001``     ``_01674_``     19.8 / 21.9    0.235 / 0.248  0.627 / 0.639   +12
+``fanout1918``                  ``net1912``     35.2 / 35.9    0.394 / 0.399  0.434 / 0.438   +4
+Nine other stages                                                             2.510 / 2.512   +2
+Data arrival at ``D``                                                         9.996 / 10.041  +45
+Slack                                                                         0.370 / 0.326   -44
+==============================  ==============  =============  =============  ==============  ======
+
+The clock tree row gives the wire and slew of ``clknet_0_u_regs.config_clk``, the root net of
+the gated tree. The slack changes by 44 ps rather than 45 ps because of rounding (0.3698 and
+0.3257 ns).
+
+The new neighbours are the rerouted nets of the change: ``spare_19_zero_0`` beside ``net2151``
+(2.8 fF), ``clknet_leaf_18_clk_spine_regs`` beside ``net3708`` (2.5 fF), the reset tap
+``net2213`` and ``u_solve.update_hold[2]`` beside ``_01674_`` (2.7 and 1.0 fF), and
+``hold_sync_net_3`` beside ``net1912`` (1.1 fF). ``net2149``, the next net after ``net2151``,
+gains 0.6 fF from ``u_solve.update_hold[2]``. ``net4148`` and ``net1995`` each lose 1.4 fF
+that they shared in A with ``clknet_leaf_18_clk_spine_regs`` and ``pilot_rdata[11]``.
+
+The figures come from ``runs/scripts/trace_setup_1_2.tcl``, run in OpenSTA on the data that
+``flat_timing`` read for ``spares_signoff_2`` and ``hold_sync_signoff_1`` (the top's
+``signoff_full/layout/final.v`` and ``signoff_full/parasitics/slow_1p08V_125C.spef``, and the
+partition's from ``build/tdu_rx/signoff_full``). It times the block flat in func mode at the
+slow corner, as the check does, and reports the paths into ``u_pilot.prefetch0[11]`` with
+their clock paths and the clock leaf nets. The coupling is compared with
+``runs/scripts/trace_setup_1_2_coupling.py``. Both are run from the top of the repository::
+
+  LAYOUT=build/spares sta -no_init -no_splash -threads 2 -exit runs/scripts/trace_setup_1_2.tcl
+  LAYOUT=build/hold_sync sta -no_init -no_splash -threads 2 -exit runs/scripts/trace_setup_1_2.tcl
+  python3 runs/scripts/trace_setup_1_2_coupling.py \
+    build/spares/signoff_full/parasitics/slow_1p08V_125C.spef \
+    build/hold_sync/signoff_full/parasitics/slow_1p08V_125C.spef net2151 net3708 _01674_
+
+The layouts' own ``eco_slow.spef`` files hold the same wire capacitances in another unit and
+were compared for eight of these nets only. The leaf of ``u_pilot.prefetch0[14]`` grows from
+18.9 to 26.5 fF of wire and takes a fifth load, which lies outside this path. Only the func
+mode at the slow corner was traced, and crosstalk delay was not analysed in either layout.

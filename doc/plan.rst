@@ -296,6 +296,113 @@ it cuts into, the tie nets it cuts and the nets whose loads it moves.
 The partitions have no spares. A change inside ``tdu_rx`` still needs a new
 partition layout with its own sign-off.
 
+Power recovery
+--------------
+
+Release 1.3 lowers the power of the receive partition and leaves its function,
+outline and pins as they are, so that its new views drop into the release 1.2
+top without a change to the top's layout. The partition takes 20.30 mW at
+sign-off's workload, of which the clock group takes 30%, the registers 34%,
+the memories 24% and the logic 12% (``runs/rx_power.rst``). The workload is
+idle for 64% of its cycles, which the modem never is in operation, so every
+estimate below is also given for the stretch in which all streams carry
+samples and pilot blocks repeat (27.69 mW).
+
+Two measures are planned:
+
+==================================  ===========  ===========  ===========
+Measure                             Group cut    Workload     Streaming
+==================================  ===========  ===========  ===========
+Clock gates on 232 registers that   sequential,  -1.4 mW      -1.4 mW
+hold in almost every cycle          clock
+Clock tree built for power          clock        -1.8 mW      -1.9 mW
+Total (estimate)                                 17.1 mW      24.4 mW
+==================================  ===========  ===========  ===========
+
+The target is 18.27 mW at the workload, 10% below release 1.0, with every
+target of the specification still met at both levels. The estimate leaves
+about 1.2 mW of margin.
+
+Clock gates
+~~~~~~~~~~~
+
+Nine groups of registers are clocked in every cycle and change in fewer
+than 0.3% of them (3.7% for the pilot chip line during a block). Each group
+gets its own ``clock_gate`` (``sg13g2_slgcp_1``), and the start lines one for
+each transmitter group, 12 gates in all:
+
+=============================================  =========  =============
+Group                                          Registers  Unit
+=============================================  =========  =============
+Ring word at the pins (``in_data``)            40         ``rx_ring``
+Ring word out (``ring_out_data``)              40         ``rx_ring``
+Drain state (``busy``, ``lag_select``,         11         ``rx_ring``
+``tx_index``, ``own_*``)
+Coefficients (``coeff``)                       36         ``rx_interp``
+Setting at the pins (``offset_in``,            15         ``rx_buffer``
+``phase_in``)
+Setting in use (``offset_target``,             27         ``rx_buffer``
+``offset_used``, ``step_*``, ``phase_used``)
+Read control (``read_phase``, ``read_up``,     27         ``rx_buffer``
+``read_down``, ``read_fresh_*``)
+Pilot lines (``valid_line``, ``chip_line``)    20         ``rx_corr``
+Start line of each transmitter group           4 x 4      ``rx_corr``
+=============================================  =========  =============
+
+A gate's enable is true when the group's next value differs from its
+current value in any bit. The next value is the exact expression that the
+register loaded before, so a gate closes only in cycles where every register
+behind it would load its own value, and every register holds the same value
+as in release 1.2 in every cycle. ``scan_en`` opens every new gate in shift,
+and the asynchronous resets do not pass through the gates. The four start
+lines keep a gate each, so that the copies stay apart as before.
+
+The groups take 1.15 mW of the sequential group. Gated, they are clocked in
+fewer than 1% of the cycles, which saves about 1.1 mW, and the tree's leaves
+that drive them (12% of the sinks, about 0.35 mW) stop with them. The gates
+and their compare logic cost about 0.04 mW, because the compared bits rarely
+change. Synthesis of the patched RTL gives 16,175 cells without buffers and
+ties, 316 (2.0%) more than release 1.0, for the compare logic and the gates.
+
+Each enable is timed at its gate's ``GATE`` pin, whose clock arrives ahead of
+the registers' by the depth of the gated subtree. The enables come from the
+groups' own next values, which start at registers of the partition or at
+input pins within their 30% budget, so they have several nanoseconds to spare.
+
+Clock tree for power
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's tree has 588 ``sg13g2_buf_8``, 26 delay buffers and 144 dummy
+loads, with repeaters every 100 um. The new tree keeps ``sg13g2_buf_8`` in
+the trunk with repeaters every 200 um, drives the leaves (8 sinks, the fanout
+limit) with ``sg13g2_buf_4`` and adds no dummy loads
+(``flow/tdu_rx_lp/cts.tcl``). Built on release 1.0's placement, it reported
+31% less clock power than the stock settings in the same session (default
+activity), a mean latency 0.09 ns lower at the slow corner and 0.06 ns lower
+at the fast one, and a spread of 0.306 against 0.340 ns (runs ``lp_tree_a`` to
+``lp_tree_g`` in ``runs/rx_power.rst``). Applied to the 6.07 mW clock group
+less the gated leaves, that is about 1.8 mW.
+
+The top's tree is not rebuilt, and it was balanced to release 1.0's partition
+latency. A lower latency in the partition moves every path that crosses its
+pins by the same amount: outputs leave earlier, so the top's capture loses
+hold margin, and inputs are captured earlier, so they lose setup margin. The
+port budgets count from the mean arrival at the partition's registers and do
+not move. Flat timing of the assembled block decides, and if it misses, a
+delay ahead of the tree's root brings the mean latency back.
+
+Left out
+~~~~~~~~
+
+Gating the sample path while ``rx_valid`` is low would save in the idle part
+of the workload only. The memories already write one word and read the one
+bank that holds the next word in each cycle, and both are needed at the pins.
+The multipliers' results reach ``eq_i`` and ``eq_q`` in every cycle, also
+while ``eq_valid`` is low, so gating them would change the pins. Power
+recovery by downsizing was not planned, because the logic is 12% of the
+power and leakage 5 uW. Hold buffers take 0.11 mW and stay as the flow places
+them.
+
 Derivations
 -----------
 

@@ -28,6 +28,11 @@ set area [design_area]
 set side [expr {sqrt($area / $utilization)}]
 set core_width [expr {round($side / $site_width) * $site_width}]
 set core_height [expr {round($side / $row_height) * $row_height}]
+
+# keep the core of an earlier layout when one is given (CORE_SIZE, width and height in um)
+if {[info exists ::env(CORE_SIZE)]} {
+  lassign $::env(CORE_SIZE) core_width core_height
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "cells and macros %.0f um2, core %.2f x %.2f um" $area $core_width $core_height]

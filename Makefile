@@ -47,12 +47,20 @@ include eco/track_hold/Makefile.inc
 include eco/spares/Makefile.inc
 include eco/hold_sync/Makefile.inc
 
+# release 1.3: the receive partition at lower power
+include eco/rx_power/Makefile.inc
+
+# equivalence of the partition before and after the power change
+include tests/equiv/Makefile.inc
+
 # Rebuild both levels to GDS, run the sign-off command on each, then the project's own checks,
 # and then the same for release 1.1, the ECO on the released top, and for release 1.2, its
-# spares' base (A) and the metal-only change on it (B). The partition's sign-off runs beside
-# the top's flow, which needs only the partition's views, and the later layouts beside the
-# top's sign-off. After that, the steps of each release run side by side, A's after release
-# 1.0's. Every step runs even after a failure, so one run lists every miss.
+# spares' base (A) and the metal-only change on it (B), and for release 1.3, the lower-power
+# partition and B's top with its views. The partition's sign-off runs beside the top's flow,
+# which needs only the partition's views, the 1.3 partition beside both from the start, and the
+# later layouts beside the top's sign-off. After that, the steps of each release run side by
+# side, A's after release 1.0's. Every step runs even after a failure, so one run lists every
+# miss.
 .PHONY: signoff
 SIGNOFF_STEPS := own-checks scan-shift fourstate views views-check views-check-bad tables
 SIGNOFF_ECO_STEPS := signoff-eco own-checks-eco tables-eco scan-shift-eco fourstate-eco views-eco
@@ -61,6 +69,9 @@ SIGNOFF_HOLD_SYNC_STEPS := signoff-hold-sync own-checks-hold-sync tables-hold-sy
   fourstate-hold-sync views-hold-sync
 SIGNOFF_LAYOUTS := final-eco synth-eco final-spares $(SP_BUILD)/spares.png synth-hold-sync final-hold-sync \
   $(HS_BUILD)/final.png
+SIGNOFF_RX_LP_STEPS := final-rx-lp signoff-rx-lp scan-shift-rx-lp equiv-rx-power equiv-rx-power-bad fourstate-rx-power
+SIGNOFF_LP_STEPS := final-lp signoff-lp own-checks-lp tables-lp power-tables-lp scan-shift-lp views-lp \
+  check-abstract-rx-lp check-abstract-rx-lp-bad
 SIGNOFF_THREADS := THREADS=5 TOP_THREADS=8
 SIGNOFF_RUN ?= make_signoff
 SIGNOFF_LOGS := build/signoff_logs
@@ -75,6 +86,8 @@ endef
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/failed_*; failed=""; start=$$(date +%s); \
+	echo "signoff: release 1.3's partition beside release 1.0, log in $(SIGNOFF_LOGS)"; \
+	( $(call signoff_steps,$(SIGNOFF_RX_LP_STEPS),$(SIGNOFF_LOGS)/failed_1_3_rx) ) > $(SIGNOFF_LOGS)/release_1_3_rx.log 2>&1 & rx_lp=$$!; \
 	echo "signoff: final-rx"; $(MAKE) --no-print-directory $(SIGNOFF_THREADS) final-rx || failed="$$failed final-rx"; \
 	echo "signoff: signoff-rx beside final-top"; \
 	$(MAKE) --no-print-directory $(SIGNOFF_THREADS) signoff-rx > $(SIGNOFF_LOGS)/signoff_rx.log 2>&1 & rx=$$!; \
@@ -84,27 +97,31 @@ signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_THREADS) $(SIGNOFF_LAYOUTS) > $(SIGNOFF_LOGS)/final_eco.log 2>&1 & eco=$$!; \
 	echo "signoff: signoff-top"; $(MAKE) --no-print-directory $(SIGNOFF_THREADS) signoff-top || failed="$$failed signoff-top"; \
 	wait $$eco || failed="$$failed final-eco"; cat $(SIGNOFF_LOGS)/final_eco.log; \
-	echo "signoff: release 1.1 and 1.2 steps beside release 1.0 steps, logs in $(SIGNOFF_LOGS)"; \
+	wait $$rx_lp; cat $(SIGNOFF_LOGS)/release_1_3_rx.log; \
+	echo "signoff: release 1.1, 1.2 and 1.3 steps beside release 1.0 steps, logs in $(SIGNOFF_LOGS)"; \
+	( $(call signoff_steps,$(SIGNOFF_LP_STEPS),$(SIGNOFF_LOGS)/failed_1_3) ) > $(SIGNOFF_LOGS)/release_1_3.log 2>&1 & lp=$$!; \
 	( $(call signoff_steps,$(SIGNOFF_ECO_STEPS),$(SIGNOFF_LOGS)/failed_1_1) ) > $(SIGNOFF_LOGS)/release_1_1.log 2>&1 & steps=$$!; \
 	( $(call signoff_steps,$(SIGNOFF_HOLD_SYNC_STEPS),$(SIGNOFF_LOGS)/failed_1_2) ) > $(SIGNOFF_LOGS)/release_1_2.log 2>&1 & hold_sync=$$!; \
 	$(call signoff_steps,$(SIGNOFF_STEPS),$(SIGNOFF_LOGS)/failed_1_0); \
 	( $(call signoff_steps,$(SIGNOFF_SPARES_STEPS),$(SIGNOFF_LOGS)/failed_1_2_base) ) > $(SIGNOFF_LOGS)/release_1_2_base.log 2>&1; \
-	wait $$steps; wait $$hold_sync; \
-	cat $(SIGNOFF_LOGS)/release_1_1.log $(SIGNOFF_LOGS)/release_1_2_base.log $(SIGNOFF_LOGS)/release_1_2.log; \
+	wait $$steps; wait $$hold_sync; wait $$lp; \
+	cat $(SIGNOFF_LOGS)/release_1_1.log $(SIGNOFF_LOGS)/release_1_2_base.log $(SIGNOFF_LOGS)/release_1_2.log \
+	  $(SIGNOFF_LOGS)/release_1_3.log; \
 	failed="$$failed$$(cat $(SIGNOFF_LOGS)/failed_* 2>/dev/null | tr -d '\n')"; \
 	echo "signoff: $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-# function checks of both levels and of the patched tops of releases 1.1 and 1.2, without layout
+# function checks of both levels, of the patched tops of releases 1.1 and 1.2 and of the release 1.3
+# partition, without layout
 .PHONY: check-function model-check fourstate ci
 
-# The four run side by side, because mutants take most of the time.
+# The five run side by side, because mutants take most of the time.
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 FUNCTION_CORES ?= 4
 
-check-function: eco-sources hold-sync-sources
-	@mkdir -p build/signoff build/track_hold build/hold_sync
+check-function: eco-sources hold-sync-sources rx-power-sources
+	@mkdir -p build/signoff build/track_hold build/hold_sync build/tdu_rx_lp
 	@signoff run signoff/tdu_rx.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) \
 	  --out build/signoff/ci_tdu_rx > build/signoff_ci_tdu_rx.log 2>&1 & rx=$$!; \
 	signoff run signoff/tdu.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) \
@@ -113,10 +130,14 @@ check-function: eco-sources hold-sync-sources
 	  --out build/track_hold/signoff_ci > build/track_hold/signoff_ci.log 2>&1 & eco=$$!; \
 	signoff run signoff/tdu_hold_sync.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) \
 	  --out build/hold_sync/signoff_ci > build/hold_sync/signoff_ci.log 2>&1 & hold_sync=$$!; \
+	signoff run signoff/tdu_rx_lp.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) \
+	  --out build/tdu_rx_lp/signoff_ci > build/tdu_rx_lp/signoff_ci.log 2>&1 & rx_lp=$$!; \
 	rx_status=0; wait $$rx || rx_status=$$?; top_status=0; wait $$top || top_status=$$?; \
 	eco_status=0; wait $$eco || eco_status=$$?; hold_sync_status=0; wait $$hold_sync || hold_sync_status=$$?; \
-	cat build/signoff_ci_tdu_rx.log build/signoff_ci_tdu.log build/track_hold/signoff_ci.log build/hold_sync/signoff_ci.log; \
-	test $$rx_status -eq 0 -a $$top_status -eq 0 -a $$eco_status -eq 0 -a $$hold_sync_status -eq 0
+	rx_lp_status=0; wait $$rx_lp || rx_lp_status=$$?; \
+	cat build/signoff_ci_tdu_rx.log build/signoff_ci_tdu.log build/track_hold/signoff_ci.log build/hold_sync/signoff_ci.log \
+	  build/tdu_rx_lp/signoff_ci.log; \
+	test $$rx_status -eq 0 -a $$top_status -eq 0 -a $$eco_status -eq 0 -a $$hold_sync_status -eq 0 -a $$rx_lp_status -eq 0
 
 # model self-tests and committed cases
 model-check:
@@ -131,5 +152,5 @@ fourstate:
 	@echo "four-state: damaged RTL rejected"
 
 # the README's test command
-ci: model-check fourstate fourstate-eco fourstate-hold-sync check-function check-faults-eco check-faults-hold-sync \
-  ci-flow early-top
+ci: model-check fourstate fourstate-eco fourstate-hold-sync fourstate-rx-power check-function check-faults-eco \
+  check-faults-hold-sync ci-flow early-top equiv-rx-power equiv-rx-power-bad ci-flow-lp

@@ -219,10 +219,10 @@ def main():
                 by_unit.items(), key=lambda item: -sum(item[1][1:])):
             report.write(f"{name.replace(' ', '_')} {count} {sequential * 1e3:.3f} {combinational * 1e3:.3f} "
                          f"{clock * 1e3:.3f} {macro * 1e3:.3f} {(sequential + combinational + clock + macro) * 1e3:.3f}\n")
-        report.write("\nunit registers clocked_pct idle_clocked_pct\n")
+        report.write("\nclocked_unit registers clocked_pct idle_clocked_pct\n")
         for name, (count, clocked, wasted) in sorted(idle.items()):
             report.write(f"{name.replace(' ', '_')} {count} {100 * clocked / count:.1f} {100 * wasted / max(clocked, 1e-12):.1f}\n")
-        report.write("\nregisters count sequential_uw clocked_pct changed_pct\n")
+        report.write("\nregister_group count sequential_uw clocked_pct changed_pct\n")
         for stem, (count, power, clocked, changed) in sorted(groups.items(), key=lambda item: -item[1][1]):
             report.write(f"{stem} {count} {power * 1e6:.1f} {100 * clocked / count:.1f} {100 * changed / count:.2f}\n")
     print(open(args.out).read())

@@ -20,8 +20,11 @@ DR-45 come from a review of the release 1.2 change, its specification, its
 RTL patch (``eco/hold_sync/rtl.patch``) and the spare-cell plan. It was
 written against the release 1.1 layout, before the stages of layouts A and B
 were adopted, and the trial runs of those stages did not feed it. The fixes
-of DR-37 onward describe the release 1.2 layouts as built. The other fixes describe the design as built through
-placement. Testbench runs are selected with ``+test=NAME`` in
+of DR-37 to DR-45 describe the release 1.2 layouts as built. The other fixes describe the design as built through
+placement. DR-46 onward come from a review of the release 1.3 change, its RTL
+patch (``eco/rx_power/rtl.patch``), its plan and its tree settings
+(``flow/tdu_rx_lp/cts.tcl``), written before the layout of the new partition
+was adopted, so the fixes they propose are still open. Testbench runs are selected with ``+test=NAME`` in
 ``tb/tdu_tb.sv``, and the four-state simulation runs with ``make fourstate``.
 Neither has a run record yet. Checks marked "not yet run" need the clock tree
 or the routed layout.
@@ -674,6 +677,211 @@ or the routed layout.
        ``set_load`` tree, and finds these eight.
      - The equivalence check of layout B against the 1.2 synthesis, and the
        ``CONTROL`` read-back of run ``hold``
+   * - DR-46
+     - none
+     - Reset through the new gates. The pin reset clears ``reset_sync`` at
+       once, so ``sync_rst_n`` falls asynchronously, and the flops behind the
+       ten gates with ``!rst_n ||`` are cleared through their own ``RESET_B``
+       whether the gate is open or closed. A fall while ``CLK`` is high is
+       held off by the latch until ``CLK`` falls, and a fall while ``CLK`` is
+       low opens the latch while ``GCLK`` is low, so neither makes a pulse. A
+       fall right at a rising edge can leave the latch metastable and clip a
+       pulse, but every flop behind it is then in reset. The release comes
+       from ``stage2`` after edge 2, so the enable reaches the gates as a
+       register path timed like any other. The latch took the enable as 1
+       before edge 2, so the gated flops see edge 2 as the ungated ones do,
+       and recovery and removal at the gated flops are timed through the
+       gates. From edge 3 on a gate opens only where the next value differs
+       from the reset value. Under ``test_mode`` the term follows the pin,
+       which the tester holds high. The two gates without the term clock
+       flops that have no reset (DR-47).
+     - No change needed for silicon. The term matters only in simulation,
+       where a reset that is low from time 0 has no falling edge and is
+       applied to the gated flops at a clock edge.
+     - Recovery and removal at the gated flops in the partition's sign-off,
+       and testbench runs ``rst_core`` and ``rst_min``
+   * - DR-47
+     - medium
+     - ``u_setting_in_gate`` and ``u_coeff_gate`` have no ``!rst_n ||``
+       term, and ``offset_in``, ``phase_in`` and ``coeff`` (51 flops) have no
+       reset. In a four-state simulation of the netlist with the kit's
+       models, these flops start at X, so each enable compares a known value
+       with X and is X. The gate's latch then holds X, the gated clock goes
+       from 0 to X and back, and the kit's flop primitive (``ihp_dff_r``)
+       keeps X on such an edge unless D already equals Q. The flops stay X
+       for ever, so ``eq_i`` and ``eq_q`` stay X, and from the first
+       ``ip_load`` on, ``offset_target``, the read addresses and ``eq_valid``
+       become X too. In RTL simulation the same edge from 0 to X counts as a
+       rising edge and loads the flop, so the four-state run of the RTL
+       cannot show it. A short Icarus simulation of one gate with an enable
+       of this form and two ``sg13g2_sdfrbpq_1`` gave ``xx`` after six
+       edges and after a change of the input, while RTL flops on the same
+       gate took the input. With ``!rst_n ||`` in the enable the same flops
+       took the input. Silicon is not affected, because a random start value
+       either differs from the input and is loaded, or equals it.
+     - Fixed. Both enables now start with ``!rst_n ||``, so every new gate
+       opens in reset and the two groups load the pin setting and the
+       coefficients there. The four-state run of the patched RTL checks
+       every gate enable of the four partitions from the fourth clock edge
+       on (``tests/fourstate/gate_enables.sv``), and rejects a copy whose
+       coefficient gate takes an unknown term. It cannot show the case of
+       this row itself, because in RTL the edge from 0 to X loads the
+       registers. A four-state simulation of the netlist was not run.
+     - ``make fourstate-rx-power`` and ``make equiv-rx-power``
+   * - DR-48
+     - none
+     - ``scan_en`` at the mode changes. In shift (``test_mode`` 1,
+       ``scan_en`` 1) ``SCE`` holds every new gate open. The latch follows
+       ``GATE | SCE`` only while ``CLK`` is low, and ``GCLK`` is the AND of
+       ``CLK`` and the latch, so a fall or a rise of ``scan_en`` at any time
+       in the cycle makes no glitch, and one during the high phase acts from
+       the falling edge. In capture (``test_mode`` 1, ``scan_en`` 0) a gate
+       left open by a late fall makes its flops load their next value, which
+       equals the held value whenever the enable is 0, so the captured state
+       is the functional next state, as in release 1.2. A rise too close to
+       the first shift edge could leave a gate closed for that edge and its
+       flops one shift behind the rest of the chain. The gate's clock leads
+       the flops' clock by the gated subtree, so the gate needs ``scan_en``
+       earlier than the flops' own ``SCE`` pins do. ``scan_en`` is a
+       constant in both sign-off modes and is timed only in the flow's
+       stages, as an input at 30% of the 8.333 ns period.
+     - No change needed for the 25 MHz tester of the test plan, which
+       changes ``scan_en`` a tester cycle (40 ns) ahead of an edge. An
+       at-speed capture would need a capture mode with ``scan_en`` timed at
+       the gates.
+     - ``make scan-shift-rx-lp`` (a flush through every gated flop), and the
+       flow's timing of ``scan_en``
+   * - DR-49
+     - medium
+     - The interface says that every port of ``tdu_rx`` is registered next
+       to its pin, and the port budgets in
+       ``constraints/tdu_rx.func.sdc`` rest on it. With the change, 61 input
+       pins also feed the enable compare of a gate. ``ring_in_data`` (40
+       bits) feeds ``u_in_data_gate``, ``pl_valid`` and ``pl_chip`` feed
+       ``u_line_gate``, ``pl_start`` feeds the four ``u_start_gate`` and
+       ``ip_offset`` and ``ip_phase`` feed ``u_setting_in_gate``. The compare
+       of ``ring_in_data`` gathers 40 pins along an edge into one ``GATE``
+       pin, whose check is made against the gate's clock, which leads the
+       registers' mean arrival by the gated subtree. After the input budget
+       such a path has 8.333 - 2.5 - 0.25 ns less that lead and the gate's
+       setup, and the plan says only that there are several nanoseconds to
+       spare. On the trial layout in ``build/tdu_rx_lp`` the sign-off setup
+       at this gate was +1.69 ns at the slow corner from
+       ``ring_in_data[14]``, the smallest of all gates, so the budget still
+       holds. Hold is easier at the gate than at the registers, because its
+       earlier clock adds to the early budget of -0.2 ns (+0.36 ns at the
+       fast corner there). No SDC command is needed for these checks, since
+       the Liberty cell has ``setup_rising`` and ``hold_rising`` arcs from
+       ``GATE`` and ``SCE`` to ``CLK``, which OpenSTA times as ordinary
+       checks.
+     - Fixed in the plan, which lists the 61 inputs and their gates and
+       gives the worst setup (+1.475 ns, slow) and hold (+0.372 ns, fast) at
+       a ``GATE`` pin fed by an input, from run ``lp_2``. The interface is not
+       changed, because every port is still registered next to its pin, and
+       the compare is a second load timed within the same input budget.
+     - Setup and hold at the ``GATE`` pins in the partition's sign-off, and
+       the top's ``port_budgets`` check, which reads each input at its port
+       diode with every check behind it
+   * - DR-50
+     - none
+     - The ring and the pilot broadcast while gated. ``in_data`` and
+       ``ring_out_data`` are clocked only when they change, so two equal
+       forwarded words, such as two zero accumulators of an absent
+       transmitter, leave the gate closed while the register already holds
+       the word. ``in_valid``, ``in_last``, ``ring_out_valid`` and
+       ``ring_out_last`` stay on the free clock, so the flags are forwarded
+       and cleared as before. A drain after a long idle opens
+       ``u_drain_gate`` in the cycle in which ``in_last`` is in its pin
+       register, because ``reading`` then differs from ``own_valid``, and
+       ``u_read_gate`` loads word 0 at the same edge as before. Chip 0 of
+       the earliest block after reset (S = 4) reaches the partition pins in
+       cycle 6, and ``pl_valid`` opens ``u_line_gate`` for the edge that
+       ends that cycle. The accumulators' gates now take ``valid_line`` from
+       a gated register, still a register path.
+     - No change needed, because every enable is the exact next-state
+       compare of its group, which the equivalence proof shows for every
+       flop with ``scan_en`` at 0.
+     - ``make equiv-rx-power``, and testbench runs ``workload``, ``lags``
+       and ``collide``
+   * - DR-51
+     - none
+     - With the top frozen, the new tree's mean latency, 0.11 ns lower at
+       the slow corner and 0.06 ns lower at the fast corner after routing,
+       moves every partition register earlier against the top's registers
+       at all four placements. Inputs from the top (``rx_*``, ``pl_*``,
+       ``ip_*``, and ``ring_in_last`` and ``scan_in`` of ``u_rx0``) arrive
+       0.11 ns later against the new mean at the slow corner, and outputs
+       into the top (``eq_*``, and ``ring_out_*`` and ``scan_out`` of
+       ``u_rx1``) must hold 0.06 ns longer at the fast corner. The ring and
+       scan hops between partitions move at both ends and do not change. On
+       release 1.2's layout B the ``port_budgets`` check
+       (``build/hold_sync/checks``) leaves at least 0.495 ns of late margin
+       on inputs from the top at the slow corner (``scan_in[2]`` of
+       ``u_rx0``, 0.957 ns on the sample pins) and at least 0.263 ns of
+       early margin on outputs into the top at the fast corner (``eq_valid``
+       of ``u_rx1``), in both modes.
+     - No change needed. After the move the margins are about 0.39 ns late
+       and 0.20 ns early, so the budgets of 2.5 ns and -0.3 ns still hold at
+       all four placements without a delay ahead of the tree's root.
+     - The ``port_budgets`` and ``flat_timing`` checks of the release 1.3
+       block (``make own-checks-lp``), both modes at both corners
+   * - DR-52
+     - low
+     - The plan gives the new tree a spread of 0.306 against 0.340 ns and a
+       mean latency 0.09 ns lower at the slow corner, from trial
+       ``lp_tree_e`` on release 1.0's placement without the new gates. On
+       the new placement with 29 gates, the trial layout in
+       ``build/tdu_rx_lp`` reports a spread of 0.412 ns at the slow corner
+       and 0.175 ns at the fast corner after the tree stage, against 0.340
+       and 0.138 ns for release 1.0, and 0.413 and 0.170 ns after the ECO,
+       against 0.332 and 0.138 ns, with the mean 0.111 and 0.059 ns lower.
+       The tree stage takes the gates' clock pins as macro sinks (33 with
+       the SRAM clock pins), and without dummy loads the gated subtrees are
+       balanced less closely. A wider spread puts some registers further
+       from the mean arrival that the port budgets count from, and adds hold
+       repair.
+     - Fixed in the plan, which gives the tree's latency and spread in the
+       adopted layout. The trial's wide spread did not return there: run
+       ``lp_2`` has 0.290 and 0.122 ns, narrower than release 1.0's, so the
+       tree settings were kept.
+     - Skew and hold in the partition's sign-off, ``hold_share`` and the
+       block's ``clock_insertion`` check
+   * - DR-53
+     - low
+     - Synthesis keeps the flops' names but not the type suffix that Yosys
+       adds. All 1,891 flops of ``build/tdu_rx_lp/synth.v`` have a base name
+       of release 1.0 (``build/tdu_rx/synth.v``), but 26 change their suffix,
+       because their enable moved into the next-state logic or the gate.
+       ``offset_used[0..9]``, ``phase_used[0..4]``, ``u_ring.busy``,
+       ``lag_select[0..3]`` and ``tx_index[0..1]`` change from
+       ``$_DFFE_PN0P_`` or ``$_DFFE_PN1P_`` to ``$_DFF_PN0_`` or
+       ``$_DFF_PN1_``, and ``coeff[0][6]``, ``coeff[0][7]``, ``coeff[1][10]``
+       and ``coeff[2][9]`` change from ``$_SDFF_PP0_`` or ``$_SDFF_PP1_`` to
+       ``$_DFF_P_``. The proofs match registers by their RTL names and pass,
+       but a script or table that names these instances in full, as the
+       top's ECO scripts name theirs, would not find them.
+     - Not changed. Every comparison of the two releases matches registers
+       by their RTL names: the equivalence proof reads the RTL, sign-off's
+       ``equiv`` compares each release with its own synthesis, and
+       ``eco/track_hold/registers.py`` strips the suffix. No script of the
+       project names a partition flop in full, and the top sees only the
+       partition's ports.
+     - A comparison of the flop instance names of the two synthesized
+       netlists, as made for this row
+   * - DR-54
+     - low
+     - No test shows a new gate's enable at work outside the functional
+       benches. The scan flush opens every gate through ``SCE``, so it finds
+       ``SCE`` stuck at 0 but not a wrong ``GATE``. ``GATE`` stuck at 1,
+       ``SCE`` stuck at 1 and every fault of a compare that only adds
+       openings can't be detected by any pattern, because a flop that loads
+       its own value shows nothing. The test plan still names only the
+       earlier gates and says nothing of these faults, which lower the
+       stuck-at coverage that full scan can reach.
+     - Partly fixed. The test plan names the new gates and lists these
+       faults as untestable by design. The capture step that would find
+       ``GATE`` stuck at 0 was not added to the scan shift simulation.
+     - ``make scan-shift-rx-lp`` (shift only)
 
 For the outline of run ``tdu_channels_8``, reviewed before detailed routing,
 these were also worked through without a failing case. At the hub ends

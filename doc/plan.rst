@@ -231,6 +231,15 @@ Mode       ``test_mode``  ``scan_en``  Clocks and state
                                        synchronizers bypassed, gates open
 =========  =============  ===========  ========================================
 
+Release 1.3 adds 12 gates in each partition, on the groups listed under Power
+recovery, with the same test enable. Shift opens them, so every gated
+register stays on its chain. A gate's ``GATE`` input is not observed by the
+chains: ``GATE`` or ``SCE`` stuck at 1, and a compare fault that only opens a
+gate more often, make a register load its own value and cannot be detected
+by any pattern. These faults are untestable by design. ``GATE`` stuck at 0
+can be found by a capture cycle that changes a gated group, which the scan
+shift simulation does not yet run.
+
 Spare cells
 -----------
 
@@ -361,13 +370,33 @@ The groups take 1.15 mW of the sequential group. Gated, they are clocked in
 fewer than 1% of the cycles, which saves about 1.1 mW, and the tree's leaves
 that drive them (12% of the sinks, about 0.35 mW) stop with them. The gates
 and their compare logic cost about 0.04 mW, because the compared bits rarely
-change. Synthesis of the patched RTL gives 16,175 cells without buffers and
-ties, 316 (2.0%) more than release 1.0, for the compare logic and the gates.
+change. Synthesis of the patched RTL gives 16,388 cells without buffers and
+ties, 529 (3.3%) more than release 1.0, for the compare logic and the gates
+(run ``lp_2``). The core keeps release 1.0's size, whose utilization rises
+from 56.1% to 56.6%.
 
 Each enable is timed at its gate's ``GATE`` pin, whose clock arrives ahead of
-the registers' by the depth of the gated subtree. The enables come from the
-groups' own next values, which start at registers of the partition or at
-input pins within their 30% budget, so they have several nanoseconds to spare.
+the registers' by the depth of the gated subtree, through the setup and hold
+arcs of the gate's Liberty cell. Six gates compare input pins, so 61 inputs
+now also reach a ``GATE`` pin besides their register at the pin:
+
+==========================================  ==============================
+Inputs                                      Gate
+==========================================  ==============================
+``ring_in_data`` (40)                       ``u_ring.u_in_data_gate``
+``pl_valid``, ``pl_chip`` (5)               ``u_corr.u_line_gate``
+``pl_start``                                the four ``u_start_gate``
+``ip_offset``, ``ip_phase`` (15)            ``u_buffer.u_setting_in_gate``
+==========================================  ==============================
+
+With the input budget of 30% the worst of these has +1.475 ns of setup at the
+slow corner (``pl_start`` into the start gate of transmitter 2) and +0.372 ns
+of hold at the fast corner (``ip_offset`` into the setting gate), and the
+worst of all enables has the same figures (run ``lp_2``,
+``runs/scripts/gate_timing.tcl``). Every new gate also opens while the
+partition's synchronized reset is low (``!rst_n`` in its enable), so the
+groups take their reset values, and the two groups without a reset load
+their sources, at the clock edges in reset as the released registers do.
 
 Clock tree for power
 ~~~~~~~~~~~~~~~~~~~~
@@ -381,7 +410,11 @@ limit) with ``sg13g2_buf_4`` and adds no dummy loads
 activity), a mean latency 0.09 ns lower at the slow corner and 0.06 ns lower
 at the fast one, and a spread of 0.306 against 0.340 ns (runs ``lp_tree_a`` to
 ``lp_tree_g`` in ``runs/rx_power.rst``). Applied to the 6.07 mW clock group
-less the gated leaves, that is about 1.8 mW.
+less the gated leaves, that is about 1.8 mW. In the new partition's own
+layout (run ``lp_2``, after the ECO stage) the mean latency is 1.471 ns at
+the slow corner and 0.595 ns at the fast one, 0.118 and 0.065 ns below
+release 1.0's, and the spread is 0.290 and 0.122 ns, against 0.332 and
+0.138 ns.
 
 The top's tree is not rebuilt, and it was balanced to release 1.0's partition
 latency. A lower latency in the partition moves every path that crosses its

@@ -64,7 +64,7 @@ Hold buffers       440     0.11                         1%      0.25
 
 ``rx_buffer`` includes its tap line and both memories (4.87 mW, one write and one read a cycle).
 ``rx_interp`` includes the coefficient registers, and ``rx_coeff`` is the table that feeds them,
-whose inputs change only with the phase. The reset synchronizer and the port buffers take 17 uW.
+whose inputs change only with the phase. The reset synchronizer takes 11 uW.
 
 Registers clocked while they hold
 ---------------------------------
@@ -157,6 +157,64 @@ trunk wires are driven weakly. A BUF8 trunk (e) keeps 31% of the saving at a low
 a narrower spread than release 1.0's settings, so it is the plan's tree. Run ``a`` reproduces
 release 1.0's own tree stage before repair (1.653 ns, 0.340 ns).
 
+The new partition
+-----------------
+
+The layout of release 1.3 (``make final-rx-lp``, ``build/tdu_rx_lp``) runs release 1.0's stage
+scripts on the synthesis of the patched RTL, with release 1.0's core size (``CORE_SIZE``) and
+the tree of ``flow/tdu_rx_lp/cts.tcl``. Two runs were made:
+
+==========  ==============================================================================
+Run         Change and result
+==========  ==============================================================================
+``lp_1``    A draft of the patch whose gates did not open in reset, laid out before the plan
+            and the review were written. The outline came out 1,030.08 x 1,031.94 um, because
+            the floorplan sized the core for the larger netlist, so the stage was stopped and
+            the core fixed to release 1.0's. With it the layout completed in 19.5 minutes at
+            4 threads, but its sign-off run failed every bench run (the gated registers with
+            an asynchronous reset never took it in simulation, DR-46) and was stopped. It
+            taught the latency, 0.111 ns below release 1.0's at the slow corner.
+``lp_2``    The reviewed patch with the fix of DR-47. 16.3 minutes at 5 threads. SIGNOFF PASS
+            but for the record of its figures, which the run ``lp_2_record`` then wrote.
+==========  ==============================================================================
+
+Run ``lp_2`` against release 1.0 (``make_signoff_7``), both from their sign-off runs:
+
+==========================================  ==============  ==============
+Figure                                      Release 1.0     Release 1.3
+==========================================  ==============  ==============
+Power at the workload                       20.30 mW        16.21 mW
+Clock, sequential, combinational, macro     6.07, 6.91,     3.07, 5.79,
+(mW)                                        2.45, 4.87      2.49, 4.87
+Setup and hold slack                        +0.364, +0.029  +0.214, +0.035
+                                            ns              ns
+Clock latency and skew, slow corner         1.589, 0.332    1.471, 0.290
+                                            ns              ns
+Cells without buffers and ties              15,859          16,388
+Placed cells, cell area                     20,378,         20,659,
+                                            303,558 um2     302,818 um2
+Hold buffers (flow)                         440, 2.37%      412, 2.22%
+Wire length                                 822,428 um      858,146 um
+IR drop                                     0.070%          0.039%
+==========================================  ==============  ==============
+
+Over the streaming stretch (``signoff run signoff/tdu_rx_stream.toml -D layout=tdu_rx_lp --only
+power``, run ``rx_power_stream_2``) the partition takes 23.58 mW against 27.69 mW, a saving of
+4.11 mW (14.8%): the clock group falls from 6.49 to 3.43 mW and the registers from 9.80 to 8.67
+mW, and the logic (6.46 mW) and the memories (5.03 mW) stay. The saving holds in operation.
+
+At the workload the saving is 4.09 mW (20.1%), against the plan's estimate of 3.2 mW. The clock group halves
+(-3.00 mW): the tree now has 521 cells against 776, with BUF4 leaves and no dummy loads, and
+the gated leaves stop. The registers save 1.13 mW, nearly all in the gated groups, whose units
+fall as follows: ``rx_ring`` from 0.53 to 0.06 mW, ``rx_buffer``'s registers from 1.37 to 1.05
+mW and ``rx_corr``'s from 1.43 to 1.25 mW. The logic rises by 0.04 mW for the compare logic. The
+memories do not change. The tables of both releases by group and by unit are in
+``doc/rx_power_tables.rst``.
+
+Setup slack falls by 0.15 ns but stays positive at every corner and in both modes. The
+partition's abstract equals release 1.0's (``make check-abstract-rx-lp``), and its timing
+views differ by the lower latency, which the release 1.3 top absorbs (``doc/block_tables_1_3.rst``).
+
 Reproducing the figures
 -----------------------
 
@@ -165,5 +223,7 @@ With ``build/tdu_rx/signoff_full`` from a ``make signoff``, ``make power-breakdo
 
   signoff run signoff/tdu_rx_stream.toml --only power -j 4 --out build/tdu_rx/power_stream
 
-and broken down by ``flow/power/breakdown.py`` with that folder's files. Glitch power is not
-counted in either run, because the workload runs on the netlist without cell delays.
+for release 1.0, and with ``-D layout=tdu_rx_lp --out build/tdu_rx_lp/power_stream`` for release
+1.3 (``make power-breakdown-rx-lp`` breaks down its full sign-off run). Each is broken down
+by ``flow/power/breakdown.py`` with that folder's files. Glitch power is not counted in any of
+these runs, because the workload runs on the netlist without cell delays.

@@ -1,12 +1,16 @@
-# release 1.0's partition, its power measured over the streaming stretch of sign-off's workload
+# a partition's power over the streaming stretch of sign-off's workload: release 1.0's by
+# default, release 1.3's with -D layout=tdu_rx_lp
 include = "signoff/tdu_rx.limits.toml"
 name = "tdu_rx_stream"
-design = "designs/tdu_rx.json"
+design = "designs/$layout.json"
+
+[vars]
+layout = "tdu_rx"
 
 [files]
-synth = "build/tdu_rx/synth.v"
-odb = "build/tdu_rx/final.odb"
-gds = "build/tdu_rx/final.gds"
+synth = "build/$layout/synth.v"
+odb = "build/$layout/final.odb"
+gds = "build/$layout/final.gds"
 
 [timing]
 max_slew_ns = 1.0

@@ -195,20 +195,22 @@ check-abstract-rx-lp-bad: $(LP_VIEWS)/tdu_rx.lef
 	  || { cat $(LP_BUILD)/abstract_bad.log; echo "abstract: the damage was not found"; exit 1; }
 	@echo "abstract: damaged abstract rejected"
 
-# Four-state simulation of the patched RTL, and its damaged copy
-# An unknown enable on a gate whose registers hold is not seen here, because the kit's flop
-# model loads its own value on a clock edge from 0 to X.
+# Four-state simulation of the patched RTL with every gate enable checked, and two damaged copies
 .PHONY: fourstate-rx-power
-RP_FOURSTATE := DESIGN=designs/tdu_lp.json FOURSTATE_DIR=$(RP_BUILD)/fourstate
-RP_DAMAGE := $(ECO_DAMAGE)
+RP_FOURSTATE := DESIGN=designs/tdu_lp.json FOURSTATE_DIR=$(RP_BUILD)/fourstate GATE_CHECK=1
+RP_GATE_DAMAGE := tests/cases/fourstate_gate_bad.sed
 
 fourstate-rx-power: $(RP_SRC)/READY
 	$(RP_FOURSTATE) tests/fourstate/run.sh
-	@if $(RP_FOURSTATE) DAMAGE=$(RP_DAMAGE) tests/fourstate/run.sh > $(RP_BUILD)/fourstate/bad.log 2>&1; then \
+	@if $(RP_FOURSTATE) DAMAGE=$(ECO_DAMAGE) tests/fourstate/run.sh > $(RP_BUILD)/fourstate/bad.log 2>&1; then \
 	  echo "$(RP_NAME): the damaged RTL passed the four-state check"; exit 1; fi
 	@grep -q "^FAIL .*eq_valid" $(RP_BUILD)/fourstate/bad.log \
 	  || { tail -n 5 $(RP_BUILD)/fourstate/bad.log; echo "$(RP_NAME): the damaged RTL failed for another reason"; exit 1; }
-	@echo "four-state: damaged patched RTL rejected"
+	@if $(RP_FOURSTATE) DAMAGE=$(RP_GATE_DAMAGE) tests/fourstate/run.sh > $(RP_BUILD)/fourstate/bad_gate.log 2>&1; then \
+	  echo "$(RP_NAME): the RTL with an unknown gate enable passed the four-state check"; exit 1; fi
+	@grep -q "^FAIL gate enables" $(RP_BUILD)/fourstate/bad_gate.log \
+	  || { tail -n 5 $(RP_BUILD)/fourstate/bad_gate.log; echo "$(RP_NAME): the gate damage failed for another reason"; exit 1; }
+	@echo "four-state: both damaged copies of the patched RTL rejected"
 
 # block tables of release 1.3, and the partition's power before and after
 .PHONY: power-tables-lp scan-shift-rx-lp scan-shift-lp

@@ -41,15 +41,17 @@
  
    logic [WORD_BITS-1:0]   word_new;
    logic [WORD_BITS-1:0]   word_old;
-@@ -77,7 +90,15 @@
+@@ -77,7 +90,17 @@
      end
    end
  
 -  always_ff @(posedge clk) begin
-+  // clock the pin setting only when it changes
++  // clock the pin setting only when it changes or in reset
++  // The setting has no reset of its own, and the gate opens in reset so that a netlist
++  // simulation from unknown values loads it from the pins.
 +  clock_gate u_setting_in_gate (
 +    .clk         (clk),
-+    .enable      ({ip_offset, ip_phase} != {offset_in, phase_in}),
++    .enable      (!rst_n || {ip_offset, ip_phase} != {offset_in, phase_in}),
 +    .test_enable (scan_en),
 +    .gated_clk   (setting_in_clk)
 +  );
@@ -58,7 +60,7 @@
      offset_in <= ip_offset;
      phase_in  <= ip_phase;
    end
-@@ -96,7 +117,34 @@
+@@ -96,7 +119,34 @@
    assign offset_goal = load_in ? offset_clamped : offset_target;
  
    // step the offset in use toward the target
@@ -94,7 +96,7 @@
      if (!rst_n) begin
        offset_target <= OFFSET_RESET;
        offset_used   <= OFFSET_RESET;
-@@ -105,16 +153,10 @@
+@@ -105,16 +155,10 @@
        phase_used    <= '0;
      end else begin
        offset_target <= offset_goal;
@@ -115,7 +117,7 @@
      end
    end
  
-@@ -175,21 +217,43 @@
+@@ -175,21 +219,43 @@
    end
  
    // carry the read control along with the data
@@ -270,16 +272,18 @@
    logic                             phase_zero;
  
    logic signed [LOW_PART_BITS-1:0]  low_i [4];
-@@ -58,8 +60,16 @@
+@@ -58,8 +60,18 @@
      .coeff3 (table_coeff[3])
    );
  
 -  // register them with the taps
 -  always_ff @(posedge clk) begin
-+  // register them with the taps, clocked only when they change
++  // register them with the taps, clocked only when they change or in reset
++  // The coefficients have no reset of their own, and the gate opens in reset so that a
++  // netlist simulation from unknown values loads them from the table.
 +  clock_gate u_coeff_gate (
 +    .clk         (clk),
-+    .enable      ({table_coeff[0], table_coeff[1], table_coeff[2], table_coeff[3]}
++    .enable      (!rst_n || {table_coeff[0], table_coeff[1], table_coeff[2], table_coeff[3]}
 +                  != {coeff[0], coeff[1], coeff[2], coeff[3]}),
 +    .test_enable (scan_en),
 +    .gated_clk   (coeff_clk)

@@ -137,6 +137,9 @@ def main():
                     cell = cells.get(reader, ("",))[0]
                     if FLOP.search(cell) or MACRO.search(cell):
                         found[feeds.get(reader, unit[reader])] += 1
+                    elif GATE.search(cell):
+                        # an enable compare belongs to the unit of its gate
+                        found[unit_of_register(reader) or "clock tree"] += 1
                     elif reader not in unit or unit[reader] in ("repair buffers", "hold buffers"):
                         stack.append(reader)
         return found

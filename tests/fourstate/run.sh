@@ -22,9 +22,17 @@ if [ -n "${DAMAGE:-}" ]; then
   done
   files=$(for file in $files; do echo "$out/rtl/$(basename "$file")"; done)
 fi
+# check the clock gate enables of the design when asked (GATE_CHECK=1)
+tops="-s tdu_fourstate_tb"
+checks=""
+if [ "${GATE_CHECK:-0}" = 1 ]; then
+  echo "four-state: checking every clock gate enable after the release"
+  tops="$tops -s tdu_fourstate_gates"
+  checks=tests/fourstate/gate_enables.sv
+fi
 echo "four-state: compiling with Icarus"
-iverilog -g2012 -o "$out/tdu_fourstate.vvp" -s tdu_fourstate_tb \
-  $files tests/fourstate/tdu_fourstate_tb.sv \
+iverilog -g2012 -o "$out/tdu_fourstate.vvp" $tops \
+  $files tests/fourstate/tdu_fourstate_tb.sv $checks \
   "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
   "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \

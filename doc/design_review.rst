@@ -21,10 +21,12 @@ RTL patch (``eco/hold_sync/rtl.patch``) and the spare-cell plan. It was
 written against the release 1.1 layout, before the stages of layouts A and B
 were adopted, and the trial runs of those stages did not feed it. The fixes
 of DR-37 to DR-45 describe the release 1.2 layouts as built. The other fixes describe the design as built through
-placement. DR-46 onward come from a review of the release 1.3 change, its RTL
-patch (``eco/rx_power/rtl.patch``), its plan and its tree settings
-(``flow/tdu_rx_lp/cts.tcl``), written before the layout of the new partition
-was adopted, so the fixes they propose are still open. Testbench runs are selected with ``+test=NAME`` in
+placement. DR-46 to DR-54 come from a review of the release 1.3 change, its
+RTL patch (``eco/rx_power/rtl.patch``), its plan and its tree settings
+(``flow/tdu_rx_lp/cts.tcl``), written after a trial layout of a draft of the
+patch and before the layout of the new partition was adopted. DR-55 comes
+from the own checks of the assembled block after that, and the fixes of
+DR-46 onward describe release 1.3 as built. Testbench runs are selected with ``+test=NAME`` in
 ``tb/tdu_tb.sv``, and the four-state simulation runs with ``make fourstate``.
 Neither has a run record yet. Checks marked "not yet run" need the clock tree
 or the routed layout.
@@ -774,9 +776,11 @@ or the routed layout.
        the Liberty cell has ``setup_rising`` and ``hold_rising`` arcs from
        ``GATE`` and ``SCE`` to ``CLK``, which OpenSTA times as ordinary
        checks.
-     - Fixed in the plan, which lists the 61 inputs and their gates and
-       gives the worst setup (+1.475 ns, slow) and hold (+0.372 ns, fast) at
-       a ``GATE`` pin fed by an input, from run ``lp_2``. The interface is not
+     - Fixed in the plan, which lists the inputs and their gates and gives
+       the worst setup (+1.588 ns, slow) and hold (+0.320 ns, fast) at a
+       ``GATE`` pin fed by an input, from run ``lp_3``. The gate on
+       ``ring_in_data`` was dropped after run ``lp_2`` (DR-55), which leaves
+       21 inputs. The interface is not
        changed, because every port is still registered next to its pin, and
        the compare is a second load timed within the same input budget.
      - Setup and hold at the ``GATE`` pins in the partition's sign-off, and
@@ -841,9 +845,9 @@ or the routed layout.
        from the mean arrival that the port budgets count from, and adds hold
        repair.
      - Fixed in the plan, which gives the tree's latency and spread in the
-       adopted layout. The trial's wide spread did not return there: run
-       ``lp_2`` has 0.290 and 0.122 ns, narrower than release 1.0's, so the
-       tree settings were kept.
+       adopted layout. The trial's wide spread did not return: run ``lp_3``
+       has 0.339 and 0.139 ns, within 7 ps of release 1.0's at both corners,
+       so the tree settings were kept.
      - Skew and hold in the partition's sign-off, ``hold_share`` and the
        block's ``clock_insertion`` check
    * - DR-53
@@ -882,6 +886,25 @@ or the routed layout.
        faults as untestable by design. The capture step that would find
        ``GATE`` stuck at 0 was not added to the scan shift simulation.
      - ``make scan-shift-rx-lp`` (shift only)
+   * - DR-55
+     - high
+     - Found after the review by the ``port_budgets`` check of the assembled
+       release 1.3 block on run ``lp_2``, not by the review. DR-51 took the
+       ring's hops between partitions as moving at both ends, but the gate on
+       ``in_data`` (DR-49) also moved their far end. The path from the
+       ``ring_out_data`` register of ``u_rx0``, ``u_rx2`` and ``u_rx3`` now
+       ended at ``u_in_data_gate`` of the next partition, behind a 40-bit
+       compare and against the gate's earlier clock, instead of at the
+       register beside its pins. The output budget of 2.5 ns was exceeded by
+       1.034, 0.962 and 0.979 ns at the slow corner, at 40 pins each.
+     - Fixed. The ``in_data`` group is clocked on ``clk`` as released, and
+       its gate is removed, because no exact enable exists without the
+       compare of the pins. This gives up about 0.21 mW. The gates that
+       compare the top's pins (pilot and setting inputs) stay, because the
+       top's registers drive those pins and the budget counts only the path
+       outside the partition.
+     - The ``port_budgets`` check of the release 1.3 block (``make
+       own-checks-lp``)
 
 For the outline of run ``tdu_channels_8``, reviewed before detailed routing,
 these were also worked through without a failing case. At the hub ends

@@ -710,6 +710,18 @@ the logs of the view sessions in ``build/views/logs/``.
 ``tdu_rx.*``. When you time the block from its netlist, read the netlist and
 parasitics of the partition together with those of the top.
 
+Release 1.3 keeps the top of release 1.2 (layout B) and replaces the
+partition's layout and views. ``make signoff`` writes both levels' views of
+release 1.3 into ``build/tdu_lp/views/tdu/`` and ``build/tdu_lp/views/tdu_rx/``.
+The partition's abstract equals release 1.0's, so placement, pins and
+supplies do not change. Its timing models differ by the new clock tree, whose
+mean latency is 0.109 ns lower at the slow corner and 0.059 ns lower at the
+fast one, so the partition's outputs change earlier and its inputs are
+captured earlier against the top's clock. The port budgets count from the
+mean arrival at the partition's registers and still hold at all four
+placements. Use the views of one release together, and never mix a 1.3
+partition model with a 1.0 partition netlist or parasitics.
+
 The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast
 (1.32 V, -40 C). Each Liberty model times the ports from the ``clk`` or
 ``reg_clk`` pin with the clock insertion of the block included and without

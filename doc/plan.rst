@@ -322,28 +322,28 @@ Two measures are planned:
 ==================================  ===========  ===========  ===========
 Measure                             Group cut    Workload     Streaming
 ==================================  ===========  ===========  ===========
-Clock gates on 232 registers that   sequential,  -1.4 mW      -1.4 mW
+Clock gates on 192 registers that   sequential,  -1.2 mW      -1.2 mW
 hold in almost every cycle          clock
 Clock tree built for power          clock        -1.8 mW      -1.9 mW
-Total (estimate)                                 17.1 mW      24.4 mW
+Total (estimate)                                 17.3 mW      24.6 mW
 ==================================  ===========  ===========  ===========
 
 The target is 18.27 mW at the workload, 10% below release 1.0, with every
 target of the specification still met at both levels. The estimate leaves
-about 1.2 mW of margin.
+about 1.0 mW of margin. The first estimate, with the ring word at the pins
+gated as well (see below), was 17.1 mW.
 
 Clock gates
 ~~~~~~~~~~~
 
-Nine groups of registers are clocked in every cycle and change in fewer
+Eight groups of registers are clocked in every cycle and change in fewer
 than 0.3% of them (3.7% for the pilot chip line during a block). Each group
 gets its own ``clock_gate`` (``sg13g2_slgcp_1``), and the start lines one for
-each transmitter group, 12 gates in all:
+each transmitter group, 11 gates in all:
 
 =============================================  =========  =============
 Group                                          Registers  Unit
 =============================================  =========  =============
-Ring word at the pins (``in_data``)            40         ``rx_ring``
 Ring word out (``ring_out_data``)              40         ``rx_ring``
 Drain state (``busy``, ``lag_select``,         11         ``rx_ring``
 ``tx_index``, ``own_*``)
@@ -366,37 +366,45 @@ as in release 1.2 in every cycle. ``scan_en`` opens every new gate in shift,
 and the asynchronous resets do not pass through the gates. The four start
 lines keep a gate each, so that the copies stay apart as before.
 
-The groups take 1.15 mW of the sequential group. Gated, they are clocked in
-fewer than 1% of the cycles, which saves about 1.1 mW, and the tree's leaves
-that drive them (12% of the sinks, about 0.35 mW) stop with them. The gates
+The groups take 0.94 mW of the sequential group. Gated, they are clocked in
+fewer than 1% of the cycles, which saves about 0.9 mW, and the tree's leaves
+that drive them (10% of the sinks, about 0.3 mW) stop with them. The gates
 and their compare logic cost about 0.04 mW, because the compared bits rarely
-change. Synthesis of the patched RTL gives 16,388 cells without buffers and
-ties, 529 (3.3%) more than release 1.0, for the compare logic and the gates
-(run ``lp_2``). The core keeps release 1.0's size, whose utilization rises
-from 56.1% to 56.6%.
+change. Synthesis of the patched RTL gives 16,164 cells without buffers and
+ties, 305 (1.9%) more than release 1.0, for the compare logic and the gates
+(run ``lp_3``). The core keeps release 1.0's size, whose utilization rises
+from 56.1% to 56.4% at the floorplan.
 
 Each enable is timed at its gate's ``GATE`` pin, whose clock arrives ahead of
 the registers' by the depth of the gated subtree, through the setup and hold
-arcs of the gate's Liberty cell. Six gates compare input pins, so 61 inputs
+arcs of the gate's Liberty cell. Six gates compare input pins, so 21 inputs
 now also reach a ``GATE`` pin besides their register at the pin:
 
 ==========================================  ==============================
 Inputs                                      Gate
 ==========================================  ==============================
-``ring_in_data`` (40)                       ``u_ring.u_in_data_gate``
 ``pl_valid``, ``pl_chip`` (5)               ``u_corr.u_line_gate``
 ``pl_start``                                the four ``u_start_gate``
 ``ip_offset``, ``ip_phase`` (15)            ``u_buffer.u_setting_in_gate``
 ==========================================  ==============================
 
-With the input budget of 30% the worst of these has +1.475 ns of setup at the
-slow corner (``pl_start`` into the start gate of transmitter 2) and +0.372 ns
-of hold at the fast corner (``ip_offset`` into the setting gate), and the
-worst of all enables has the same figures (run ``lp_2``,
+With the input budget of 30% the worst of these has +1.588 ns of setup at the
+slow corner (``pl_start`` into the start gate of transmitter 1) and +0.320 ns
+of hold at the fast corner (``pl_valid`` and ``pl_chip`` into the line gate),
+and the worst of all enables has the same figures (run ``lp_3``,
 ``runs/scripts/gate_timing.tcl``). Every new gate also opens while the
 partition's synchronized reset is low (``!rst_n`` in its enable), so the
 groups take their reset values, and the two groups without a reset load
 their sources, at the clock edges in reset as the released registers do.
+
+The ring word at the pins (``in_data``, 40 registers, 0.21 mW) was gated as
+well in run ``lp_2``. Its enable compared ``ring_in_data``, which the
+neighbouring partition drives, so the path from that partition's
+``ring_out_data`` register ended at a gate behind the pins rather than at the
+register beside them. The port budgets of the assembled block then failed by
+up to 1.03 ns at the three ``ring_out_data`` outputs that feed another
+partition (DR-55). The group was dropped, since no exact enable exists
+without that compare.
 
 Clock tree for power
 ~~~~~~~~~~~~~~~~~~~~
@@ -411,9 +419,9 @@ activity), a mean latency 0.09 ns lower at the slow corner and 0.06 ns lower
 at the fast one, and a spread of 0.306 against 0.340 ns (runs ``lp_tree_a`` to
 ``lp_tree_g`` in ``runs/rx_power.rst``). Applied to the 6.07 mW clock group
 less the gated leaves, that is about 1.8 mW. In the new partition's own
-layout (run ``lp_2``, after the ECO stage) the mean latency is 1.471 ns at
-the slow corner and 0.595 ns at the fast one, 0.118 and 0.065 ns below
-release 1.0's, and the spread is 0.290 and 0.122 ns, against 0.332 and
+layout (run ``lp_3``, after the ECO stage) the mean latency is 1.480 ns at
+the slow corner and 0.601 ns at the fast one, 0.109 and 0.059 ns below
+release 1.0's, and the spread is 0.339 and 0.139 ns, against 0.332 and
 0.138 ns.
 
 The top's tree is not rebuilt, and it was balanced to release 1.0's partition

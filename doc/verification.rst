@@ -544,3 +544,82 @@ first error of each, from ``--only faults`` on the same sources:
 A fault that drops the reset of ``update_hold`` is not planted, because no
 output can show it: after ``rst_n`` the next update needs a new ``fit_done``,
 which loads the bits first (DR-39).
+
+Release 1.3: the partition at lower power
+-----------------------------------------
+
+Release 1.3 changes the receive partition's RTL for power and leaves its
+function at the pins as it is. ``eco/rx_power/rtl.patch`` is applied after the
+patches of releases 1.1 and 1.2 to copies in ``build/rx_power/src``
+(``make rx-power-sources``), and ``designs/tdu_rx_lp.json`` and
+``designs/tdu_lp.json`` name those copies. The bench is release 1.2's, with
+its 12 runs, and does not change. ``make check-function`` runs its lock,
+design, bench, coverage and mutant checks on the new partition too.
+
+The checks of the change are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - What it shows
+   * - ``make equiv-rx-power``
+     - The patched partition equals release 1.2's at its pins in every cycle
+       from reset, and every released register keeps its name and value
+       (``tests/equiv``). Each clock gate is modelled as an enable on its
+       registers (``GATE | SCE``), the memories are cut so that their inputs
+       are compared, and all 7,752 points are proven by induction of one
+       step over the 1,902 matched register bits, which holds from any pair
+       of equal states and is not bounded in depth.
+   * - ``make equiv-rx-power-bad``
+     - The same proof on a copy whose outgoing ring data gate ignores bit 39
+       (``tests/cases/rx_power_enable_bad.patch``) leaves only
+       ``ring_out_data[39]`` unproven, at the port and at its register, and
+       the target passes only then.
+   * - ``make fourstate-rx-power``
+     - The four-state run of the patched block, which also requires every
+       clock gate enable of the four partitions to be known from the fourth
+       clock edge on (``tests/fourstate/gate_enables.sv``). It rejects the
+       usual damaged copy and one whose coefficient gate takes an unknown
+       term.
+   * - ``make scan-shift-rx-lp``, ``make scan-shift-lp``
+     - The flush of every chain of the new partition's netlist (472, 473,
+       473 and 473 flops, as in release 1.0) and of the release 1.3 block
+       (2,327, 2,331, 2,339, 2,332 and 69), with every new gate opened by
+       ``scan_en``.
+
+The proof's limits are these. The enable model is exact only when each
+enable meets the gate's setup and hold checks, which the layout's timing
+covers. Scan is stitched in the layout and is not in the proof, where
+``scan_en`` only opens the gates. The memories' function is not proven, only
+that both sides give them the same inputs. Registers without a reset are
+taken to start equal on both sides. Asynchronous resets are proven as
+synchronous ones with priority over the enable, on both sides alike. The
+proof reads the RTL, and sign-off's ``equiv`` check takes the netlist from
+there.
+
+In the sign-off run of the new partition (run ``lp_3``) the 12 runs pass
+with the figures of release 1.0, and lines and branches are covered 100%.
+Sign-off's draw of mutants is caught to 96.7% (29 of 30, one more proved
+equivalent) and its control draw to 75% (15 of 20, three more proved
+equivalent, at least 70% required). Six mutants survive. The bench is locked
+for this release, so no test was added for them:
+
+* ``start_line`` of one transmitter group, ``valid_rounded`` and
+  ``ring_out_valid``, each without its reset. Each is loaded from reset
+  registers by the clock edges while the reset is held, because the gates
+  open in reset and the others are on ``clk``, so no output differs after a
+  reset of the bench's length.
+* ``load_in`` stuck at 1 as the select of ``offset_goal``. The target then
+  follows ``ip_offset`` in every cycle, which the top drives with the value
+  that it loads, so no output differs at the top.
+* ``bank0_read`` stuck at 1, and ``index_new[0]`` stuck at 0 in its logic.
+  Bank 0 is then read in every cycle, and the extra words are never
+  selected, so only the power changes.
+
+Mutants that hold a new gate open (its enable stuck at 1) are judged
+equivalent, and mutants that close one are caught. A gate's ``GATE`` pin is
+not observed by the scan chains, so its stuck-at-1 faults are untestable by
+design (*Marmoset-TDU plan*, test plan). A four-state simulation of the
+netlist with the kit's models was not run.

@@ -107,3 +107,17 @@ hold_sync_5,tdu,metal-only change on spares_6 (adopted),0.326,0.000,0.041,,0,,,r
 hold_sync_signoff_1,tdu,sign-off with --record of layout B on hold_sync_5 (SIGNOFF PASS),0.326,0.000,0.039,,0,295559,,release_1_2.rst
 make_signoff_7,both,clean make signoff of releases 1.0 1.1 and 1.2 (tdu_rx tdu tdu_track_hold tdu_spares tdu_hold_sync SIGNOFF PASS; channels fails at every top),0.326,0.000,0.039,,0,295559,,make_signoff.rst
 fold_rebuild_1,tdu,"1.1 ECO, layout A and layout B rebuilt after commit 9529609 (final DEFs, netlists and change logs equal make_signoff_7)",0.326,0.000,0.041,,0,,,make_signoff.rst
+rx_power_measure_1,tdu_rx,power of release 1.0's partition by group and unit from the make_signoff_7 sign-off run (20.30 mW),,,,,,303558,,rx_power.rst
+rx_power_stream_1,tdu_rx,power of release 1.0's partition over the workload's streaming stretch (27.69 mW),,,,,,303558,,rx_power.rst
+lp_tree_a,tdu_rx,clock tree trial on 1.0's placement: release 1.0 settings (clock 8.88 mW default activity),,,,,,,,rx_power.rst
+lp_tree_b,tdu_rx,clock tree trial: BUF2 and BUF4 with BUF4 leaves and 200 um repeaters and no dummy loads (5.71 mW),,,,,,,,rx_power.rst
+lp_tree_c,tdu_rx,clock tree trial: as b with 100 um repeaters (6.29 mW),,,,,,,,rx_power.rst
+lp_tree_d,tdu_rx,clock tree trial: as b with dummy loads (6.11 mW),,,,,,,,rx_power.rst
+lp_tree_e,tdu_rx,clock tree trial: as b with a BUF8 trunk (6.14 mW; adopted),,,,,,,,rx_power.rst
+lp_tree_f,tdu_rx,clock tree trial: as b with a 40 um cluster diameter (6.00 mW),,,,,,,,rx_power.rst
+lp_tree_g,tdu_rx,clock tree trial: BUF4 and BUF8 with 200 um repeaters and no dummy loads (7.15 mW),,,,,,,,rx_power.rst
+lp_1,tdu_rx,release 1.3 trial layout of a draft patch (gates without the reset term; bench failed in its sign-off run; stopped),0.319,0.000,0.033,,0,300349,,rx_power.rst
+lp_2,tdu_rx,release 1.3 layout with 12 gates (SIGNOFF PASS 16.21 mW; block port budgets failed at ring_out_data DR-55),0.214,0.000,0.035,,0,302818,59.7,rx_power.rst
+lp_3,tdu_rx,release 1.3 layout with 11 gates (SIGNOFF PASS with --record 16.51 mW; adopted),0.398,0.000,0.033,,0,299801,59.4,rx_power.rst
+rx_power_stream_2,tdu_rx,power of lp_3 over the workload's streaming stretch (23.80 mW),,,,,,299801,,rx_power.rst
+tdu_lp_record,tdu,sign-off with --record of layout B with lp_3's views (SIGNOFF PASS 31 checks; block 74.37 mW),0.326,0.000,0.039,,0,295559,,rx_power.rst

@@ -175,45 +175,53 @@ Run         Change and result
             an asynchronous reset never took it in simulation, DR-46) and was stopped. It
             taught the latency, 0.111 ns below release 1.0's at the slow corner.
 ``lp_2``    The reviewed patch with the fix of DR-47. 16.3 minutes at 5 threads. SIGNOFF PASS
-            but for the record of its figures, which the run ``lp_2_record`` then wrote.
+            at 16.21 mW (run ``lp_2_record``), but the assembled block failed the
+            ``port_budgets`` check: the gate on ``in_data`` compared ``ring_in_data``, so the
+            ring hop from the neighbouring partition ended at a gate behind a 40-bit compare,
+            and the three ``ring_out_data`` outputs that feed another partition exceeded their
+            late budget by up to 1.034 ns (DR-55). The top's sign-off run on it was stopped.
+``lp_3``    The ``in_data`` gate removed, 11 gates left. 13.5 minutes at 6 threads. SIGNOFF PASS
+            with 30 checks, and every own check of the assembled block passes but
+            ``channels``. Adopted.
 ==========  ==============================================================================
 
-Run ``lp_2`` against release 1.0 (``make_signoff_7``), both from their sign-off runs:
+Run ``lp_3`` against release 1.0 (``make_signoff_7``), both from their sign-off runs:
 
 ==========================================  ==============  ==============
 Figure                                      Release 1.0     Release 1.3
 ==========================================  ==============  ==============
-Power at the workload                       20.30 mW        16.21 mW
-Clock, sequential, combinational, macro     6.07, 6.91,     3.07, 5.79,
-(mW)                                        2.45, 4.87      2.49, 4.87
-Setup and hold slack                        +0.364, +0.029  +0.214, +0.035
+Power at the workload                       20.30 mW        16.51 mW
+Clock, sequential, combinational, macro     6.07, 6.91,     3.21, 5.99,
+(mW)                                        2.45, 4.87      2.44, 4.87
+Setup and hold slack                        +0.364, +0.029  +0.398, +0.033
                                             ns              ns
-Clock latency and skew, slow corner         1.589, 0.332    1.471, 0.290
+Clock latency and skew, slow corner         1.589, 0.332    1.480, 0.339
                                             ns              ns
-Cells without buffers and ties              15,859          16,388
-Placed cells, cell area                     20,378,         20,659,
-                                            303,558 um2     302,818 um2
-Hold buffers (flow)                         440, 2.37%      412, 2.22%
-Wire length                                 822,428 um      858,146 um
-IR drop                                     0.070%          0.039%
+Cells without buffers and ties              15,859          16,164
+Placed cells, cell area                     20,378,         20,361,
+                                            303,558 um2     299,801 um2
+Hold buffers (flow)                         440, 2.37%      341, 1.86%
+Wire length                                 822,428 um      840,886 um
+IR drop                                     0.070%          0.030%
 ==========================================  ==============  ==============
 
+At the workload the saving is 3.79 mW (18.7%), against the plan's estimate of 3.0 mW for
+these gates. The clock group falls by 2.86 mW: the tree has 513 cells against 776, with BUF4
+leaves and no dummy loads, and the gated leaves stop. The registers save 0.92 mW, nearly all
+in the gated groups: ``rx_ring`` falls from 0.53 to 0.27 mW, and the registers of
+``rx_buffer`` from 1.37 to 1.06 mW and of ``rx_corr`` from 1.43 to 1.25 mW. The logic and
+the memories do not change. The tables of both releases by group and by unit are in
+``doc/rx_power_tables.rst``. Run ``lp_2``, with the ``in_data`` gate as well, took 16.21 mW.
+
 Over the streaming stretch (``signoff run signoff/tdu_rx_stream.toml -D layout=tdu_rx_lp --only
-power``, run ``rx_power_stream_2``) the partition takes 23.58 mW against 27.69 mW, a saving of
-4.11 mW (14.8%): the clock group falls from 6.49 to 3.43 mW and the registers from 9.80 to 8.67
-mW, and the logic (6.46 mW) and the memories (5.03 mW) stay. The saving holds in operation.
+power``, run ``rx_power_stream_2``) the partition takes 23.80 mW against 27.69 mW, a saving of
+3.89 mW (14.1%): the clock group falls from 6.49 to 3.57 mW and the registers from 9.80 to 8.87
+mW, and the logic (6.34 mW) and the memories (5.03 mW) stay. The saving holds in operation.
 
-At the workload the saving is 4.09 mW (20.1%), against the plan's estimate of 3.2 mW. The clock group halves
-(-3.00 mW): the tree now has 521 cells against 776, with BUF4 leaves and no dummy loads, and
-the gated leaves stop. The registers save 1.13 mW, nearly all in the gated groups, whose units
-fall as follows: ``rx_ring`` from 0.53 to 0.06 mW, ``rx_buffer``'s registers from 1.37 to 1.05
-mW and ``rx_corr``'s from 1.43 to 1.25 mW. The logic rises by 0.04 mW for the compare logic. The
-memories do not change. The tables of both releases by group and by unit are in
-``doc/rx_power_tables.rst``.
-
-Setup slack falls by 0.15 ns but stays positive at every corner and in both modes. The
-partition's abstract equals release 1.0's (``make check-abstract-rx-lp``), and its timing
-views differ by the lower latency, which the release 1.3 top absorbs (``doc/block_tables_1_3.rst``).
+Setup slack rises by 0.03 ns and hold slack by 4 ps. The partition's abstract equals release
+1.0's (``make check-abstract-rx-lp``), and its timing views differ by the lower latency, which
+the release 1.3 block absorbs: flat timing, the port budgets at all four placements, taps,
+skew and insertion all pass there (``doc/block_tables_1_3.rst``).
 
 Reproducing the figures
 -----------------------

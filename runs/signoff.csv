@@ -31,6 +31,22 @@ tdu_hold_sync,setup_slack_ns,0.325675
 tdu_hold_sync,synth_cells,14670
 tdu_hold_sync,timed_endpoints,9744
 tdu_hold_sync,wire_length_um,1.33241e+06
+tdu_lp,bench_sample_latency_cycles,12
+tdu_lp,bench_samples_per_kcycle,1000
+tdu_lp,bench_solve_cycles,206
+tdu_lp,cell_area_um2,295559
+tdu_lp,core_area_um2,5.65265e+06
+tdu_lp,die_area_um2,5.65308e+06
+tdu_lp,excepted_endpoints,1568
+tdu_lp,exceptions,16
+tdu_lp,hold_slack_ns,0.038957
+tdu_lp,max_delays_ns,48.333
+tdu_lp,period_ns,8.333
+tdu_lp,power_mw,74.3653
+tdu_lp,setup_slack_ns,0.325675
+tdu_lp,synth_cells,14670
+tdu_lp,timed_endpoints,9744
+tdu_lp,wire_length_um,1.33241e+06
 tdu_rx,bench_sample_latency_cycles,12
 tdu_rx,bench_samples_per_kcycle,1000
 tdu_rx,bench_solve_cycles,206
@@ -47,6 +63,22 @@ tdu_rx,setup_slack_ns,0.364394
 tdu_rx,synth_cells,18335
 tdu_rx,timed_endpoints,9621
 tdu_rx,wire_length_um,822428
+tdu_rx_lp,bench_sample_latency_cycles,12
+tdu_rx_lp,bench_samples_per_kcycle,1000
+tdu_rx_lp,bench_solve_cycles,206
+tdu_rx_lp,cell_area_um2,299801
+tdu_rx_lp,core_area_um2,1.01256e+06
+tdu_rx_lp,die_area_um2,1.05613e+06
+tdu_rx_lp,excepted_endpoints,1740
+tdu_rx_lp,exceptions,8
+tdu_rx_lp,hold_slack_ns,0.032738
+tdu_rx_lp,max_delays_ns,48.333
+tdu_rx_lp,period_ns,8.333
+tdu_rx_lp,power_mw,16.5107
+tdu_rx_lp,setup_slack_ns,0.398451
+tdu_rx_lp,synth_cells,18685
+tdu_rx_lp,timed_endpoints,9643
+tdu_rx_lp,wire_length_um,840886
 tdu_spares,bench_sample_latency_cycles,12
 tdu_spares,bench_samples_per_kcycle,1000
 tdu_spares,bench_solve_cycles,206

@@ -16,10 +16,10 @@ gds = "build/tdu_lp/final.gds"
 
 # The new partition keeps release 1.0's outline, pins and abstract, so the top is not changed.
 [frozen]
-start = "build/hold_sync/final.odb"
+start = "build/hold_sync/final.def"
 keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "Release 1.3 replaces only the partition's layout and views. The top's database is release 1.2's layout B, and every layer of it is held."
+reason = "Release 1.3 replaces only the partition's layout and views. The top's database is a copy of release 1.2's layout B, and every layer of it is held. The start is B's DEF, because sign-off takes a start database that equals the final one for the final file itself."
 
 [[goal]]
 figure = "cells_added"

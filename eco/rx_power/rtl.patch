@@ -295,15 +295,7 @@
      end
 --- a/rtl/rx_ring.sv
 +++ b/rtl/rx_ring.sv
-@@ -19,6 +19,7 @@
- 
-   logic                       in_valid;
-   logic                       in_last;
-+  logic                       in_data_clk;
-   logic [RING_BITS-1:0]       in_data;
- 
-   logic                       busy;
-@@ -26,6 +27,10 @@
+@@ -26,6 +26,10 @@
    logic [1:0]                 tx_index;
    logic                       reading;
    logic                       final_word;
@@ -314,7 +306,7 @@
  
    logic                       read_clk;
    logic [3:0][RING_BITS-1:0]  lag_word;
-@@ -33,15 +38,34 @@
+@@ -33,6 +37,9 @@
    logic                       own_last;
    logic [1:0]                 own_tx;
  
@@ -324,33 +316,7 @@
    // Register the upstream word at the pins
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-       in_valid <= 1'b0;
-       in_last <= 1'b0;
--      in_data <= '0;
-     end else begin
-       in_valid <= ring_in_valid;
-       in_last <= ring_in_last;
-+    end
-+  end
-+
-+  // Clock the upstream data only when it changes or in reset
-+  // The gates open in reset as well, because a reset that is low from power-up
-+  // has no falling edge, and the models then apply it only at a clock edge.
-+  clock_gate u_in_data_gate (
-+    .clk         (clk),
-+    .enable      (!rst_n || ring_in_data != in_data),
-+    .test_enable (scan_en),
-+    .gated_clk   (in_data_clk)
-+  );
-+
-+  always_ff @(posedge in_data_clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      in_data <= '0;
-+    end else begin
-       in_data <= ring_in_data;
-     end
-   end
-@@ -50,7 +74,30 @@
+@@ -50,7 +57,32 @@
    assign reading = in_last | busy;
    assign final_word = (tx_index == 2'd3) && lag_select[LAGS-1];
  
@@ -370,6 +336,8 @@
 +  end
 +
 +  // Clock the drain state only when it changes or in reset
++  // The gates open in reset as well, because a reset that is low from power-up
++  // has no falling edge, and the models then apply it only at a clock edge.
 +  clock_gate u_drain_gate (
 +    .clk         (clk),
 +    .enable      (!rst_n || {busy_next, lag_select_next, tx_index_next, reading, reading & final_word, tx_index}
@@ -382,7 +350,7 @@
      if (!rst_n) begin
        busy <= 1'b0;
        lag_select <= LAGS'(1);
-@@ -59,13 +106,9 @@
+@@ -59,13 +91,9 @@
        own_last <= 1'b0;
        own_tx <= '0;
      end else begin
@@ -399,7 +367,7 @@
        own_valid <= reading;
        own_last <= reading & final_word;
        own_tx <= tx_index;
-@@ -109,11 +152,27 @@
+@@ -109,11 +137,27 @@
      if (!rst_n) begin
        ring_out_valid <= 1'b0;
        ring_out_last <= 1'b0;

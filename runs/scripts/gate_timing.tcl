@@ -17,7 +17,7 @@ read_sdc constraints/tdu_rx.func.sdc
 # the gates that release 1.3 adds, by instance
 set gates {
   u_buffer.u_setting_in_gate u_buffer.u_setting_gate u_buffer.u_read_control_gate
-  u_interp.u_coeff_gate u_ring.u_in_data_gate u_ring.u_drain_gate u_ring.u_out_data_gate
+  u_interp.u_coeff_gate u_ring.u_drain_gate u_ring.u_out_data_gate
   u_corr.u_line_gate u_corr.g_tx[0].u_start_gate u_corr.g_tx[1].u_start_gate
   u_corr.g_tx[2].u_start_gate u_corr.g_tx[3].u_start_gate
 }

@@ -27,6 +27,8 @@ released top. It is signed off as `tdu_track_hold` with the same open item (see 
 below). Release 1.2 adds spare-cell islands to the top's base layers (`tdu_spares`) and then
 makes a solve take the hold bits in its first cycle by a change in metal and vias alone
 (`tdu_hold_sync`), both signed off in the clean run `make_signoff_7` (see *Release 1.2*).
+Release 1.3 lays out the partition again at lower power (`tdu_rx_lp`, 16.5 mW for 20.3 mW) and
+signs off release 1.2's top unchanged with its views (`tdu_lp`, see *Release 1.3*).
 
 ## Targets and results
 
@@ -119,6 +121,16 @@ releases:
 - The ECO's read-back decode sits at `read_data[8]`, about 1 mm from the two engine-state
   registers that it reads, which adds about 1.9 mm of wire. It costs no slack
   (`runs/track_hold_eco.rst`).
+- Six of sign-off's mutants survive on release 1.3's partition (a missing reset flushed while
+  the reset is held, a select stuck at the value that the top drives, and two that only read a
+  memory more often). The bench is locked for the release, so no test was added
+  (`doc/verification.rst`).
+- A new gate's enable or test enable stuck at 1 makes its registers load their own value, so
+  no scan pattern can detect it, and the scan simulation shifts but runs no capture cycle that
+  would find an enable stuck at 0 (DR-54). A four-state simulation of the new netlist was not
+  run, and the RTL's cannot show an enable that is unknown only in the netlist (DR-47).
+- A draft of the release 1.3 patch (run `lp_1`) was laid out before the plan and the review
+  were written. The adopted layout `lp_3` follows both (`runs/rx_power.rst`).
 
 ## Using the repository
 
@@ -127,15 +139,15 @@ sign-off, together with Yosys (with `read_slang`), OpenROAD, Verilator, Icarus V
 Python 3 and the IHP SG13G2 PDK at `$PDK_ROOT` with OpenROAD-flow-scripts' platform at
 `$FLOW_HOME`.
 
-The test command is `make ci`. From a clean checkout on 15 cores it took 29 minutes
-(`.ci/run` at commit 5a9b572, 1,723 s, of which 296 s and 438 s in the planted faults of
-releases 1.1 and 1.2). At commit 8197a41, at a lower priority beside `make signoff`, it took
-1,778 s, and at commit 06a6e23, before release 1.2's checks were added, 1,157 s.
+The test command is `make ci`. From a clean checkout on 15 cores, with release 1.3's checks,
+it took 2,023 s (`.ci/run` at commit 7514456, beside two sign-off runs). At commit 5a9b572,
+before them, it took 1,723 s alone, and at commit 06a6e23, before release 1.2's checks,
+1,157 s.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-tests and cases, four-state simulation of the three releases, `signoff run --only lock,design,bench,coverage,mutants` at both levels and for releases 1.1 and 1.2, the planted faults of releases 1.1 and 1.2, the partition through placement with its floorplan check and early sign-off, and the top's early sign-off |
-| `make signoff SIGNOFF_RUN=<run>` | Both levels of release 1.0 to GDS, the sign-off command at each level, the own checks, the scan shift simulation, the four-state simulation, the hand-off views with their read-back and the block tables, then the same for release 1.1 on the ECO'd top and for release 1.2's layouts A and B (5,968 s in run `make_signoff_7`) |
+| `make ci` | The test command: model self-tests and cases, four-state simulation of the four releases, `signoff run --only lock,design,bench,coverage,mutants` at both levels and for releases 1.1, 1.2 and 1.3's partition, the planted faults of releases 1.1 and 1.2, release 1.3's proof and its damaged case, both partitions through placement with their early sign-off, the floorplan check, and the top's early sign-off |
+| `make signoff SIGNOFF_RUN=<run>` | Both levels of release 1.0 to GDS, the sign-off command at each level, the own checks, the scan shift simulation, the four-state simulation, the hand-off views with their read-back and the block tables, then the same for release 1.1 on the ECO'd top, for release 1.2's layouts A and B, and for release 1.3's partition and top (5,968 s in run `make_signoff_7`, before release 1.3) |
 | `make views`, `make views-check`, `make views-check-bad` | The hand-off views of both levels in `build/views/`, read back against the layout, and each read-back on a damaged view |
 | `make tables TABLES_RUN=<run>` | `doc/block_tables.rst` from the final data of both levels |
 | `make interface-slack` | Worst flat setup and hold across the partitions' pins by interface, at the slow and fast corners |
@@ -153,6 +165,10 @@ releases 1.1 and 1.2). At commit 8197a41, at a lower priority beside `make signo
 | `make check-function-hold-sync`, `make check-faults-hold-sync`, `make fourstate-hold-sync` | Release 1.2's function checks, its six planted faults, and its four-state simulation |
 | `make own-checks-spares`, `make scan-shift-spares`, `make scan-shift-spares-bad` | Layout A's own checks and scan shift, and the scan trace on a clocked spare |
 | `make own-checks-hold-sync`, `make scan-shift-hold-sync`, `make views-hold-sync`, `make tables-hold-sync TABLES_RUN=<run>` | Layout B's own checks, scan shift, views of release 1.2 with their read-back, and `doc/block_tables_1_2.rst` |
+| `make rx-power-sources`, `make final-rx-lp`, `make signoff-rx-lp` | Release 1.3: the patched copy of the RTL, the lower-power partition to GDS with its views in `build/tdu_rx_lp/views/`, and its full sign-off run |
+| `make final-lp`, `make signoff-lp`, `make own-checks-lp`, `make views-lp`, `make tables-lp TABLES_RUN=<run>`, `make power-tables-lp TABLES_RUN=<run>` | Release 1.3's top (layout B with the new partition's GDS), its sign-off run, own checks, views of both levels with their read-back, `doc/block_tables_1_3.rst` and `doc/rx_power_tables.rst` |
+| `make equiv-rx-power`, `make equiv-rx-power-bad`, `make fourstate-rx-power`, `make check-abstract-rx-lp`, `make scan-shift-rx-lp`, `make scan-shift-lp` | Release 1.3's proof of unchanged function and its damaged case, four-state simulation with every gate enable checked, the abstract against release 1.0's, and scan shift of the new partition alone and in the block |
+| `make power-breakdown-rx`, `make power-breakdown-rx-lp` | A partition's power by group and unit, and its idle clocking, from its sign-off run |
 | `make antenna-strict` | The stricter copy of the kit's antenna deck on both levels' GDS, markers listed by net |
 | `make place-rx`, `make place-top` | Synthesis through placement of each level |
 | `make check-floorplan-rx` | Holds the placed partition to its floorplan and scan targets |
@@ -213,33 +229,13 @@ interpolator setting during a fade while the other streams keep tracking
 - The design review of the change is DR-32 to DR-36 in `doc/design_review.rst`.
 
 Release 1.1 is commit 65727b2, which records the clean run `make_signoff_4` at commit 86c72cf
-(5,938 s). That run also rebuilt and signed off release 1.0. The figures below come from the
+(5,938 s). That run also rebuilt and signed off release 1.0. The figures come from the
 clean run `make_signoff_6` at commit 06a6e23 (6,246 s), in which `tdu_rx`, `tdu` and
 `tdu_track_hold` pass sign-off and every own check at both tops passes except `channels`. Its
 DEFs and netlists equal those of `make_signoff_4` byte for byte, so the layout figures are
 those of the release run. The ECO's sign-off passes 33 checks there, one more than in
-`make_signoff_4`, because its check `faults` now judges the planted faults:
-
-| Target | Limit or goal | Result | Source |
-|---|---|---|---|
-| ECO'd top sign-off | SIGNOFF PASS | SIGNOFF PASS, 33 checks | `signoff run signoff/tdu_track_hold.toml` |
-| Faults planted in the hold logic | each caught | 6 of 6 caught by the run `hold` | ECO sign-off, `faults` |
-| Equivalence with the patched synthesis, and the patched RTL | proved | pass (`equiv`, `rtl`) | ECO sign-off |
-| Frozen partitions, ports, pins, pin order, outline, placement | unchanged | unchanged, 8 removed buffers of `set_load` listed with their reason | ECO sign-off, `frozen` |
-| `cells_added` | at most 130 | 102 | ECO sign-off |
-| `cells_moved` | 0 | 0 (`cells_resized` 0, `cells_removed` 8) | ECO sign-off |
-| `nets_rerouted` | at most 250 | 223 | ECO sign-off |
-| Top setup and hold, partitions by their views | met | +0.373 ns and +0.039 ns (1.0: +0.391 and +0.039) | ECO sign-off |
-| Main clock, flat, both levels extracted | met | setup +0.356 ns, hold +0.020 ns, both modes | own check `flat_timing` |
-| Skew, insertion, taps | 0.6 ns, 5.1 ns, 60 ps | 0.356 ns, 3.000 ns, 4.3 ps | own checks |
-| Port budgets, four placements | inside every budget | worst late margin 0.206 ns | own check `port_budgets` |
-| Hold buffers | under 8% | top 2.98%, block 2.49% | own check `hold_share` |
-| Plain channels at the top | at most 30 um | **not met**: 1,008 stretches, the longest 812.16 um | own check `channels` |
-| Scan shift | every chain shifts | met, chain 2 grows from 2,331 to 2,335 flops | `make scan-shift-eco` |
-| Bench, 12 runs with `hold` | pass, 1.0 figures | pass: 1,000 samples per kcycle, 206 solve cycles, 12 cycles latency | ECO sign-off |
-| Coverage and mutants | 90%, 85% and 70% | lines 100%, branches 99.7%, mutants 27 of 30 and 16 of 20 | ECO sign-off |
-| Four-state simulation of the patched RTL | no unknown control output | pass, damaged copy rejected | `make fourstate-eco` |
-| Power, IR drop | 1.5% | 89.5 mW, 0.10% | ECO sign-off |
+`make_signoff_4`, because its check `faults` now judges the planted faults.
+The figures of that run, target by target, are in `doc/releases.rst` (*Release 1.1*).
 
 The block tables of the ECO'd block are in `doc/block_tables_1_1.rst`.
 The ECO'd top is in `doc/images/tdu_1_1_final.png` (run `make_signoff_4`, written again
@@ -292,33 +288,15 @@ gone to the fab, so release 1.2 has two layouts of the top:
 - The design review of the change is DR-37 to DR-45, and the trial runs of both layouts are in
   `runs/release_1_2.rst`.
 
-The figures below come from the clean run `make_signoff_7` at commit 8197a41 (5,968 s),
-which rebuilt and signed off releases 1.0 and 1.1 in the same run. The final DEFs and
+Release 1.2 is commit bd2a3e6, which records the clean run `make_signoff_7` at commit 8197a41
+(5,968 s). That run also rebuilt and signed off releases 1.0 and 1.1. The final DEFs and
 netlists of A and B equal those behind the runs that recorded their figures
 (`runs/signoff.csv`) byte for byte, and those of releases 1.0 and 1.1 equal run
 `make_signoff_6`. The later commits change documents and run records, and one folds code
 that the ECO scripts and fault generators repeated, whose rebuilt layouts equal the run's byte
 for byte (`runs/make_signoff.rst`, *Changes after the releases*).
 
-| Target | Limit or goal | A, `tdu_spares` | B, `tdu_hold_sync` | Source |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 33 checks | `signoff run signoff/tdu_spares.toml`, `signoff/tdu_hold_sync.toml` |
-| `cells_added` | A: the plan's 380; B: 0 | 380 | 0 | sign-off `frozen` |
-| `cells_moved`, `cells_removed`, `cells_resized` | 0 | 0, 0, 0 | 0, 0, 0 | sign-off `frozen` |
-| `nets_rerouted` | A: at most 200; B: at most 60 | 104 | 37 | sign-off `frozen` |
-| Frozen against the layout before | A: ports, placement, pins, pin order, outline, logic, clock tree; B: ports, base layers, pins, pin order, outline, Via4 to TopMetal2 | unchanged, 40 new spare flops listed with their reason | unchanged, the four `track_hold` nets listed for Via4 and Metal5 with their reason | sign-off `frozen` |
-| Equivalence | proved | with the 1.1 synthesis | with the 1.2 synthesis | sign-off `equiv` |
-| Faults planted in the taken bits | each caught | not listed | 6 of 6 caught by the run `hold` | sign-off `faults` |
-| Top setup and hold, partitions by their views | met | +0.361 ns, +0.039 ns | +0.326 ns, +0.039 ns | sign-off `slack` |
-| Main clock, flat, both levels extracted | met | setup +0.356 ns, hold +0.020 ns | setup +0.326 ns, hold +0.020 ns | own check `flat_timing` |
-| Skew, insertion, taps | 0.6 ns, 5.1 ns, 60 ps | 0.356 ns, 3.000 ns, 4.3 ps | 0.356 ns, 3.000 ns, 4.3 ps | own checks `clock_insertion`, `tap_spread` |
-| Hold buffers, top | under 8% | 2.93% | 2.93% | own check `hold_share` |
-| Plain channels at the top | at most 30 um | **not met**: 992 stretches, the longest 812.16 um | **not met**: the same | own check `channels` |
-| Scan shift | every chain shifts | met, 40 spares unused and off-chain | met, chain 2 grows from 2,335 to 2,339 flops, 36 spares unused | `make scan-shift-spares`, `make scan-shift-hold-sync` |
-| Bench, 12 runs | pass, 1.0 figures | pass (1.1 bench) | pass: 1,000 samples per kcycle, 206 solve cycles, 12 cycles latency | sign-off `bench` |
-| Coverage and mutants | 90%, 85% and 70% | pass (the 1.1 RTL) | lines 100%, branches 99.7%, mutants 27 of 30 and 16 of 20 | sign-off `coverage`, `mutants` |
-| Four-state simulation of the patched RTL | no unknown control output | the 1.1 RTL (`make fourstate-eco`) | pass, damaged copy rejected | `make fourstate-hold-sync` |
-| Power, IR drop | 1.5% | 89.5 mW, 0.10% | 89.5 mW, 0.10% | sign-off `power`, `ir` |
+The figures of both layouts, target by target, are in `doc/releases.rst` (*Release 1.2*).
 
 Every row is met but plain channels, which stays open as the one row of `signoff/pending`.
 The block tables of release 1.2 are in `doc/block_tables_1_2.rst`. Layout A with its spare
@@ -351,6 +329,51 @@ with the partition's 1.0 views beside them in `build/hold_sync/views/tdu_rx/`:
 | `tdu` views in `build/views/tdu/` | 1.0 |
 | `tdu_rx` views in every `views/tdu_rx/` | 1.0, used by all three releases |
 
+## Release 1.3
+
+Release 1.3 lowers the receive partition's power and keeps its function, outline, pins and
+abstract, so that its views drop into release 1.2's layout B with no change to the top
+(`runs/rx_power.rst` for the measurement, `doc/plan.rst`, *Power recovery*, for the plan):
+
+- `eco/rx_power/rtl.patch` applies after the patches of releases 1.1 and 1.2 to a copy in
+  `build/rx_power/src/`. It adds 11 clock gates, on groups of 192 registers that hold in almost
+  every cycle, each opened when the group's next value differs from its own or in reset, and
+  by `scan_en` in shift. The bench of release 1.2 is unchanged.
+- `make equiv-rx-power` proves the patched partition equal to release 1.2's at its pins and in
+  every register, with each gate modelled as an enable, by induction over the matched
+  registers (`doc/verification.rst`). It fails on a copy with one enable bit dropped.
+- The new layout (`make final-rx-lp`, `build/tdu_rx_lp`) runs release 1.0's stage scripts with
+  release 1.0's core and a clock tree built for power (`flow/tdu_rx_lp/cts.tcl`): BUF4 leaves,
+  repeaters every 200 um, no dummy loads.
+- `signoff/tdu_lp.toml` signs off a copy of layout B with the new partition's views, with
+  every layer of the top held by `[frozen]`.
+- The review of the change is DR-46 to DR-55. DR-55 came from the port budgets of the
+  assembled block, and dropped a gate on the ring input that an earlier layout had.
+
+| Figure | Release 1.0 partition | Release 1.3 partition | Source |
+|---|---|---|---|
+| Power at sign-off's workload | 20.30 mW | **16.51 mW** (target at most 18.27) | partition sign-off `power` |
+| Clock, sequential, combinational, macro | 6.07, 6.91, 2.45, 4.87 mW | 3.21, 5.99, 2.44, 4.87 mW | partition sign-off `power` |
+| Power while all streams carry samples | 27.69 mW | 23.80 mW | `signoff/tdu_rx_stream.toml` |
+| Setup, hold | +0.364, +0.029 ns | +0.398, +0.033 ns | partition sign-off `slack` |
+| Cells without buffers and ties | 15,859 | 16,164 | partition sign-off |
+
+The figures come from run `lp_3` and the top's sign-off run on it, `tdu_lp_record`, which
+gave SIGNOFF PASS at `tdu_rx_lp` (30 checks) and `tdu_lp` (31 checks), and the own checks of
+the assembled block pass but `channels`. The block takes 74.4 mW against 89.5 mW.
+
+The tables by group and by unit are in `doc/rx_power_tables.rst`, the block tables of
+release 1.3 in `doc/block_tables_1_3.rst`, and the figures of both levels target by target in
+`doc/releases.rst` (*Release 1.3*). `make signoff` writes the 1.3 views of both levels into
+`build/tdu_lp/views/`.
+
+These items are open in release 1.3 (see *What is open*):
+
+- Plain channels, 992 stretches on the block, as in release 1.2
+- Six mutants survive on the patched partition, and the locked bench takes no new test
+- A gate's enable stuck at 1 is untestable by scan, and the scan simulation runs no capture
+- A draft of the patch was laid out once before the plan and the review were written
+
 ## Documents
 
 - `doc/interface.rst`: ports, registers, arithmetic and timing at the pins of both levels.
@@ -358,6 +381,8 @@ with the partition's 1.0 views beside them in `build/hold_sync/views/tdu_rx/`:
 - `doc/block_tables.rst`, `doc/block_tables_1_1.rst` and `doc/block_tables_1_2.rst`: flat timing, clock and power tables of the assembled block, releases 1.0, 1.1 and 1.2.
 - `runs/make_signoff.rst`: the clean runs of `make signoff`, and what changed after each release.
 - `runs/release_1_2.rst`: the trial runs of release 1.2's spare cells and metal change, and the masks it changes.
+- `runs/rx_power.rst`: the partition's power by group and unit, the clock tree trials and the layouts of release 1.3.
+- `doc/releases.rst`, `doc/block_tables_1_3.rst` and `doc/rx_power_tables.rst`: the figures of releases 1.1 to 1.3 target by target, the block tables of release 1.3, and the partition's power before and after.
 - `doc/plan.rst`: floorplan, clocking, power, test, spare cells and the derivation of sizes and margins.
 - `doc/design_review.rst`: the review table with the test or run that covers each finding.
 - `doc/verification.rst`: the testbench's runs, the directed cases and coverage.

@@ -186,3 +186,16 @@ all of them on the final data (``make own-checks-bad-placed`` on the placed
 data), and ``make check-NAME-bad`` runs one. Each target succeeds only when
 its check fails with the expected reason, not with ``cannot run``. The cases
 are described in ``tests/cases/README.rst``.
+
+The partition's abstract
+------------------------
+
+Release 1.3 lays out the partition again, and its abstract must equal release
+1.0's, because the top is not changed. ``make check-abstract-rx-lp`` runs
+``tests/abstract/compare.py`` on both LEF files and compares the outline, every
+pin with its direction, use and shapes (the supply pins included) and the
+obstructions layer by layer. It does not compare the files as text, so a
+change of order or format alone passes. ``make check-abstract-rx-lp-bad``
+moves one VDD stripe and cuts the Metal4 obstruction short
+(``tests/cases/abstract_bad.sed``) and succeeds only when both differences
+are reported.

@@ -824,9 +824,13 @@ or the routed layout.
        ``u_rx0``, 0.957 ns on the sample pins) and at least 0.263 ns of
        early margin on outputs into the top at the fast corner (``eq_valid``
        of ``u_rx1``), in both modes.
-     - No change needed. After the move the margins are about 0.39 ns late
-       and 0.20 ns early, so the budgets of 2.5 ns and -0.3 ns still hold at
-       all four placements without a delay ahead of the tree's root.
+     - No change needed for the latency. After the move the margins are
+       about 0.39 ns late and 0.20 ns early, so the budgets of 2.5 ns and
+       -0.3 ns still hold at all four placements without a delay ahead of the
+       tree's root. The row missed that the ring hops' far end moved too
+       (DR-55). In run ``lp_3`` the worst late margin is 0.143 ns
+       (``ring_in_data`` of ``u_rx2``, slow, 0.652 ns in release 1.2) and the
+       worst early margin 0.202 ns (``eq_*`` of ``u_rx1``, fast).
      - The ``port_budgets`` and ``flat_timing`` checks of the release 1.3
        block (``make own-checks-lp``), both modes at both corners
    * - DR-52

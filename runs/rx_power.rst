@@ -221,7 +221,17 @@ mW, and the logic (6.34 mW) and the memories (5.03 mW) stay. The saving holds in
 Setup slack rises by 0.03 ns and hold slack by 4 ps. The partition's abstract equals release
 1.0's (``make check-abstract-rx-lp``), and its timing views differ by the lower latency, which
 the release 1.3 block absorbs: flat timing, the port budgets at all four placements, taps,
-skew and insertion all pass there (``doc/block_tables_1_3.rst``).
+skew and insertion all pass there (``doc/block_tables_1_3.rst``). The worst late margin of
+the port budgets moved to the ring hop into ``u_rx2`` (``ring_in_data[23]``, 0.143 ns at the
+slow corner, against 0.652 ns in release 1.2). A flat trace of that path
+(``runs/scripts/ring_hop_trace.tcl``, OpenSTA on the block's extracted netlists, slow corner)
+shows the launching register ``ring_out_data[23]`` of ``u_rx0``, now behind ``u_out_data_gate``,
+clocked at 2.614 ns (2.794 ns in release 1.0), and two hold buffers (``sg13g2_dlygate4sd3_1``,
+1.32 ns together) between it and its output buffer, where release 1.0 has one (0.64 ns). The
+partition's hold repair places them for the output's early budget. The output buffer switches at
+4.815 ns against 4.251 ns, so the second hold buffer takes the margin less the earlier clock.
+Why the repair needed a second one on this output was not traced. The path itself has 3.764 ns
+of setup slack.
 
 Reproducing the figures
 -----------------------

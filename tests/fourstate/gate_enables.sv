@@ -8,7 +8,6 @@
   tdu_fourstate_tb.dut.p.u_buffer.u_setting_gate.enable, \
   tdu_fourstate_tb.dut.p.u_buffer.u_read_control_gate.enable, \
   tdu_fourstate_tb.dut.p.u_interp.u_coeff_gate.enable, \
-  tdu_fourstate_tb.dut.p.u_ring.u_in_data_gate.enable, \
   tdu_fourstate_tb.dut.p.u_ring.u_drain_gate.enable, \
   tdu_fourstate_tb.dut.p.u_ring.u_read_gate.enable, \
   tdu_fourstate_tb.dut.p.u_ring.u_out_data_gate.enable, \
@@ -36,7 +35,7 @@
 
 module tdu_fourstate_gates;
 
-  wire [3:0][28:0] enables = {`GATE_ENABLES(u_rx3), `GATE_ENABLES(u_rx2), `GATE_ENABLES(u_rx1),
+  wire [3:0][27:0] enables = {`GATE_ENABLES(u_rx3), `GATE_ENABLES(u_rx2), `GATE_ENABLES(u_rx1),
                               `GATE_ENABLES(u_rx0)};
   int edges = 0;
   int reported = 0;

@@ -56,11 +56,12 @@ include tests/equiv/Makefile.inc
 # Rebuild both levels to GDS, run the sign-off command on each, then the project's own checks,
 # and then the same for release 1.1, the ECO on the released top, and for release 1.2, its
 # spares' base (A) and the metal-only change on it (B), and for release 1.3, the lower-power
-# partition and B's top with its views. The partition's sign-off runs beside the top's flow,
-# which needs only the partition's views, the 1.3 partition beside both from the start, and the
-# later layouts beside the top's sign-off. After that, the steps of each release run side by
-# side, A's after release 1.0's. Every step runs even after a failure, so one run lists every
-# miss.
+# partition and B's top with its views. The 1.3 partition's layout runs beside the 1.0
+# partition's, and both partitions' sign-off runs beside the top's flow, which needs only the
+# partition's views. The 1.3 sign-off waits for the 1.0 partition, because its frozen check
+# starts from that database. The later layouts run beside the top's sign-off. After that, the
+# steps of each release run side by side, A's after release 1.0's. Every step runs even after a
+# failure, so one run lists every miss.
 .PHONY: signoff
 SIGNOFF_STEPS := own-checks scan-shift fourstate views views-check views-check-bad tables
 SIGNOFF_ECO_STEPS := signoff-eco own-checks-eco tables-eco scan-shift-eco fourstate-eco views-eco
@@ -69,7 +70,7 @@ SIGNOFF_HOLD_SYNC_STEPS := signoff-hold-sync own-checks-hold-sync tables-hold-sy
   fourstate-hold-sync views-hold-sync
 SIGNOFF_LAYOUTS := final-eco synth-eco final-spares $(SP_BUILD)/spares.png synth-hold-sync final-hold-sync \
   $(HS_BUILD)/final.png
-SIGNOFF_RX_LP_STEPS := final-rx-lp signoff-rx-lp scan-shift-rx-lp equiv-rx-power equiv-rx-power-bad fourstate-rx-power
+SIGNOFF_RX_LP_STEPS := signoff-rx-lp scan-shift-rx-lp equiv-rx-power equiv-rx-power-bad fourstate-rx-power
 SIGNOFF_LP_STEPS := final-lp signoff-lp own-checks-lp tables-lp power-tables-lp scan-shift-lp views-lp \
   check-abstract-rx-lp check-abstract-rx-lp-bad
 SIGNOFF_THREADS := THREADS=5 TOP_THREADS=8
@@ -86,11 +87,13 @@ endef
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/failed_*; failed=""; start=$$(date +%s); \
-	echo "signoff: release 1.3's partition beside release 1.0, log in $(SIGNOFF_LOGS)"; \
-	( $(call signoff_steps,$(SIGNOFF_RX_LP_STEPS),$(SIGNOFF_LOGS)/failed_1_3_rx) ) > $(SIGNOFF_LOGS)/release_1_3_rx.log 2>&1 & rx_lp=$$!; \
+	echo "signoff: final-rx-lp beside final-rx, log in $(SIGNOFF_LOGS)"; \
+	$(MAKE) --no-print-directory $(SIGNOFF_THREADS) final-rx-lp > $(SIGNOFF_LOGS)/final_rx_lp.log 2>&1 & rx_lp=$$!; \
 	echo "signoff: final-rx"; $(MAKE) --no-print-directory $(SIGNOFF_THREADS) final-rx || failed="$$failed final-rx"; \
-	echo "signoff: signoff-rx beside final-top"; \
+	wait $$rx_lp || failed="$$failed final-rx-lp"; cat $(SIGNOFF_LOGS)/final_rx_lp.log; \
+	echo "signoff: signoff-rx and release 1.3's partition steps beside final-top"; \
 	$(MAKE) --no-print-directory $(SIGNOFF_THREADS) signoff-rx > $(SIGNOFF_LOGS)/signoff_rx.log 2>&1 & rx=$$!; \
+	( $(call signoff_steps,$(SIGNOFF_RX_LP_STEPS),$(SIGNOFF_LOGS)/failed_1_3_rx) ) > $(SIGNOFF_LOGS)/release_1_3_rx.log 2>&1 & rx_lp=$$!; \
 	$(MAKE) --no-print-directory $(SIGNOFF_THREADS) final-top || failed="$$failed final-top"; \
 	wait $$rx || failed="$$failed signoff-rx"; tail -n 40 $(SIGNOFF_LOGS)/signoff_rx.log; \
 	echo "signoff: layouts of releases 1.1 and 1.2 beside signoff-top"; \

@@ -231,7 +231,7 @@ Mode       ``test_mode``  ``scan_en``  Clocks and state
                                        synchronizers bypassed, gates open
 =========  =============  ===========  ========================================
 
-Release 1.3 adds 12 gates in each partition, on the groups listed under Power
+Release 1.3 adds 11 gates in each partition, on the groups listed under Power
 recovery, with the same test enable. Shift opens them, so every gated
 register stays on its chain. A gate's ``GATE`` input is not observed by the
 chains: ``GATE`` or ``SCE`` stuck at 1, and a compare fault that only opens a

@@ -192,3 +192,93 @@ The figures come from the clean run ``make_signoff_7`` at commit 8197a41.
      - 89.5 mW, 0.10%
      - 89.5 mW, 0.10%
      - sign-off ``power``, ``ir``
+
+Release 1.3
+-----------
+
+Release 1.3 lays out the receive partition again at lower power (``tdu_rx_lp``) and signs off
+release 1.2's layout B unchanged with the new partition's views (``tdu_lp``). The figures come
+from run ``lp_3`` of the partition, the top's sign-off run ``tdu_lp_record`` on it, and the
+own checks of the assembled block on the same data. The clean run ``make_signoff_8`` rebuilt
+the partition's layout to the same DEF byte for byte (``runs/make_signoff.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit or goal
+     - Result
+     - Source
+   * - Partition sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks
+     - ``signoff run signoff/tdu_rx_lp.toml``
+   * - Top sign-off with the new views
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 31 checks
+     - ``signoff run signoff/tdu_lp.toml``
+   * - Partition power at sign-off's workload
+     - at most 18.27 mW
+     - 16.51 mW (release 1.0: 20.30 mW)
+     - partition sign-off ``power``
+   * - Block power
+     -
+     - 74.4 mW (release 1.2: 89.5 mW)
+     - top sign-off ``power``
+   * - Function at the pins
+     - unchanged
+     - proved against release 1.2's partition, 7,752 points
+     - ``make equiv-rx-power``
+   * - Partition frozen against release 1.0
+     - ports, pins, pin order, outline
+     - unchanged, and the abstract equal
+     - partition sign-off ``frozen``, ``make check-abstract-rx-lp``
+   * - Top frozen against layout B
+     - every layer, cells added, removed, moved and resized 0, nets rerouted 0
+     - unchanged (22 items)
+     - top sign-off ``frozen``
+   * - Partition setup and hold
+     - met
+     - +0.398 ns and +0.033 ns
+     - partition sign-off ``slack``
+   * - Main clock, flat, both levels extracted
+     - met
+     - setup +0.326 ns (slow), hold +0.024 ns (fast), both modes
+     - own check ``flat_timing``
+   * - Partition port budgets, four placements
+     - inside every budget
+     - met, worst late margin 0.143 ns (``u_rx2/ring_in_data[23]``, slow), worst early
+       margin 0.202 ns (``u_rx1/eq_*``, fast)
+     - own check ``port_budgets``
+   * - Skew, insertion, taps
+     - 0.6 ns, 5.1 ns, 60 ps
+     - 0.496 ns, 2.976 ns, 4.2 ps (slow)
+     - own checks ``clock_insertion``, ``tap_spread``
+   * - Hold buffers
+     - under 8%
+     - partition 1.86% (flow), block 2.07%
+     - own check ``hold_share``
+   * - Plain channels at the top
+     - at most 30 um
+     - **not met**: 992 stretches, the longest 812.16 um
+     - own check ``channels``
+   * - Scan shift
+     - every chain shifts
+     - partition chains of 472 and 473 flops, top chains as in release 1.2
+     - ``make scan-shift-rx-lp``, ``make scan-shift-lp``
+   * - Bench, 12 runs
+     - pass, 1.0 figures
+     - pass: 1,000 samples per kcycle, 206 solve cycles, 12 cycles latency
+     - both sign-off runs
+   * - Coverage and mutants, partition
+     - 90%, 85% and 70%
+     - lines and branches 100%, mutants 29 of 30 and 15 of 20
+     - partition sign-off
+   * - Four-state simulation of the patched RTL
+     - no unknown control output or gate enable
+     - pass, two damaged copies rejected
+     - ``make fourstate-rx-power``
+   * - IR drop
+     - 1.5% a level
+     - partition 0.03%, top 0.10%
+     - sign-off of both levels

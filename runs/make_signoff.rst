@@ -255,6 +255,58 @@ this run (``doc/block_tables.rst``, ``doc/block_tables_1_1.rst`` and
 ``doc/block_tables_1_2.rst``), and the two pictures of release 1.2 (``doc/images/tdu_1_2_final.png``
 and ``doc/images/tdu_1_2_spares.png``) come from its final data.
 
+Run ``make_signoff_8``
+----------------------
+
+Commit f1a9a45, from a fresh clone with an empty ``build/`` linked under /var/cache, at the
+same thread counts. The run adds release 1.3: the new partition's layout and its steps run
+beside release 1.0's from the start, and the steps of the 1.3 top beside those of the other
+releases. Two defects of the run's own sequence showed:
+
+* The 1.3 partition's sign-off started beside release 1.0's layout, before
+  ``build/tdu_rx/final.odb`` existed, so its ``frozen`` check could not read its start and
+  failed. Every other check passed (30), and the record check matched ``runs/signoff.csv``.
+  Because the partition's run failed, the top's ``levels`` check failed too, while its 31
+  other checks passed.
+* ``make fourstate-rx-power`` failed to compile, because its list of probed enables still
+  named the ring-input gate that run ``lp_3`` had removed.
+
+Commit d1cb477 corrects the probe list, and commit e75a621 starts the 1.3 partition's sign-off
+only once release 1.0's partition exists. Outcome of the run:
+
+.. code-block:: text
+
+   SIGNOFF PASS tdu_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tdu: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS tdu_track_hold: 33 passed; not applicable: rebuilt
+   SIGNOFF PASS tdu_spares: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS tdu_hold_sync: 33 passed; not applicable: rebuilt
+   SIGNOFF FAIL tdu_rx_lp (not signed off): 30 passed; failed: frozen; not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL tdu_lp (not signed off): 31 passed; failed: levels; not applicable: rebuilt, faults
+
+   channels   FAIL channels: 1009 / 1008 / 992 (A) / 992 (B) / 992 (1.3) empty row stretches over 30 um
+
+   SCAN PASS tdu_rx, SCAN PASS tdu for releases 1.0, 1.1, A, B and 1.3, damaged spares' netlist rejected
+   PASS equiv: all 7752 points proven; damaged partition rejected
+   PASS abstract; damaged abstract rejected
+   FOURSTATE PASS for releases 1.0, 1.1 and 1.2; FOURSTATE FAIL compile for release 1.3
+   PASS views-check (17 read-backs) for releases 1.0, 1.1, 1.2 and 1.3
+   signoff: 6964 s
+   signoff: failed: own-checks own-checks-eco own-checks-hold-sync own-checks-spares signoff-lp own-checks-lp signoff-rx-lp fourstate-rx-power
+
+Every own check of the five tops passes but ``channels``. The final DEFs and netlists of
+releases 1.0, 1.1 and 1.2 equal those of ``make_signoff_7`` byte for byte, the new partition's
+final DEF equals that of run ``lp_3``, and the 1.3 top's database is a copy of B's. The
+release 1.3 tables (``doc/block_tables_1_3.rst``, ``doc/rx_power_tables.rst``) come from this
+run, and the block tables of the earlier releases were left as ``make_signoff_7`` wrote them,
+with the same figures. ``.ci/run`` at commit d1cb477 ran beside it at a lower priority and
+passed in 3,550 s. After the run the partition's sign-off was run again on the same build with
+its start present (``signoff run signoff/tdu_rx_lp.toml``, run ``make_signoff_8_rx_lp``):
+SIGNOFF PASS with 31 checks, the record check included. The top's sign-off was then run again
+on that partition run (run ``make_signoff_8_lp``, see below). These are runs on the clean
+build, not one ``make signoff``, so release 1.3 has no single clean run that passes everywhere
+yet.
+
 Changes after the releases
 --------------------------
 

@@ -74,7 +74,8 @@ The flat tables of the assembled block (timing by mode and corner, taps, inserti
 hold buffers, IR drop) are in `doc/block_tables.rst`, written by `make tables`, last in run
 `make_signoff_7` with the same figures. The run records are in `runs/` (`runs/runs.csv` and one
 `.rst` for each deciding run), and `runs/signoff.csv` holds the figures that
-`signoff run --record` wrote for both levels and for the tops of releases 1.1 and 1.2.
+`signoff run --record` wrote for both levels, for the tops of releases 1.1, 1.2 and 1.3 and
+for release 1.3's partition.
 
 ## What is open
 
@@ -359,8 +360,12 @@ abstract, so that its views drop into release 1.2's layout B with no change to t
 | Cells without buffers and ties | 15,859 | 16,164 | partition sign-off |
 
 The figures come from run `lp_3` and the top's sign-off run on it, `tdu_lp_record`, which
-gave SIGNOFF PASS at `tdu_rx_lp` (30 checks) and `tdu_lp` (31 checks), and the own checks of
-the assembled block pass but `channels`. The block takes 74.4 mW against 89.5 mW.
+gave SIGNOFF PASS at `tdu_rx_lp` (30 checks) and `tdu_lp` (31 checks). The block takes
+74.4 mW against 89.5 mW. The clean run `make_signoff_8` at commit f1a9a45 rebuilt the
+partition to the same DEF byte for byte and passed every own check of the 1.3 block but
+`channels`, but started the partition's sign-off before its `frozen` start existed, so
+`tdu_rx_lp` failed `frozen` and `tdu_lp` failed `levels` there (`runs/make_signoff.rst`).
+Release 1.3 is therefore not yet released: it needs one clean run at a commit after e75a621.
 
 The tables by group and by unit are in `doc/rx_power_tables.rst`, the block tables of
 release 1.3 in `doc/block_tables_1_3.rst`, and the figures of both levels target by target in
@@ -369,6 +374,8 @@ release 1.3 in `doc/block_tables_1_3.rst`, and the figures of both levels target
 
 These items are open in release 1.3 (see *What is open*):
 
+- One clean `make signoff` that passes at every level, which `make_signoff_8` missed for two
+  faults of its own sequence, both corrected since
 - Plain channels, 992 stretches on the block, as in release 1.2
 - Six mutants survive on the patched partition, and the locked bench takes no new test
 - A gate's enable stuck at 1 is untestable by scan, and the scan simulation runs no capture

@@ -303,9 +303,10 @@ with the same figures. ``.ci/run`` at commit d1cb477 ran beside it at a lower pr
 passed in 3,550 s. After the run the partition's sign-off was run again on the same build with
 its start present (``signoff run signoff/tdu_rx_lp.toml``, run ``make_signoff_8_rx_lp``):
 SIGNOFF PASS with 31 checks, the record check included. The top's sign-off was then run again
-on that partition run (run ``make_signoff_8_lp``, see below). These are runs on the clean
-build, not one ``make signoff``, so release 1.3 has no single clean run that passes everywhere
-yet.
+on that partition run (``signoff run signoff/tdu_lp.toml``, run ``make_signoff_8_lp``):
+SIGNOFF PASS with 32 checks, ``levels`` and the record check included, at 74.37 mW. These are
+runs on the clean build, not one ``make signoff``, so release 1.3 has no single clean run that
+passes everywhere yet.
 
 Changes after the releases
 --------------------------

@@ -123,3 +123,4 @@ rx_power_stream_2,tdu_rx,power of lp_3 over the workload's streaming stretch (23
 tdu_lp_record,tdu,sign-off with --record of layout B with lp_3's views (SIGNOFF PASS 31 checks; block 74.37 mW),0.326,0.000,0.039,,0,295559,,rx_power.rst
 make_signoff_8,both,"clean make signoff of releases 1.0 to 1.3 at f1a9a45, 6964 s (tdu_rx tdu tdu_track_hold tdu_spares tdu_hold_sync SIGNOFF PASS; tdu_rx_lp FAIL frozen start missing and tdu_lp FAIL levels from the run sequence; fourstate-rx-power compile fail; channels fails at every top)",0.326,0.000,0.039,,0,295559,,make_signoff.rst
 make_signoff_8_rx_lp,tdu_rx,tdu_rx_lp sign-off run again on make_signoff_8's build with its frozen start present (SIGNOFF PASS 31 checks),0.398,0.000,0.033,,0,299801,59.4,make_signoff.rst
+make_signoff_8_lp,tdu,tdu_lp sign-off run again on make_signoff_8's build after make_signoff_8_rx_lp (SIGNOFF PASS 32 checks; block 74.37 mW),0.326,0.000,0.039,,0,295559,,make_signoff.rst

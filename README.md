@@ -141,9 +141,10 @@ Python 3 and the IHP SG13G2 PDK at `$PDK_ROOT` with OpenROAD-flow-scripts' platf
 `$FLOW_HOME`.
 
 The test command is `make ci`. From a clean checkout on 15 cores, with release 1.3's checks,
-it took 2,023 s (`.ci/run` at commit 7514456, beside two sign-off runs). At commit 5a9b572,
-before them, it took 1,723 s alone, and at commit 06a6e23, before release 1.2's checks,
-1,157 s.
+it took 2,023 s (`.ci/run` at commit 7514456, beside two sign-off runs) and 3,550 s at a lower
+priority beside `make signoff` (commit d1cb477). It was not timed alone with these checks. At
+commit 5a9b572, before them, it took 1,723 s alone, and at commit 06a6e23, before release
+1.2's checks, 1,157 s.
 
 | Command | What it does |
 |---|---|
@@ -365,7 +366,8 @@ gave SIGNOFF PASS at `tdu_rx_lp` (30 checks) and `tdu_lp` (31 checks). The block
 partition to the same DEF byte for byte and passed every own check of the 1.3 block but
 `channels`, but started the partition's sign-off before its `frozen` start existed, so
 `tdu_rx_lp` failed `frozen` and `tdu_lp` failed `levels` there (`runs/make_signoff.rst`).
-Release 1.3 is therefore not yet released: it needs one clean run at a commit after e75a621.
+Run again on that build after it, they passed with 31 and 32 checks. Release 1.3 is therefore
+not yet released: it needs one clean `make signoff` at a commit after e75a621.
 
 The tables by group and by unit are in `doc/rx_power_tables.rst`, the block tables of
 release 1.3 in `doc/block_tables_1_3.rst`, and the figures of both levels target by target in

@@ -182,7 +182,7 @@ Run         Change and result
             late budget by up to 1.034 ns (DR-55). The top's sign-off run on it was stopped.
 ``lp_3``    The ``in_data`` gate removed, 11 gates left. 13.5 minutes at 6 threads. SIGNOFF PASS
             with 30 checks, and every own check of the assembled block passes but
-            ``channels``. Adopted.
+            ``channels``. Adopted. Its picture is ``doc/images/tdu_rx_1_3_final.png``.
 ==========  ==============================================================================
 
 Run ``lp_3`` against release 1.0 (``make_signoff_7``), both from their sign-off runs:

@@ -26,7 +26,7 @@ fi
 tops="-s tdu_fourstate_tb"
 checks=""
 if [ "${GATE_CHECK:-0}" = 1 ]; then
-  echo "four-state: checking every clock gate enable after the release"
+  echo "four-state: checking every clock gate enable from the fourth clock edge"
   tops="$tops -s tdu_fourstate_gates"
   checks=tests/fourstate/gate_enables.sv
 fi

@@ -132,6 +132,11 @@ releases:
   run, and the RTL's cannot show an enable that is unknown only in the netlist (DR-47).
 - A draft of the release 1.3 patch (run `lp_1`) was laid out before the plan and the review
   were written. The adopted layout `lp_3` follows both (`runs/rx_power.rst`).
+- Two lists of release 1.3's gates are kept by hand: the probed enables of
+  `tests/fourstate/gate_enables.sv` and the gates of `runs/scripts/gate_timing.tcl`. A stale
+  entry in the first stopped the four-state step of `make_signoff_8`. The new tree's script,
+  `flow/tdu_rx_lp/cts.tcl`, repeats release 1.0's `flow/tdu_rx/cts.tcl` but for the tree
+  command, so a later change to one must be made in the other.
 
 ## Using the repository
 
@@ -360,7 +365,8 @@ abstract, so that its views drop into release 1.2's layout B with no change to t
 | Setup, hold | +0.364, +0.029 ns | +0.398, +0.033 ns | partition sign-off `slack` |
 | Cells without buffers and ties | 15,859 | 16,164 | partition sign-off |
 
-The figures come from run `lp_3` and the top's sign-off run on it, `tdu_lp_record`, which
+The figures come from run `lp_3` (the RTL and flow of commit f1a9a45) and the top's sign-off
+run on it, `tdu_lp_record`, which
 gave SIGNOFF PASS at `tdu_rx_lp` (30 checks) and `tdu_lp` (31 checks). The block takes
 74.4 mW against 89.5 mW. The clean run `make_signoff_8` at commit f1a9a45 rebuilt the
 partition to the same DEF byte for byte and passed every own check of the 1.3 block but
@@ -369,7 +375,8 @@ partition to the same DEF byte for byte and passed every own check of the 1.3 bl
 Run again on that build after it, they passed with 31 and 32 checks. Release 1.3 is therefore
 not yet released: it needs one clean `make signoff` at a commit after e75a621.
 
-The tables by group and by unit are in `doc/rx_power_tables.rst`, the block tables of
+The routed partition of run `lp_3`, whose DEF `make_signoff_8` rebuilt byte for byte, is
+`doc/images/tdu_rx_1_3_final.png`. The tables by group and by unit are in `doc/rx_power_tables.rst`, the block tables of
 release 1.3 in `doc/block_tables_1_3.rst`, and the figures of both levels target by target in
 `doc/releases.rst` (*Release 1.3*). `make signoff` writes the 1.3 views of both levels into
 `build/tdu_lp/views/`.

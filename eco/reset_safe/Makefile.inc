@@ -48,6 +48,11 @@ final-reset-safe: $(RS_SRC)/READY $(LP_VIEWS)/READY
 RS_SPARES := $(RS_BUILD)/spares
 RS_FINAL := $(RS_BUILD)/final
 
+# These stages read the new partition's views and GDS in every call, not the ones that
+# TOP_VIEW_DIR and TOP_RX_GDS give outside the top flow's call.
+$(RS_SPARES)/% $(RS_FINAL)/%: TOP_VIEW_DIR := $(LP_VIEWS)
+$(RS_SPARES)/% $(RS_FINAL)/%: TOP_RX_GDS := $(LP_BUILD)/final.gds
+
 $(RS_SPARES)/metal2.txt: $(RS_BUILD)/final.odb $(call stamped,$(SP_DIR)/metal2_shapes.py)
 	@mkdir -p $(RS_SPARES)
 	@python3 $(SP_DIR)/metal2_shapes.py --def $(RS_BUILD)/final.def --out $@
@@ -71,7 +76,7 @@ $(RS_FINAL)/reports/routed_slack.txt: $(RS_FINAL)/eco_slow.spef $(call stamped,$
 $(RS_FINAL)/final.odb: $(RS_FINAL)/reports/routed_slack.txt $(call stamped,$(ECO_DIR)/finish.tcl flow/tdu/outputs.tcl $(ECO_FLOW))
 	$(call release_stage,$(RS_NAME),$(RS_FINAL),,finish,$(ECO_DIR)/finish.tcl)
 
-$(RS_FINAL)/final.gds: $(RS_FINAL)/final.odb $(call stamped,$(TOP_RX_GDS) flow/tdu/gds.py)
+$(RS_FINAL)/final.gds: $(RS_FINAL)/final.odb $(call stamped,$(LP_BUILD)/final.gds flow/tdu/gds.py)
 	$(call release_gds,$(RS_NAME),$(RS_FINAL))
 
 $(RS_FINAL)/final.png: $(RS_FINAL)/final.odb $(call stamped,flow/tdu/picture.py flow/lib/layout_picture.py)

@@ -29,30 +29,30 @@ figure = "bench_sample_latency_cycles"
 max = 12
 
 # Faults of the taken hold bits, each planted in the patched copy of the RTL, that the bench's
-# run hold must catch. tests/cases/hold_sync_faults.sh writes the patches. A fault that drops
+# run hold must catch. RELEASE=reset_safe tests/cases/hold_sync_faults.sh writes the patches. A fault that drops
 # the reset of update_hold is left out, because no output shows it (DR-39, DR-44).
 [[fault]]
-patch = "tests/cases/hold_sync_fault_hold_not_taken.patch"
+patch = "tests/cases/reset_safe_fault_hold_not_taken.patch"
 fails = "bench:run/test=hold,seed=12"
 
 [[fault]]
-patch = "tests/cases/hold_sync_fault_hold_taken_late.patch"
+patch = "tests/cases/reset_safe_fault_hold_taken_late.patch"
 fails = "bench:run/test=hold,seed=12"
 
 [[fault]]
-patch = "tests/cases/hold_sync_fault_hold_taken_at_update.patch"
+patch = "tests/cases/reset_safe_fault_hold_taken_at_update.patch"
 fails = "bench:run/test=hold,seed=12"
 
 [[fault]]
-patch = "tests/cases/hold_sync_fault_hold_streams_swapped.patch"
+patch = "tests/cases/reset_safe_fault_hold_streams_swapped.patch"
 fails = "bench:run/test=hold,seed=12"
 
 [[fault]]
-patch = "tests/cases/hold_sync_fault_hold_kept_forever.patch"
+patch = "tests/cases/reset_safe_fault_hold_kept_forever.patch"
 fails = "bench:run/test=hold,seed=12"
 
 [[fault]]
-patch = "tests/cases/hold_sync_fault_hold_lost_in_port_reset.patch"
+patch = "tests/cases/reset_safe_fault_hold_lost_in_port_reset.patch"
 fails = "bench:run/test=hold,seed=12"
 
 [timing]

@@ -1,13 +1,15 @@
 #!/usr/bin/env bash
-# Planted faults of release 1.2
+# Planted faults of the hold logic of release 1.2
 # Each is one sed edit of a patched copy of the RTL that 'make hold-sync-sources'
 # writes, turned into a patch for 'patch -p1' from the top of the checkout. Run
-# from there, after 'make hold-sync-sources'.
+# from there, after 'make hold-sync-sources'. With RELEASE=reset_safe it writes the
+# same faults for release 1.4's copy, after 'make reset-safe-sources'.
 set -euo pipefail
 
-source_dir=build/hold_sync/src/rtl
+release=${RELEASE:-hold_sync}
+source_dir=build/$release/src/rtl
 for file in tdu_regs.sv tdu_solve.sv; do
-  test -f "$source_dir/$file" || { echo "hold_sync_faults: $source_dir/$file is missing, run make hold-sync-sources"; exit 1; }
+  test -f "$source_dir/$file" || { echo "${release}_faults: $source_dir/$file is missing, make its sources first"; exit 1; }
 done
 source tests/cases/fault_patch.sh
 
@@ -16,7 +18,7 @@ mask='assign solve_load = {4{set_load}} \& ~update_hold;'
 
 # fault NAME FILE WHAT SED-SCRIPT
 fault() {
-  write_fault_patch hold_sync "$source_dir/$2" "$1" "$3" "$4"
+  write_fault_patch "$release" "$source_dir/$2" "$1" "$3" "$4"
 }
 
 fault hold_not_taken tdu_regs.sv "the update reads hold as it stands, as in release 1.1" \

@@ -64,6 +64,13 @@ Checks
        ``doc/integration.rst``)
      - Inside the late and early budget
      - Both levels' netlists and SPEF
+   * - ``memory_gate``
+     - Paths from the clocked reset's register (``u_ctl_reset_sync``) to
+       ``A_MEN`` and ``A_WEN`` of both top memories, through the gates that
+       hold them idle from the edge that asserts the reset, in ``func`` at
+       the slow and the fast corner
+     - Every path present, no negative setup or hold slack
+     - Both levels' netlists and SPEF
 
 Running the checks
 ------------------
@@ -199,3 +206,23 @@ change of order or format alone passes. ``make check-abstract-rx-lp-bad``
 moves one VDD stripe and cuts the Metal4 obstruction short
 (``tests/cases/abstract_bad.sed``) and succeeds only when both differences
 are reported.
+
+The memories' pins at a reset
+-----------------------------
+
+``make formal-macro-pins`` proves on the RTL of release 1.4 that no input pin
+of the pilot memory or the correlation memory changes except at a rising edge
+of ``clk``, for any timing of ``rst_n``, ``reg_rst_n`` and both clocks, with
+``test_mode`` and ``scan_en`` at 0 and the partitions' outputs free
+(``tests/formal``). Yosys and SBY read the top in multiclock mode, so that an
+asynchronous clear acts between clock edges, and each memory is proven by
+induction from any state, which holds in every reachable state. A cover task
+shows that each functional pin can change at a ``clk`` edge, so the proof is
+not vacuous. ``make formal-macro-pins-bad`` runs the same proof on the RTL of
+release 1.2's top and succeeds only when both memories fail on their pins.
+
+The proof does not model metastability or delays. That the clocked reset holds
+both memories idle before the next edge is timed on the layout by
+``memory_gate``, and the later moves of the address and data through the
+clear arcs, which static timing leaves out, are then not sampled.
+

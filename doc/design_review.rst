@@ -26,7 +26,11 @@ RTL patch (``eco/rx_power/rtl.patch``), its plan and its tree settings
 (``flow/tdu_rx_lp/cts.tcl``), written after a trial layout of a draft of the
 patch and before the layout of the new partition was adopted. DR-55 comes
 from the own checks of the assembled block after that, and the fixes of
-DR-46 onward describe release 1.3 as built. Testbench runs are selected with ``+test=NAME`` in
+DR-46 onward describe release 1.3 as built. DR-56 to DR-61 come from a
+review of the release 1.4 change and its RTL patch
+(``eco/reset_safe/rtl.patch``), written after the first layout of the new top
+(run ``reset_safe_1``). DR-56 was found by the own check of that layout, and
+the fixes of DR-56 onward describe release 1.4 as built. Testbench runs are selected with ``+test=NAME`` in
 ``tb/tdu_tb.sv``, and the four-state simulation runs with ``make fourstate``.
 Neither has a run record yet. Checks marked "not yet run" need the clock tree
 or the routed layout.
@@ -909,6 +913,75 @@ or the routed layout.
        outside the partition.
      - The ``port_budgets`` check of the release 1.3 block (``make
        own-checks-lp``)
+   * - DR-56
+     - high
+     - Found on run ``reset_safe_1`` by timing the clear arcs, which static
+       timing leaves out. The clocked reset is launched at a ``clk`` edge,
+       but it reaches about 1,800 registers through a buffered net, and the
+       paths from their outputs to the memories carry the hold delays of the
+       memory inputs. With the clear arcs counted, the fall of
+       ``ring_valid_q`` reached the correlation memory's ``A_MEN`` 2.767 ns
+       after the next edge's setup time, and the pilot memory's 1.877 ns
+       after it, so a pin could still move inside the setup window.
+     - Fixed. ``A_MEN`` and ``A_WEN`` of both memories are gated with the
+       clocked reset, whose path from the synchronizer is timed like any
+       other, so both memories are idle from the edge that asserts the
+       reset.
+     - Own check ``memory_gate``, ``make formal-macro-pins``
+   * - DR-57
+     - medium
+     - The control units take ``rst_n`` at ``clk`` edges. With ``clk``
+       stopped for the whole of a pulse they are not reset, while the
+       partitions and the sample path are, and the register half then opens
+       on a ``clk`` half that kept its state.
+     - Documented. The integration guide (*Clocks*, *Resets*) and the
+       interface (*Resets*) require ``clk`` to run while ``rst_n`` is
+       asserted, and the minimum length of 2 ``clk`` cycles assumes it.
+     - Not testable at the pins, since the rule forbids the case
+   * - DR-58
+     - low
+     - Each partition clears its ring register as soon as ``rst_n`` falls,
+       and ``ring_valid_q`` samples it at ``clk`` edges. If ``rst_n`` falls
+       within that register's setup window during a drain, it can go
+       metastable one edge before the clocked reset gates the memory, and it
+       drives ``A_MEN``, ``A_WEN`` and the address select of the correlation
+       memory. A late resolution could then write an entry of the bank that
+       holds the previous block's results.
+     - Not fixed. A second register on the ring input would move every drain
+       by one cycle, and the partition is not changed. The window is a
+       fraction of a nanosecond once per reset during a drain, and the path
+       from ``ring_valid_q`` to the pins leaves the slack that the layout
+       gives for resolution. Listed as a weakness of the release.
+     - Not covered. Neither simulation nor the proof models metastability
+   * - DR-59
+     - low
+     - ``rejoin`` is cleared by the pin, so ``take`` can change within the
+       setup time of ``req_level`` and the hold gate's latch at the edge
+       where ``rst_n`` falls, and a request can be half taken.
+     - No change. The ``clk`` half is reset within two ``clk`` edges and
+       then starts no access until it has seen the request level low, and
+       the register half clears the level at the third ``reg_clk`` edge, so
+       a half-taken request is never performed after the reset.
+     - Bench runs ``rst_core`` and ``rst_min``, whose reset sweeps pulse
+       ``rst_n`` across each cycle of a transfer
+   * - DR-60
+     - low
+     - The ``reg_clk`` chain no longer ends on the register port's
+       synchronized reset, so the crossing entry for the chain's end must
+       follow the register that the layout puts last (a bit of
+       ``hold_addr``), and no chain may end on one of the two new first
+       stages.
+     - Fixed in ``signoff/tdu_reset_safe.toml``. The stitcher keeps each
+       first stage with its second (``flow/tdu/scan.tcl``).
+     - Sign-off ``crossings``
+   * - DR-61
+     - low
+     - After ``reg_rst_n`` drops a ``PILOT`` or ``CORR`` access, the ``clk``
+       half is free at once, but the next access starts only when the
+       engine has finished the dropped one, so the acknowledge can come
+       later than the bound that the interface gives for a transfer.
+     - Documented. The interface gives the bound with this exception.
+     - Not measured by the bench
 
 For the outline of run ``tdu_channels_8``, reviewed before detailed routing,
 these were also worked through without a failing case. At the hub ends

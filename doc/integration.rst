@@ -7,11 +7,11 @@ hardened receive partition (``u_rx0`` to ``u_rx3`` of ``tdu_rx``) fill the
 corners of the block, and the top level lies in the cross-shaped spine between
 them. The ports and registers are specified in *Marmoset-TDU interface*
 (``doc/interface.rst``), and the figures measured on the final layout are in
-*Marmoset-TDU block tables* (``doc/block_tables.rst``). The outline and the pin
+*Marmoset-TDU block tables* (``doc/block_tables_1_4.rst``). The outline and the pin
 plan are fixed, so the positions in this guide hold for later runs as well.
-They are read from the routed top of run ``make_signoff_3``, the release run. Releases 1.1
-and 1.2 keep them, which the ``frozen`` check of each sign-off shows (ports, pins, pin order
-and outline unchanged from the database before).
+They were read from the routed top of release 1.0 (run ``make_signoff_3``). Every later
+release keeps them, which the ``frozen`` check of each top's sign-off shows (ports, pins, pin
+order and outline unchanged from release 1.0's top).
 
 Outline
 -------
@@ -228,8 +228,12 @@ Clocks
 ------
 
 ``clk`` (120 MHz) clocks the data ports, and ``reg_clk`` (30 MHz) only the
-register port. The two clocks need no phase or frequency relation, because
-each crossing between them is synchronized inside the block.
+register port. The two clocks need no phase or frequency relation, and
+``reg_clk`` may be faster than ``clk``, because each crossing between them is
+synchronized inside the block and the register port waits for its ``clk``
+half. ``reg_clk`` may stop at any time. ``clk`` may stop as well, and a
+register transfer then waits until it runs again, but ``clk`` must run while
+``rst_n`` is asserted (see *Resets*).
 
 ``clk`` enters through the Metal4 pin at x = 1,188.48 um on the south edge. A
 TopMetal1 trunk of 1,028.85 um runs straight north from the pin, up the middle
@@ -263,10 +267,10 @@ table, and the SDC views name the register nearest the mean in
 ``-reference_pin``.
 
 ``reg_clk`` enters through its Metal2 pin at x = 1,197.60 um and has a small
-tree of its own from the pin to the 69 registers of the register port in the
-south arm. It reaches them 0.79 ns after the pin on average at the slow corner
-and 0.34 ns at the fast corner (run ``make_signoff_3``, sign-off timing of the
-top). Its budgets count from the mean of those arrivals in the same way.
+tree of its own from the pin to the 72 registers of the register port in the
+south arm. It reaches them 0.82 ns after the pin on average at the slow corner
+and 0.36 ns at the fast corner (run ``reset_safe_2``, flat timing with
+``runs/scripts/reg_clk_arrival.tcl``). Its budgets count from the mean of those arrivals in the same way.
 
 In scan shift both clock pins carry the 25 MHz tester clock.
 
@@ -574,10 +578,12 @@ Resets
 ------
 
 ``rst_n`` and ``reg_rst_n`` are active low. You can assert either of them
-alone, at any time and asynchronously. Each domain releases its reset through
-a two-stage synchronizer, so the release needs no timing from you either. A
-release within the setup or recovery time of a clock edge can move the
-following counts by one edge.
+alone, at any time and asynchronously. ``rst_n`` reaches the control units of
+the top through a synchronizer that samples it at ``clk`` edges, which is why
+``clk`` must run while it is asserted. Each domain releases its reset through a
+two-stage synchronizer, so the release needs no timing from you either. A
+pin that changes within the setup or recovery time of a clock edge can move
+the following counts by one edge.
 
 .. list-table::
    :header-rows: 1
@@ -586,11 +592,14 @@ following counts by one edge.
      - What it clears
      - Minimum length
    * - ``rst_n``
-     - The whole ``clk`` domain of both levels: the partitions' pipelines,
-       accumulators and interpolator offsets, and the top's sequencer,
-       registers, solve state and ``clk`` half of the register port. A
-       synchronized copy clears the ``reg_clk`` half of the register port at
-       the third ``reg_clk`` edge after ``rst_n`` falls.
+     - The whole ``clk`` domain of both levels. The partitions' pipelines,
+       accumulators and interpolator offsets and the top's sample registers
+       in and out are cleared at once. The top's control units (pilot
+       broadcast, sequencer, collector, peak search, solve, registers and the
+       ``clk`` half of the register port) are cleared at the second ``clk``
+       edge that sees ``rst_n`` low. The register port closes at once, and a
+       synchronized copy clears its ``reg_clk`` half at the third ``reg_clk``
+       edge after ``rst_n`` falls.
      - 2 ``clk`` cycles (16.7 ns)
    * - ``reg_rst_n``
      - Only the ``reg_clk`` half of the register port. The ``clk`` half sees
@@ -600,10 +609,11 @@ following counts by one edge.
 
 The outputs are undefined from power-up until the first reset, so you must
 assert both resets before you use any output. Neither reset clears the SRAMs.
-The pilot memory and the correlation memory keep their contents, and the
-sample buffers are invalid until they are written again. The cycles after each
-release and the rules for a register transfer cut by a reset are given in the
-interface under *Resets*.
+The pilot memory and the correlation memory keep their contents, and a write
+that ``rst_n`` cuts is performed whole or not at all. The sample buffers are
+invalid until they are written again. The cycles after each release and the
+rules for a register transfer cut by a reset are given in the interface under
+*Resets*.
 
 Under ``test_mode`` the synchronizers pass both resets straight to the
 registers, so hold ``rst_n`` and ``reg_rst_n`` high while the chains shift.
@@ -629,9 +639,8 @@ sized up in places by repair).
        flops in each), then about a quarter of the spine's ``clk`` flops
    * - 4
      - ``reg_clk``
-     - 69 flops
-     - The flops of the register port, ending on the synchronized release of
-       ``rst_n`` into ``reg_clk``
+     - 72 flops
+     - The flops of the register port, in the order of the walk
 
 The spine's ``clk`` flops are stitched in one walk to the nearest flop,
 starting where the chains leave ``u_rx1``, and the walk is cut into four runs
@@ -642,14 +651,8 @@ register port is placed just ahead of the stage that it feeds. The exact length
 of each chain is traced from the final netlists by ``make scan-shift`` (in
 ``build/scan/final/tdu/chains.txt``).
 
-In release 1.1 the four ``CONTROL.hold`` flops follow ``pilot_set[0]`` in
-chain 2, which grows from 2,331 to 2,335 flops. ``make scan-shift-eco`` traces
-and shifts the chains of its netlist (``build/scan/track_hold/tdu/chains.txt``).
-In release 1.2 the four spare flops that hold the taken bits join chain 2 as
-well, ahead of ``u_pilot.read_issued``, ``u_pilot.prefetch0[14]`` and
-``missed_count[0]``, so it holds 2,339 flops. The 36 unused spare flops are on
-no chain, with their clock and inputs tied low and nothing reading them
-(``make scan-shift-hold-sync``, ``build/scan/hold_sync/tdu/chains.txt``).
+The 40 spare flops of the spare-cell islands are on no chain, with their
+clock and inputs tied low and nothing reading them.
 
 No chain mixes clocks, so the chains carry no lockup latches. Shift hold
 across the hub, from partition to partition and from ``u_rx1`` into the spine,
@@ -669,20 +672,20 @@ Views
 -----
 
 The views are written from the final databases of both levels into
-``build/views/<level>/``, for ``tdu`` and for ``tdu_rx``. From a clean
-checkout, run ``make signoff``, which builds both levels to GDS, signs them off
-and writes the views. After that, ``make views`` writes again only the views
-whose inputs have changed. It never runs the flow, and it stops with
+``build/reset_safe/views/<level>/``, for ``tdu`` and for ``tdu_rx``. From a
+clean checkout, run ``make signoff``, which builds both levels to GDS, signs
+them off and writes the views. After that, ``make views-reset-safe`` writes
+again only the views whose inputs have changed and reads each view back
+against the layout and the netlist. It never runs the flow, and it stops with
 ``views: missing input`` when the final data of a level is not in ``build/``.
-``make views-check`` reads each view back against the layout and the netlist,
-and ``make signoff`` runs it too. Its reports are in ``build/views/check/`` and
-the logs of the view sessions in ``build/views/logs/``.
+Its reports are in ``build/reset_safe/views/check/`` and the logs of the view
+sessions in ``build/reset_safe/views/logs/``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Files in ``build/views/tdu/``
+     - Files in ``build/reset_safe/views/tdu/``
      - Contents
    * - Layout
      - ``tdu.gds``
@@ -706,21 +709,14 @@ the logs of the view sessions in ``build/views/logs/``.
      - Each mode's SDC as read on the final database, with the reference
        registers of the budgets resolved
 
-``build/views/tdu_rx/`` holds the same set for the partition, named
+``build/reset_safe/views/tdu_rx/`` holds the same set for the partition, named
 ``tdu_rx.*``. When you time the block from its netlist, read the netlist and
 parasitics of the partition together with those of the top.
 
-Release 1.3 keeps the top of release 1.2 (layout B) and replaces the
-partition's layout and views. ``make signoff`` writes both levels' views of
-release 1.3 into ``build/tdu_lp/views/tdu/`` and ``build/tdu_lp/views/tdu_rx/``.
-The partition's abstract equals release 1.0's, so placement, pins and
-supplies do not change. Its timing models differ by the new clock tree, whose
-mean latency is 0.109 ns lower at the slow corner and 0.059 ns lower at the
-fast one, so the partition's outputs change earlier and its inputs are
-captured earlier against the top's clock. The port budgets count from the
-mean arrival at the partition's registers and still hold at all four
-placements. Use the views of one release together, and never mix a 1.3
-partition model with a 1.0 partition netlist or parasitics.
+The partition's views are those of the lower-power partition of release 1.3,
+whose abstract equals release 1.0's. Use the views of one release together,
+and never mix a partition model of one release with a partition netlist or
+parasitics of another.
 
 The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast
 (1.32 V, -40 C). Each Liberty model times the ports from the ``clk`` or
@@ -749,7 +745,8 @@ Empty row stretches in the spine (check ``channels``)
    with fewer stretches has been routed but is not adopted in this release,
    and adopting it would change the outline and pin positions in this guide.
 
-Two nets inside the partition also read antenna ratios of 219.8 and 205.7 on
-a stricter copy of the kit's antenna deck, which ignores the driver's
-diffusion, against the kit's limit of 200. Both are SRAM inputs, and the kit's
-own deck, which sign-off runs, passes them.
+Two nets also read antenna ratios over the kit's limit of 200 on a stricter
+copy of the kit's antenna deck, which ignores the driver's diffusion: one
+inside the partition (230.7, an SRAM input) and one from the top into
+``u_rx1`` (240.2, first gate at (1,794.93, 1,361.39) um). The kit's own deck,
+which sign-off runs, passes both (``make antenna-strict``).

@@ -238,10 +238,12 @@ of transmitter ``t`` in pilot set ``s``, with 1 meaning -1 and 0 meaning +1.
 A pilot block has ``L`` chips, 1 to 256 (register ``PILOT_LENGTH``).
 
 A pilot block starts when ``pilot_strobe`` is high in cycle S after being low
-in cycle S - 1, while the unit is idle (``STATUS.busy`` is 0) and ``CONTROL.run``
-is 1. A strobe at any other time is ignored and counted in
+in cycle S - 1, and in cycle S + 1 the unit is idle (``STATUS.busy`` is 0) and
+``CONTROL.run`` is 1. A strobe at any other time is ignored and counted in
 ``STATUS.missed``. The pilot set and the length are taken when the block
-starts.
+starts. The unit is idle from the end of the previous solve (see `Solve`_),
+so a strobe in the last busy cycle starts a block whose chip 0 is at the
+partition pins one cycle after that solve's update.
 
 Chips 0 and 1 come from copies of pilot words 0 and 1, so that chip n of
 every block reaches the partitions n cycles after chip 0. A register write to
@@ -307,6 +309,11 @@ Powers and fits use exact integer arithmetic.
    together, except to a stream whose ``CONTROL.hold`` bit is set (release
    1.1 and later, see below).
 
+A solve's first cycle is the cycle after the one in which steps 1 to 4 write
+the last ``DELAY`` and ``EDGE_FLAGS`` value. Steps 5 to 8 follow, and the solve
+ends 18 cycles after its first cycle. From then ``STATUS`` and every result
+register show it, and its update, if any, is at the partition pins.
+
 The first ``eq_*`` output that shows a new setting leaves the pins at most
 700 cycles, plus the sample path's fixed latency, after the last sample of the
 block (figure ``solve_cycles``).
@@ -317,21 +324,32 @@ Registers
 The register port is a four-phase handshake on ``reg_clk``. You raise
 ``reg_req`` with ``reg_we``, ``reg_addr`` and, for a write, ``reg_wdata``, and
 hold them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is
-high after a read. You then lower ``reg_req``, the unit lowers ``reg_ack``,
-and you may start the next transfer once ``reg_ack`` is low. A transfer takes
-at least 3 ``reg_clk`` cycles to acknowledge and longer when it waits for a
-memory (see below). No writable field is wider than 16 bits, so a write uses
-``reg_wdata[15:0]`` and ignores bits 31 to 16.
+high after a read. You then lower ``reg_req``, and ``reg_ack`` falls at the
+first ``reg_clk`` edge that samples ``reg_req`` low. You may start the next
+transfer once ``reg_ack`` is low. No writable field is wider than 16 bits, so
+a write uses ``reg_wdata[15:0]`` and ignores bits 31 to 16.
+
+``reg_ack`` rises at least 3 ``reg_clk`` cycles after the ``reg_clk`` edge
+that takes the transfer, and within 3 ``reg_clk`` cycles plus 4 ``clk`` cycles
+of it. A read of ``PILOT`` or ``CORR`` takes 3 ``clk`` cycles more and a write
+of ``PILOT`` 2 more, plus the wait for the memory (see `Requests that meet`_).
+That wait is at most 254 ``clk`` cycles behind a broadcast (L - 2 for a block
+of 3 or more chips), 64 behind a drain (16 ``LAGS``) and 3 behind the reads of
+the fit. After ``reg_rst_n`` the first transfer also waits for the rest of any
+access that the reset dropped (see `Register port`_ under *Resets*). A level
+that changes within the setup time of a synchronizer can add one edge of that
+synchronizer's clock to each crossing.
 
 Inside, the port has a ``reg_clk`` half, which holds the request, and a
 ``clk`` half, which performs it. The register half passes a request level to
 the ``clk`` half, and the ``clk`` half answers with an acknowledge level once
 the access is done. Both levels return to low before the next transfer, so
 the port takes a transfer while ``reg_req`` is high, ``reg_ack`` is low, both
-levels are low and both halves are out of reset. A transfer whose ``reg_req``
-falls before ``reg_ack`` rises is dropped: it may or may not be performed, it
-is never acknowledged, and the port takes the next transfer once the ``clk``
-half has finished the dropped one. ``reg_req`` must be low at a ``reg_clk``
+levels are low, both halves are out of reset and the ``clk`` half is free (see
+`Register port`_ under *Resets*). A transfer whose ``reg_req`` falls before
+``reg_ack`` rises is dropped. It may or may not be performed, it is never
+acknowledged, and the port takes the next transfer once the ``clk`` half has
+finished the dropped one. ``reg_req`` must be low at a ``reg_clk``
 edge for the drop to be seen.
 
 Addresses are word addresses. Unlisted addresses read 0 and ignore writes,
@@ -423,13 +441,18 @@ sign-extended to 32 bits.
      - RW
      - 0x0000_0200
      - [9:0] offset, [14:10] phase of stream r. A write sends the value to
-       partition r at once; a read returns the value last sent
+       partition r, with ``ip_load`` at the partition pins before ``reg_ack``
+       rises. A read returns the value last sent
    * - 0x200-0x3FF
      - ``CORR[e]``
      - RO
      - none
      - Entry e = (address - 0x200) / 2 of the correlation memory: the even
        address gives bits [31:0], the odd one bits [47:32] in [15:0]
+
+While ``STATUS.busy`` is 1, ``DELAY`` and the bits of ``EDGE_FLAGS`` change
+path by path, and ``COMMON`` to ``TX_SMOOTH`` value by value. Read them as a
+set while it is 0.
 
 Holding a stream's setting (releases 1.1 and 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -503,7 +526,8 @@ Requests that meet
    * - Register access to ``CORR`` during a drain
      - The drain writes have priority. The access waits until the drain ends,
        then completes, and sees the new bank's data.
-   * - ``pilot_strobe`` while busy, or in cycles 0 to 3 after ``rst_n``
+   * - ``pilot_strobe`` rising in cycle S while the unit is busy in cycle
+       S + 1, or in cycles 0 to 3 after ``rst_n``
      - Ignored and counted in ``STATUS.missed``. A new block never starts
        before the previous solve and update end.
    * - Write to ``CONTROL`` (set, length) during a block
@@ -533,11 +557,15 @@ Requests that meet
 Resets
 ------
 
-``rst_n`` resets the whole ``clk`` domain of both levels: the partitions'
-pipelines, accumulators and offsets, and the top's sequencer, registers,
-solve state and the ``clk`` half of the register port. ``reg_rst_n`` resets
-only the ``reg_clk`` half of the register port. Assertion is asynchronous.
-Each domain releases its reset through a two-stage ``reset_sync``, which
+``rst_n`` resets the whole ``clk`` domain of both levels. It clears the
+partitions' pipelines, accumulators and offsets and the top's sample registers
+in and out as soon as it falls. The top's control units (the pilot broadcast,
+the sequencer, the collector, the peak search, the solve, the registers and
+the ``clk`` half of the register port) take ``rst_n`` through a synchronizer
+that samples the pin at ``clk`` edges, and are cleared at the second ``clk``
+edge that sees it low. ``clk`` must therefore run while ``rst_n`` is asserted.
+``reg_rst_n`` resets only the ``reg_clk`` half of the register port, at once.
+Each domain releases its reset through a two-stage synchronizer, which
 ``test_mode`` bypasses. In the counts below, edge 1 of a clock is its first
 rising edge at which the reset pin is high. A pin that changes within the
 setup or recovery time of an edge can move every count by one edge.
@@ -545,7 +573,17 @@ setup or recovery time of an edge can move every count by one edge.
 The ``clk`` side is released at ``clk`` edge 2, and cycle 0 after ``rst_n``
 is the cycle that starts there. While ``rst_n`` is asserted and until its
 release reaches the partitions, samples are not written (``eq_valid`` is low)
-and ``pilot_strobe`` is ignored.
+and ``pilot_strobe`` is ignored. The first sample written after ``rst_n`` is
+the one at the pins in cycle 0.
+
+The SRAMs are not cleared. After ``rst_n`` the pilot memory and the
+correlation memory keep their contents, and the sample buffers are invalid
+until rewritten. Because the units that drive the two memories are cleared at
+a ``clk`` edge, no pin of either memory changes between ``clk`` edges, also
+when ``rst_n`` falls during a write, and both memories are held idle from that
+edge until the release. A write that ``rst_n`` cuts (a register
+write to ``PILOT`` or a drain into the correlation memory) is performed whole
+at its own address or not at all, and every other word keeps its value.
 
 The outputs are undefined from power-up until the first reset. ``eq_valid``
 follows these rules from the first assertion of ``rst_n``, and ``reg_ack``
@@ -555,25 +593,34 @@ resets before you use any output.
 Register port
 ~~~~~~~~~~~~~
 
-Each half of the register port is cleared at once only by the reset of its
-own clock. The reset of the other clock reaches it as a synchronized copy and
-clears it at an edge of its own clock, so ``reg_ack`` and ``reg_rdata`` only
-change at ``reg_clk`` edges and no ``clk`` register samples a request that is
-changing.
+``reg_rst_n`` clears the register half of the port at once. ``rst_n`` clears
+the ``clk`` half with the other control units at a ``clk`` edge, and reaches
+the register half as a synchronized copy that clears it at a ``reg_clk`` edge.
+``rst_n`` therefore changes ``reg_ack`` and ``reg_rdata`` only at ``reg_clk``
+edges, and no ``clk`` register samples a request that is changing.
 
-* ``rst_n`` clears a flop on ``reg_clk`` at once, and the next ``reg_clk``
-  edge sets it again, so that even the shortest ``rst_n`` pulse is seen. A
-  two-stage synchronizer passes it to the register half, which is cleared at
-  the third ``reg_clk`` edge after ``rst_n`` falls and released at
-  ``reg_clk`` edge 3.
-* ``reg_rst_n`` lowers the request level at once. The ``clk`` half sees the
-  fall within 3 ``clk`` cycles and drops the transfer in progress. Its access
-  runs to its end but is never acknowledged.
+* ``rst_n`` closes the port at once. It also clears a flop on ``reg_clk`` at
+  once, and the next ``reg_clk`` edge sets it again, so that even the shortest
+  ``rst_n`` pulse is seen. A two-stage synchronizer passes it to the register
+  half, which is cleared and released at the ``reg_clk`` edges given in the
+  table below, and the port opens again at the edge after the release.
+* ``reg_rst_n`` clears the register half at once and lowers the request
+  level. The ``clk`` half sees the fall within 3 ``clk`` cycles and drops the
+  transfer in progress. Its access runs to its end but is never acknowledged,
+  and the access of the next transfer starts only after that end.
 
-After ``rst_n`` the ``clk`` half starts no access until it has seen the
-request level low, which the clearing of the register half ensures. A
-request that was in flight before the reset therefore never starts an access
-after it, and the two halves rejoin without a transfer of their own.
+Once open, the port takes a transfer only while the ``clk`` half is free,
+which a two-stage synchronizer brings to ``reg_clk``. The ``clk`` half is free
+when it is out of reset and sees the request level low. Every access that it
+started has then finished or been abandoned, and it can raise no acknowledge
+before the next request. After ``rst_n`` it also starts no access until it has
+seen the request level low, so a request that was in flight before the reset
+never starts an access after it. No transfer is therefore taken between the
+fall of ``rst_n`` and the release of the register half, a transfer dropped by
+a reset is never acknowledged, and no acknowledge answers a later transfer,
+whatever the ratio of the two clocks.
+
+A transfer is in flight from the edge that takes it until its acknowledge.
 
 .. list-table::
    :header-rows: 1
@@ -583,17 +630,21 @@ after it, and the two halves rejoin without a transfer of their own.
      - ``clk`` half
      - First transfer taken
    * - ``rst_n`` alone
-     - Cleared at the third ``reg_clk`` edge after ``rst_n`` falls, released
-       at ``reg_clk`` edge 3
-     - Released at ``clk`` edge 2 and ready at ``clk`` edge 3, or, with a
-       request in flight, at the third ``clk`` edge after the register half
-       is cleared
-     - ``reg_clk`` edge 4
+     - Closed at once, cleared at the third ``reg_clk`` edge after ``rst_n``
+       falls, released at ``reg_clk`` edge 3
+     - Cleared at the second ``clk`` edge that sees ``rst_n`` low, released
+       at ``clk`` edge 2 and free from ``clk`` edge 3, or, with a transfer in
+       flight, from the third ``clk`` edge after the request level falls if
+       that is later
+     - The later of ``reg_clk`` edge 4 and the third ``reg_clk`` edge after
+       the ``clk`` half is free. At the rated clocks this is edge 4, or up to
+       edge 6 with a transfer in flight as ``rst_n`` falls
    * - ``reg_rst_n`` alone
      - Cleared at once, released at ``reg_clk`` edge 2
-     - Drops the transfer in progress within 3 ``clk`` cycles of
-       ``reg_rst_n`` falling
-     - ``reg_clk`` edge 3
+     - Drops the transfer in progress, and is free once it has seen the
+       request level fall
+     - The later of ``reg_clk`` edge 3 and the third ``reg_clk`` edge after
+       the ``clk`` half is free, which is edge 3 at the rated clocks
    * - Both
      - As for each alone
      - As for each alone
@@ -602,23 +653,19 @@ after it, and the two halves rejoin without a transfer of their own.
 ``reg_ack`` is low while ``reg_rst_n`` is asserted. After ``rst_n`` alone
 falls, ``reg_ack`` can still rise, or stay high, until the register half is
 cleared at the third ``reg_clk`` edge. Such an acknowledge belongs to a
-transfer that the ``clk`` half finished before the reset, and its
+transfer that the ``clk`` half finished before it was cleared, and its
 ``reg_rdata`` is the value read then. A write acknowledged in this way was
-performed before the reset, so the reset undoes it in a register that
+performed before that clear, so the reset undoes it in a register that
 ``rst_n`` resets. ``rst_n`` never changes ``reg_rdata``.
 
-Any other transfer in flight when either reset is asserted is dropped: it is
-not acknowledged, and it may or may not have been performed. If ``reg_req``
-is still high once the port is ready again, the port takes it as a new
-transfer, performs it once and acknowledges it. This includes a request
-whose ``reg_ack`` was high when the register half was cleared. A write
-interrupted by a reset can therefore be performed twice, and a read returns
-the value read by the new transfer. The port never hangs: a request that you hold across either
-reset is always acknowledged.
-
-The SRAMs are not cleared. After ``rst_n`` the pilot memory and the
-correlation memory keep their contents, and the sample buffers are invalid
-until rewritten.
+Any other transfer in flight when either reset is asserted is dropped. It is
+not acknowledged, and it may or may not have been performed. If ``reg_req`` is
+still high once the port takes transfers again, the port takes it as a new
+transfer, performs it once and acknowledges it. This includes a request whose
+``reg_ack`` was high when the register half was cleared. A write interrupted
+by a reset can therefore be performed twice, and a read returns the value read
+by the new transfer. While ``clk`` runs the port never hangs, so a request
+that you hold across either reset is always acknowledged.
 
 .. list-table::
    :header-rows: 1
@@ -628,16 +675,18 @@ until rewritten.
      - Derivation
    * - ``rst_n``
      - 2 ``clk`` cycles (16.7 ns)
-     - Every flop that it clears has an asynchronous reset, so the length
-       covers the minimum pulse width of those pins with a margin, and keeps
-       the pulse from being lost between the two stages of a synchronizer.
-       The register half needs no longer pulse, because the capture flop
-       holds it until the next ``reg_clk`` edge.
+     - The control units see the pin only at ``clk`` edges. A pulse of
+       2 cycles is sampled low by at least one ``clk`` edge with half a cycle
+       of margin on either side, and one such edge clears them at the next.
+       The length also covers the minimum pulse width of the flops that the
+       pin clears at once. The register half needs no longer pulse, because
+       the capture flop holds it until the next ``reg_clk`` edge.
    * - ``reg_rst_n``
      - 2 ``reg_clk`` cycles (66.7 ns)
-     - As for ``rst_n``, counted in ``reg_clk``. The request level is then
-       low for at least 4 ``reg_clk`` cycles, which the ``clk`` half samples
-       16 times.
+     - Every flop that it clears has an asynchronous reset, so the length
+       covers the minimum pulse width of those pins with a margin. The port
+       then waits until the ``clk`` half has seen the request level low, so
+       the length does not depend on ``clk``.
 
 Partition ports
 ---------------

@@ -444,6 +444,65 @@ recovery by downsizing was not planned, because the logic is 12% of the
 power and leakage 5 uW. Hold buffers take 0.11 mW and stay as the flow places
 them.
 
+Resets at the memories and the register port
+--------------------------------------------
+
+Release 1.4 changes the top's reset wiring and the register port, and lays the
+top out again with the partition of release 1.3.
+
+The control and address pins of both top memories are combinational
+functions of registers in ``tdu_pilot``, ``tdu_collect``, ``tdu_seq``,
+``tdu_peak``, ``tdu_solve`` and the ``clk`` half of ``tdu_regs``. With an
+asynchronous assertion, ``rst_n`` clears those registers between clock edges,
+and the pins then move at different times inside a memory's setup window. These
+units therefore take their reset from ``reset_sync_clocked``, which samples the
+pin at ``clk`` edges, so that the reset is asserted at the second edge that
+sees the pin low and released at ``clk`` edge 2 as before. The sample path in
+and out (``tdu_ingress``, ``tdu_egress``) keeps ``reset_sync``, so that
+``eq_valid`` still falls as soon as ``rst_n`` falls. The control units lag
+the partitions by up to two cycles at the assertion, and during that time a
+partition in reset only presents an idle ring and ignores the pilot.
+
+A clear launched at a ``clk`` edge still moves the pins late in that cycle,
+because the reset net reaches about 1,800 registers and the paths behind their
+clear pins carry the hold delays of the memories' inputs. Static timing leaves
+clear arcs out, and with them included the first layout of this release
+reached the correlation memory's ``A_MEN`` 2.77 ns after the next edge's setup
+time. ``A_MEN`` and ``A_WEN`` of both memories are therefore also gated with
+the clocked reset itself, which is an ordinary timed path from the
+synchronizer's last stage. From the edge that asserts the reset, each memory
+sees both pins low, so the address and data that the clears move later in the
+cycle are never sampled.
+
+The register half of the port is closed at once by ``rst_n`` (the register
+``rejoin``) and opens again at the edge after the one that clears it. From
+then on it takes a transfer only while the ``clk`` half reports that it is out
+of reset and sees the request level low (``clk_free``, brought to ``reg_clk``
+by a two-stage synchronizer). That level is cleared by the pin, and the
+``clk`` half raises it only after its own release, so the port can't answer a
+transfer with an earlier access's acknowledge, whatever the ratio of the two
+clocks. At the rated clocks the first transfer after ``rst_n`` is still taken
+at ``reg_clk`` edge 4, and back-to-back transfers keep their pace, because the
+free level rises in the same cycle as the acknowledge level falls.
+
+Two rules follow for the integrator. ``clk`` must run while ``rst_n`` is
+asserted, because the control units are reset at its edges. A partition's ring
+register that ``rst_n`` clears can change inside the setup window of the
+collector's input register, so that register can go metastable at a reset
+that falls during a drain. Its output drives the correlation memory's enable
+and address select, so this hazard is not removed by the new reset, and it is
+carried as a weakness of the release.
+
+Both changes are checked by the bench (the register port after a short
+``rst_n`` in ``rst_core``, with ``reg_clk`` up to 1 GHz, and ``clk`` stopped in
+``rst_reg``), by a proof that no pin of either memory changes between ``clk`` edges while
+both resets change at any time (``make formal-macro-pins``), and by the own
+check ``memory_gate``, which times the gates from the synchronizer on the
+extracted layout. The top keeps release 1.0's floorplan script, outline
+and pins, so the partitions and the modem's placement are unchanged, and
+release 1.2's spare-cell islands are placed in the new base layers with the
+same script.
+
 Derivations
 -----------
 

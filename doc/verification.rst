@@ -623,3 +623,95 @@ equivalent, and mutants that close one are caught. A gate's ``GATE`` pin is
 not observed by the scan chains, so its stuck-at-1 faults are untestable by
 design (*Marmoset-TDU plan*, test plan). A four-state simulation of the
 netlist with the kit's models was not run.
+
+Release 1.4: resets at the memories and the register port
+---------------------------------------------------------
+
+Release 1.4 changes the top's reset wiring and its register port.
+``eco/reset_safe/rtl.patch`` and ``eco/reset_safe/tb.patch`` are applied after
+the patches of releases 1.1 to 1.3 to copies in ``build/reset_safe/src``
+(``make reset-safe-sources``), and ``designs/tdu_reset_safe.json`` names them.
+The bench keeps its 12 runs, and two of them take the new cases after their
+earlier ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Cases added
+   * - ``rst_core``
+     - The register port after a short ``rst_n``: ``rst_n`` low for 16.8 ns
+       inside one ``reg_clk`` cycle, a read of ``BASE_DELAY`` high at
+       ``reg_clk`` edge 2, then either dropped at edge 3 and followed by a
+       held read of ``PILOT[2]`` from edge 4, or held itself, and the same
+       with a write, at eight phases of the pulse. The surviving transfer
+       must be acknowledged exactly once, with its own data, at edge 7 to
+       12, and the dropped one never. Then ``reg_clk`` at 2.5 ns and at
+       1.0 ns against ``clk`` at 8.333 ns, with ``rst_n`` of its minimum
+       length falling in each eighth of a ``clk`` cycle: a read raised
+       after the pulse, a read and a write held across it, and the held
+       read with ``reg_clk`` stopped until the ``clk`` half is out of reset.
+       Each must be acknowledged exactly once with its own data.
+   * - ``rst_reg``
+     - ``clk`` stopped 0 to 11 edges after a transfer is taken, for reads of
+       ``PILOT`` and ``BASE_DELAY`` and a write, ``clk`` stopped 0 to 3 edges
+       after an acknowledge with the next read raised at once, and
+       ``reg_rst_n`` pulsed with ``clk`` stopped inside a read of
+       ``PILOT[2]``, which the pulse drops, followed at once by a read of
+       ``BASE_DELAY``. No acknowledge may rise while ``clk`` is stopped, and
+       each transfer that follows must be acknowledged with its own data.
+
+The memories' pins are judged by the proof of ``make formal-macro-pins``
+(*Marmoset-TDU own checks*), since an asynchronous clear takes no time in
+simulation.
+
+On release 1.4's RTL the 12 runs pass (16.4 s of simulation), lines are
+covered 100% and branches 99.74% (380 of 381, the ``else`` of
+``tdu_pilot.sv`` line 114 unreached), sign-off's draw of mutants is caught to
+86.7% (26 of 30) and its control draw to 80% (16 of 20). No mutant survives in
+``tdu_regs.sv``, ``tdu.sv`` or ``reset_sync_clocked.sv``; the seven drawn there
+are caught, and none was drawn in ``rejoin``, ``clk_free`` or ``free_sync``.
+The eight survivors lie in ``tdu_peak`` (2), ``rx_ring`` (2), ``rx_corr``,
+``tdu_solve``, ``tdu_pilot`` and ``rx_buffer``, in logic that the release does
+not change.
+
+The new cases were seen to fail on damaged copies of the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Copy
+     - ``rst_core``
+     - ``rst_reg``
+   * - Without ``eco/reset_safe/rtl.patch``
+     - read of ``PILOT[2]`` acknowledged at edge 5 with 0x0000_4000, the
+       value of ``BASE_DELAY``
+     - read of ``BASE_DELAY`` acknowledged with the value of ``PILOT[2]``
+   * - ``free_sync`` left out of ``take``
+     - no acknowledge for the held read of ``PILOT[2]`` at 1 GHz
+     - 9 errors in the ``reg_rst_n`` case with ``clk`` stopped
+   * - ``clk_free`` ignoring the request level
+     - fails
+     - fails
+
+These are the limits of the new cases:
+
+* A write performed twice leaves no difference at the pins, so a held write
+  is judged by its one acknowledge, its timing and its effect.
+* ``clk_free`` set from the reset alone, without ``~req_sync``, passes every
+  run. The port then reports the ``clk`` half free two edges early, and
+  ``clk_ready`` still keeps it correct, so only an earlier first acknowledge
+  at a fast ``reg_clk`` would show it, and the interface gives no figure that
+  a test could hold it to.
+* ``reg_clk`` is stopped only across an ``rst_n`` pulse, not on its own.
+* The case of ``clk`` stopped between transfers fails only with both
+  ``~ack_sync`` and ``free_sync`` left out of ``take``, since either term
+  blocks it.
+
+The six faults of the hold logic of release 1.2 are planted in release 1.4's
+copy as well (``tests/cases/reset_safe_fault_*.patch``, written by
+``RELEASE=reset_safe tests/cases/hold_sync_faults.sh``), and the run ``hold``
+must catch each one (sign-off's ``faults`` check, ``make
+check-faults-reset-safe``).

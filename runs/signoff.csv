@@ -47,6 +47,22 @@ tdu_lp,setup_slack_ns,0.325675
 tdu_lp,synth_cells,14670
 tdu_lp,timed_endpoints,9744
 tdu_lp,wire_length_um,1.33241e+06
+tdu_reset_safe,bench_sample_latency_cycles,12
+tdu_reset_safe,bench_samples_per_kcycle,1000
+tdu_reset_safe,bench_solve_cycles,206
+tdu_reset_safe,cell_area_um2,289304
+tdu_reset_safe,core_area_um2,5.65265e+06
+tdu_reset_safe,die_area_um2,5.65308e+06
+tdu_reset_safe,excepted_endpoints,1598
+tdu_reset_safe,exceptions,16
+tdu_reset_safe,hold_slack_ns,0.034954
+tdu_reset_safe,max_delays_ns,48.333
+tdu_reset_safe,period_ns,8.333
+tdu_reset_safe,power_mw,74.524
+tdu_reset_safe,setup_slack_ns,0.366701
+tdu_reset_safe,synth_cells,14762
+tdu_reset_safe,timed_endpoints,9772
+tdu_reset_safe,wire_length_um,1.29696e+06
 tdu_rx,bench_sample_latency_cycles,12
 tdu_rx,bench_samples_per_kcycle,1000
 tdu_rx,bench_solve_cycles,206

@@ -377,7 +377,7 @@ sign-extended to 32 bits.
        [6] update, [7] restart (write 1; reads 1 until the next solve has
        loaded the measurement, so a read-modify-write must write it 0 unless
        it wants a new restart), [11:8] hold, one bit per stream r in bit
-       8 + r (release 1.1 and 1.2; release 1.0 reads 0 there and ignores the
+       8 + r (release 1.1 and later; release 1.0 reads 0 there and ignores the
        bits)
    * - 0x101
      - ``PILOT_LENGTH``
@@ -454,8 +454,8 @@ While ``STATUS.busy`` is 1, ``DELAY`` and the bits of ``EDGE_FLAGS`` change
 path by path, and ``COMMON`` to ``TX_SMOOTH`` value by value. Read them as a
 set while it is 0.
 
-Holding a stream's setting (releases 1.1 and 1.2)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Holding a stream's setting (release 1.1 and later)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``CONTROL.hold`` (bits [11:8], reset 0) lets firmware hold the interpolator
 setting of one stream, during a fade or while that receive chain's front end
@@ -463,7 +463,7 @@ changes its gain, while the other streams keep tracking. With every hold bit
 at 0 the unit behaves as release 1.0, and the reset value of ``CONTROL`` stays
 0x0000_0051.
 
-In release 1.2 a solve takes ``hold`` in its first cycle, together with
+From release 1.2 on, a solve takes ``hold`` in its first cycle, together with
 ``restart``, ``shift`` and ``update``, and its update uses the bits taken
 then. A ``CONTROL`` write therefore acts on one solve, whichever cycle it
 lands in. The one exception is a restart written in the first cycle of a
@@ -498,7 +498,7 @@ Note that the smoothed state follows the held stream's measurements during
 the hold, so a fade still reaches the setting that the release sends. To leave
 the fade out, release the hold together with ``CONTROL.restart``, so that the
 first solve after the release loads its state from a clean block (and the
-other streams' state too). In release 1.2 one ``CONTROL`` write does both for
+other streams' state too). From release 1.2 on, one ``CONTROL`` write does both for
 the same solve at any time while no restart is pending. If ``CONTROL.restart``
 still reads 1, make the write while ``STATUS.busy`` is 0. With release 1.1
 you must always make that write while ``STATUS.busy`` is 0 for both to act on
@@ -534,7 +534,7 @@ Requests that meet
      - The block keeps the values taken at its start.
    * - Write to ``CONTROL`` or ``BASE_DELAY`` during a solve
      - The solve takes ``restart``, ``shift``, ``update`` and the base delay,
-       and in release 1.2 also ``hold``, in its first cycle as they stood
+       and from release 1.2 on also ``hold``, in its first cycle as they stood
        before a write of that cycle. A write in the first cycle or later
        applies to the next solve. A restart written in the first cycle of a
        solve that takes a restart itself is lost, because the request is
@@ -546,8 +546,8 @@ Requests that meet
        applies from the next one.
    * - Write to ``INTERP[r]`` in the cycle that a solve updates
      - If the update loads stream r, it wins and the write is lost. If the
-       update holds stream r, the write stands and is sent. Release 1.2
-       decides this by the ``hold[r]`` that the solve took in its first
+       update holds stream r, the write stands and is sent. Releases 1.2 and
+       later decide this by the ``hold[r]`` that the solve took in its first
        cycle, release 1.1 by ``hold[r]`` before any ``CONTROL`` write of the
        update's cycle. In any other cycle the later of the two stands.
    * - ``ip_load`` while the offset is still stepping

@@ -124,3 +124,6 @@ tdu_lp_record,tdu,sign-off with --record of layout B with lp_3's views (SIGNOFF 
 make_signoff_8,both,"clean make signoff of releases 1.0 to 1.3 at f1a9a45, 6964 s (tdu_rx tdu tdu_track_hold tdu_spares tdu_hold_sync SIGNOFF PASS; tdu_rx_lp FAIL frozen start missing and tdu_lp FAIL levels from the run sequence; fourstate-rx-power compile fail; channels fails at every top)",0.326,0.000,0.039,,0,295559,,make_signoff.rst
 make_signoff_8_rx_lp,tdu_rx,tdu_rx_lp sign-off run again on make_signoff_8's build with its frozen start present (SIGNOFF PASS 31 checks),0.398,0.000,0.033,,0,299801,59.4,make_signoff.rst
 make_signoff_8_lp,tdu,tdu_lp sign-off run again on make_signoff_8's build after make_signoff_8_rx_lp (SIGNOFF PASS 32 checks; block 74.37 mW),0.326,0.000,0.039,,0,295559,,make_signoff.rst
+reset_safe_1,tdu,"release 1.4 top without the memory gates: flow, spares and slew repair (wire4222 to buf_2); sign-off fails design (13 bench runs), crossings (3 entries) and electrical (3 slews at 1.02 ns) before the fixes, then all but design; own check of the clear arcs -2.767 ns to A_MEN",0.390,0.000,0.024,,0,,,reset_safe.rst
+reset_safe_2,tdu,"release 1.4 top with the memory gates: flow, spares, slew and fanout repair (wire4194 to buf_2, clkbuf_0_u_regs.interp_clk split); own checks pass but channels (1011 stretches); memory_gate setup +3.113 hold +0.883",0.367,0.000,0.024,,0,289304,,reset_safe.rst
+reset_safe_2_record,tdu,"sign-off with --record of reset_safe_2 with lp_3's views (SIGNOFF PASS 32 checks; faults 6 of 6; block 74.52 mW)",0.367,0.000,0.035,,0,289304,,reset_safe.rst

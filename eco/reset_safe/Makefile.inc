@@ -31,7 +31,7 @@ RS_TOP := TOP_BUILD=$(RS_BUILD) TOP_DESIGN=$(RS_DESIGN) RX_FINAL_VIEWS=$(LP_VIEW
   TOP_RX_VIEWS=final
 
 .PHONY: synth-reset-safe place-reset-safe final-reset-safe signoff-reset-safe early-reset-safe \
-        own-checks-reset-safe views-reset-safe tables-reset-safe scan-shift-reset-safe
+        own-checks-reset-safe own-checks-bad-reset-safe views-reset-safe tables-reset-safe scan-shift-reset-safe
 
 synth-reset-safe: $(RS_SRC)/READY
 	@$(MAKE) --no-print-directory $(RS_TOP) $(RS_BUILD)/synth.v
@@ -110,6 +110,9 @@ RS_TABLES_OUT ?= doc/block_tables_1_4.rst
 
 own-checks-reset-safe:
 	@$(MAKE) --no-print-directory own-checks $(RS_CHECKS)
+
+own-checks-bad-reset-safe:
+	@$(MAKE) --no-print-directory own-checks-bad $(RS_CHECKS)
 
 views-reset-safe: $(RS_FINAL)/final.gds
 	@$(MAKE) --no-print-directory views-check VIEWS_TOP_BUILD=$(RS_FINAL) VIEWS_RX_BUILD=$(LP_BUILD) \

@@ -308,6 +308,44 @@ SIGNOFF PASS with 32 checks, ``levels`` and the record check included, at 74.37 
 runs on the clean build, not one ``make signoff``, so release 1.3 has no single clean run that
 passes everywhere yet.
 
+Run ``make_signoff_9``
+----------------------
+
+Commit 35c393c, from a fresh clone with an empty ``build/`` linked under /var/cache, at the
+same thread counts. ``make signoff`` now builds release 1.4 only: both partitions' layouts
+(release 1.0's is the start of the new partition's ``frozen`` check), the partition's sign-off
+run and checks beside the top's layout, then the top's sign-off run and its own checks,
+tables, scan shift, four-state simulation, views and proofs. The layouts of the tops of
+releases 1.0 to 1.3 are built by ``make signoff`` at commit fc5b328. Outcome of the run:
+
+.. code-block:: text
+
+   SIGNOFF PASS tdu_rx_lp: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS tdu_reset_safe: 33 passed; not applicable: rebuilt      (faults 6 of 6, 485 s)
+
+   channels   FAIL channels: 1011 empty row stretches over 30 um, longest 798.24 um in row ROW_283
+
+.. code-block:: text
+
+   own checks: every check PASS but channels (flat_timing, tap_spread, clock_insertion,
+     hold_share, utilization, tm2_spacing, clock_slew, port_budgets, memory_gate)
+   SCAN PASS tdu_rx (chains 472, 473, 473, 473), SCAN PASS tdu (2,330, 2,334, 2,334, 2,334, 72)
+   PASS equiv: all 7752 points proven; damaged partition rejected
+   PASS abstract; damaged abstract rejected
+   FOURSTATE PASS; damaged patched RTL rejected
+   PASS views-check (17 read-backs)
+   PASS macro_pins: the pins of both memories change only at clk edges; released top rejected
+   signoff: 5440 s
+   signoff: failed: own-checks-reset-safe
+
+The one failed step is ``channels``, the row of ``signoff/pending``.
+
+The final DEF and netlist of the top equal those of run ``reset_safe_2`` byte for byte, and so
+do the partition's DEF and the two pictures of the top (``doc/images/tdu_1_4_final.png``,
+``doc/images/tdu_1_4_spares.png``). The release 1.4 tables (``doc/block_tables_1_4.rst``) come
+from this run. ``.ci/run`` at commit 17068e2, which only adds tools to its list, ran beside it
+at a lower priority and passed in 1,579 s.
+
 Changes after the releases
 --------------------------
 

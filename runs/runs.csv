@@ -127,3 +127,4 @@ make_signoff_8_lp,tdu,tdu_lp sign-off run again on make_signoff_8's build after 
 reset_safe_1,tdu,"release 1.4 top without the memory gates: flow, spares and slew repair (wire4222 to buf_2); sign-off fails design (13 bench runs), crossings (3 entries) and electrical (3 slews at 1.02 ns) before the fixes, then all but design; own check of the clear arcs -2.767 ns to A_MEN",0.390,0.000,0.024,,0,,,reset_safe.rst
 reset_safe_2,tdu,"release 1.4 top with the memory gates: flow, spares, slew and fanout repair (wire4194 to buf_2, clkbuf_0_u_regs.interp_clk split); own checks pass but channels (1011 stretches); memory_gate setup +3.113 hold +0.883",0.367,0.000,0.024,,0,289304,,reset_safe.rst
 reset_safe_2_record,tdu,"sign-off with --record of reset_safe_2 with lp_3's views (SIGNOFF PASS 32 checks; faults 6 of 6; block 74.52 mW)",0.367,0.000,0.035,,0,289304,,reset_safe.rst
+make_signoff_9,both,"clean make signoff of release 1.4 at 35c393c, 5440 s (tdu_rx_lp SIGNOFF PASS 31 checks, tdu_reset_safe SIGNOFF PASS 33 checks with faults 6 of 6; every own check passes but channels, 1011 stretches; top DEF and netlist equal reset_safe_2's)",0.367,0.000,0.024,,0,289304,,make_signoff.rst

@@ -344,7 +344,9 @@ The final DEF and netlist of the top equal those of run ``reset_safe_2`` byte fo
 do the partition's DEF and the two pictures of the top (``doc/images/tdu_1_4_final.png``,
 ``doc/images/tdu_1_4_spares.png``). The release 1.4 tables (``doc/block_tables_1_4.rst``) come
 from this run. ``.ci/run`` at commit 17068e2, which only adds tools to its list, ran beside it
-at a lower priority and passed in 1,579 s.
+at a lower priority and passed in 1,579 s. The commits after the run add tools to the CI
+script's list, the target ``make own-checks-bad-reset-safe`` (no step of ``make signoff``) and
+documents and run records, so the run stands for them.
 
 Changes after the releases
 --------------------------

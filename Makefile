@@ -66,9 +66,9 @@ include tests/formal/Makefile.inc
 # releases 1.0 to 1.3's tops are no longer built here; they are built by make signoff at commit fc5b328.
 .PHONY: signoff
 SIGNOFF_RX_LP_STEPS := signoff-rx-lp scan-shift-rx-lp equiv-rx-power equiv-rx-power-bad check-abstract-rx-lp \
-  check-abstract-rx-lp-bad
+  check-abstract-rx-lp-bad antenna-strict-rx
 SIGNOFF_RS_STEPS := own-checks-reset-safe tables-reset-safe scan-shift-reset-safe fourstate-reset-safe \
-  views-reset-safe formal-macro-pins formal-macro-pins-bad
+  views-reset-safe formal-macro-pins formal-macro-pins-bad antenna-strict-top antenna-strict-bad
 SIGNOFF_THREADS := THREADS=5 TOP_THREADS=8
 SIGNOFF_RUN ?= make_signoff
 SIGNOFF_LOGS := build/signoff_logs

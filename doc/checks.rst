@@ -117,6 +117,24 @@ parasitics of both levels to ``build/checks/placed`` and uses the top's DEF
 for TopMetal2. The placed layout has no clock tree, so the clock and timing
 figures it gives only show that the scripts run.
 
+Stricter antenna deck
+---------------------
+
+``make antenna-strict`` runs a copy of the kit's antenna deck on the final GDS
+of both levels (``build/tdu_rx_lp/final.gds`` and
+``build/reset_safe/final/final.gds``), with the metal and the gates inside the
+SRAMs and the partitions. The kit's deck counts a net as protected once any
+diffusion joins it, even where only a higher metal joins the driver or the
+diode to the gate. The copy counts a diode or a driver's diffusion only on the
+layers from the one that joins it to the gate, and holds every net to the
+ratio without a diode, 200. ``flow/antenna/Makefile.inc`` writes the copy from
+the kit's deck in every run, and ``flow/antenna/markers.py`` lists the markers
+by net and fails on a net over 200, or on a report it cannot read.
+``make antenna-strict-bad`` runs the listing on
+``tests/cases/antenna_strict_bad.lyrdb``, one marker of release 1.4's first
+partition layout (230.7 from Metal4 on), and fails if the listing passes it.
+``make signoff`` runs all three.
+
 Flat sessions
 -------------
 

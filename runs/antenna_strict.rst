@@ -2,11 +2,13 @@ Stricter antenna deck on both levels
 ====================================
 
 The kit's antenna deck counts a net as protected once any diffusion joins it, even where only a
-higher metal joins the driver to the gate. Sign-off runs that deck and passes both levels. The
-stricter copy drops the diode term altogether, so it reads every net as unprotected and shows
-the ratios that the router's own check and the kit's deck let pass. ``make antenna-strict``
-writes that copy from the kit's deck (``flow/antenna/Makefile.inc``), runs it on the final GDS
-of each level and lists every marker by net (``flow/antenna/markers.py``).
+higher metal joins the driver or the diode to the gate. Sign-off runs that deck and passes both
+levels. The stricter copy counts a diode or a driver's diffusion only on the layers from the one
+that joins it to the gate, and holds every net to the ratio without a diode, 200. It reads the
+metal and the gates inside the SRAMs and the partitions, which the router's own check does not
+see. ``make antenna-strict`` writes that copy from the kit's deck
+(``flow/antenna/Makefile.inc``), runs it on the final GDS of each level and lists every marker
+by net (``flow/antenna/markers.py``), and fails on a net over 200.
 
 Run ``antenna_strict_1`` read the GDS of run ``make_signoff_2``, the partition in 4 minutes and
 the top in 6 minutes, with one KLayout thread each.

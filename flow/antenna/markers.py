@@ -65,10 +65,16 @@ def main():
     print(f"antenna: {len(items.findall('item'))} markers on {len(nets)} nets in {args.report}")
     if nets:
         print(f"{'ratio':>8} {'diode':>5} {'gates':>5}  {'first rule':<16} first gate at (x,y um)")
+    over_limit = 0
     for net in sorted(nets.values(), key=lambda net: -net["ratio"]):
         over = "  over the limit" if net["ratio"] > args.limit else ""
+        over_limit += 1 if over else 0
         print(f"{net['ratio']:8.1f} {int(net['values'].get('has_diode', 0)):>5} {len(net['gates']):>5}  "
               f"{net['rules'][0]:<16} {sorted(net['gates'])[0]}{over}")
+    if over_limit:
+        print(f"FAIL antenna: {over_limit} nets over the ratio of {args.limit:g}")
+        return 1
+    print(f"PASS antenna: no net over the ratio of {args.limit:g}")
     return 0
 
 

@@ -83,7 +83,34 @@ dict for {gate times} $gated {
     [expr {$mean * 1e9}] [expr {$earliest * 1e9}]]
 }
 
-# repair hold on the extracted wires
+# Put a delay cell ahead of each pin that misses hold by 0.03 ns on the extracted wires, before
+# repair_timing does the rest, because repair_timing re-estimates the wires of each net that it
+# tries and restores, and can then read a miss on a path that it left alone as met. An SRAM
+# pin's diode moves to the pin's side of the delay cell, so that the pin stays protected.
+set pin_delays 0
+foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
+  -endpoint_path_count 1 -slack_max 0.03] {
+  set pin [$path_end pin]
+  set pin_name [get_full_name $pin]
+  set net [get_nets -of_objects $pin]
+  set loads [list $pin]
+  regsub -all {[^A-Za-z0-9_]} $pin_name _ name
+  set diode [$block findInst sram_diode_$name]
+  if {$diode ne "NULL" && [[[$diode findITerm A] getNet] getName] eq [get_full_name $net]} {
+    lappend loads [get_pins [$diode getName]/A]
+    lassign [$diode getLocation] x y
+  } else {
+    lassign [[$block findInst [get_full_name [$pin instance]]] getLocation] x y
+  }
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net $net -load_pins $loads \
+    -buffer_name hold_pin_$pin_delays -net_name hold_pin_$pin_delays \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  puts [format "delay cell hold_pin_%d ahead of %s, hold slack %.3f ns" $pin_delays $pin_name \
+    [expr {[$path_end slack] * 1e9}]]
+  incr pin_delays
+}
+
+# repair the rest of hold on the extracted wires
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
 
 # find the new and resized cells
@@ -134,7 +161,10 @@ if {[llength $changed]} {
     }
   }
   puts "eco nets [llength $nets]"
-  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+  # Let the few rerouted nets overflow the global grid, because it counts the routed wires
+  # beside the SRAMs' pin diodes as full and detailed routing finds room there; the router's
+  # count of violations below is the check.
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco.rpt
 
   set route_args [list -output_drc $report_dir/eco_drc.rpt -output_maze $build_dir/eco_maze.log \
     -drc_report_iter_step 5 -verbose 1]
@@ -152,6 +182,9 @@ puts "antenna violations $antennas"
 puts "router violations $violations"
 if {![design_is_routed]} {
   error "the design has unrouted nets"
+}
+if {$violations > 0} {
+  error "detailed routing left $violations violations"
 }
 
 write_stage $build_dir/eco.odb

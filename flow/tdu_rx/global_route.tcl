@@ -8,23 +8,50 @@ set ::clock_tree_built 1
 read_constraints $sdc_files $report_dir/global_route_sdc.log
 free_test_inputs {scan_en test_mode} clk 0.30
 
-# Put a diode beside every input pin, because the top's wires reach the gates behind these pins
-# and the partition's abstract carries no antenna figures for the top's router to repair.
+# Put a diode beside the clock input, which the tree builder would take for a sink if it stood
+# there before the tree. The diodes of the other inputs are fixed beside their pins at placement.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "CLOCK"} continue
   regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ name
   set diode [odb::dbInst_create $block $diode_master port_diode_$name]
   [$diode findITerm A] connect $net
   set pin [$bterm getBBox]
   $diode setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
   $diode setPlacementStatus PLACED
-  incr diodes
+  puts "clock port diode beside [$bterm getName]"
 }
-puts "port diodes $diodes"
+
+# Put a diode beside every SRAM input whose net a logic cell drives, because the SRAM's own
+# Metal2 wire takes up to 82 of the ratio of 200 behind its pin, and the driver's diffusion
+# protects the gate only from the layer that joins them. Legalized a halo's width or more from
+# the pin, the diode is joined to it on the lower layers, which the stricter antenna deck checks.
+# Tie cells stand beside their pins and need none.
+set sram_diodes 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set tied 0
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} continue
+    regsub -all {[^A-Za-z0-9_]} [$inst getName]_[[$iterm getMTerm] getName] _ name
+    set diode [odb::dbInst_create $block $diode_master sram_diode_$name]
+    [$diode findITerm A] connect $net
+    set pin [$iterm getBBox]
+    $diode setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    $diode setPlacementStatus PLACED
+    incr sram_diodes
+  }
+}
+puts "sram diodes $sram_diodes"
 global_connect
 set_placement_padding -global -left 1 -right 1
 detailed_placement

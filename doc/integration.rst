@@ -7,7 +7,7 @@ hardened receive partition (``u_rx0`` to ``u_rx3`` of ``tdu_rx``) fill the
 corners of the block, and the top level lies in the cross-shaped spine between
 them. The ports and registers are specified in *Marmoset-TDU interface*
 (``doc/interface.rst``), and the figures measured on the final layout are in
-*Marmoset-TDU block tables* (``doc/block_tables_1_4.rst``). The outline and the pin
+*Marmoset-TDU block tables* (``doc/block_tables_1_5.rst``). The outline and the pin
 plan are fixed, so the positions in this guide hold for later runs as well.
 They were read from the routed top of release 1.0 (run ``make_signoff_3``). Every later
 release keeps them, which the ``frozen`` check of each top's sign-off shows (ports, pins, pin
@@ -745,8 +745,12 @@ Empty row stretches in the spine (check ``channels``)
    with fewer stretches has been routed but is not adopted in this release,
    and adopting it would change the outline and pin positions in this guide.
 
-Two nets also read antenna ratios over the kit's limit of 200 on a stricter
-copy of the kit's antenna deck, which ignores the driver's diffusion: one
-inside the partition (230.7, an SRAM input) and one from the top into
-``u_rx1`` (240.2, first gate at (1,794.93, 1,361.39) um). The kit's own deck,
-which sign-off runs, passes both (``make antenna-strict``).
+Antennas
+   Each signal input of the partition has a diode inside the partition on the
+   row site nearest its pin, which protects the top's wire into the pin from
+   the layer that joins them. A stricter copy of the kit's antenna deck, which
+   counts a diode or a driver only from the layer that joins it to the gate,
+   reads no net over 200 at either level, the top's GDS with the partitions'
+   wires included (``make antenna-strict``). The worst partition net reads 197.7, a logic net
+   whose driver joins it only on a higher layer: a change of the routing can
+   take such a net over 200, so run the stricter deck on every new layout.

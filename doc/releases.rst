@@ -2,7 +2,7 @@ Marmoset-TDU release results
 ============================
 
 Each section below gives how a release was made and the figures that its clean run reached,
-target by target. The current release, 1.4, is described in the README. The layouts of the tops
+target by target. The current release, 1.5, is described in the README. The layouts of the tops
 of releases 1.0 to 1.3 are built by ``make signoff`` at commit fc5b328, and the scripts of their
 changes on the released top stay in ``eco/``.
 
@@ -673,3 +673,157 @@ the partition's layout to the same DEF byte for byte (``runs/make_signoff.rst``)
      - 1.5% a level
      - partition 0.03%, top 0.10%
      - sign-off of both levels
+
+Release 1.4
+-----------
+
+Release 1.4 repairs the top's reset behaviour and lays the top out again with the partition of
+release 1.3 (``tdu_reset_safe``):
+
+- The memories' pins change only at ``clk`` edges when ``rst_n`` falls: the top's control units
+  take ``rst_n`` through ``reset_sync_clocked``, and the enables of both top memories are gated
+  with that reset.
+- The register port takes no transfer from the fall of ``rst_n`` until its register half is
+  released, and then only while the ``clk`` half reports that it is free.
+- The changes are ``eco/reset_safe/rtl.patch`` and ``eco/reset_safe/tb.patch``; their plan is
+  in ``doc/plan.rst`` (*Resets at the memories and the register port*), their review is DR-56 to
+  DR-61, and the runs that made the layout are in ``runs/reset_safe.rst``.
+
+Release 1.4 is commit c75c5b7, which records the clean run ``make_signoff_9`` at commit 35c393c
+(5,440 s): ``tdu_rx_lp`` passes sign-off with 31 checks and ``tdu_reset_safe`` with 33 (faults 6
+of 6), and every own check passes except ``channels``. Its block tables are
+``doc/block_tables_1_4.rst``. On the stricter antenna deck, one SRAM input net of the partition
+read 230.7 and one net from the top into ``u_rx1`` read 240.2 (``runs/antenna_strict.rst``);
+release 1.5 lays both levels out again with diodes that bring every net under 200.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Result
+     - Source
+   * - Cells, all levels
+     - about 77,000
+     - 76,897 placed (sign-off's ``all_levels_cells``)
+     - top sign-off
+   * - Partition size
+     - about 16,000 cells
+     - 16,164 cells without buffers and ties, LAGS = 4
+     - partition sign-off
+   * - Top size
+     - about 13,000 cells
+     - 12,241 cells without buffers and ties
+     - top sign-off
+   * - Partition sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 31 checks
+     - ``signoff run signoff/tdu_rx_lp.toml``
+   * - Top sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 33 checks
+     - ``signoff run signoff/tdu_reset_safe.toml``
+   * - Partition setup, slow corner, 5% OCV, 250 ps
+     - met
+     - +0.398 ns, TNS 0, extracted
+     - partition sign-off
+   * - Partition hold, fast corner
+     - met
+     - +0.033 ns, both modes
+     - partition sign-off
+   * - Partition skew
+     - at most 0.35 ns
+     - 0.339 ns
+     - partition sign-off
+   * - Top setup and hold, partitions by their views
+     - met
+     - +0.367 ns and +0.035 ns
+     - top sign-off
+   * - Main clock 120 MHz, flat, both levels extracted
+     - met
+     - setup +0.367 ns (slow), hold +0.024 ns (fast), both modes, no net unannotated
+     - own check ``flat_timing``
+   * - Tap spread
+     - at most 60 ps
+     - 2.0 ps slow (taps 1.166 to 1.168 ns), 1.4 ps fast
+     - own check ``tap_spread``
+   * - Insertion
+     - at most 5.1 ns
+     - 2.842 ns slow, 1.239 ns fast
+     - own check ``clock_insertion``
+   * - Skew over every register
+     - at most 0.6 ns
+     - 0.360 ns slow, 0.204 ns fast
+     - own check ``clock_insertion``
+   * - Partition port budgets, four placements
+     - inside every budget
+     - met at every placement, corner and mode: worst late margin 0.141 ns (``u_rx2/ring_in_data[30]``, slow), worst early margin 0.266 ns
+     - own check ``port_budgets``
+   * - Memories idle from the clocked reset's edge
+     - met
+     - setup +3.113 ns (pilot ``A_MEN``, slow), hold +0.883 ns (correlation ``A_MEN``, fast)
+     - own check ``memory_gate``
+   * - Memory pins change only at ``clk`` edges
+     - proven
+     - both memories, by induction from any state
+     - ``make formal-macro-pins``
+   * - Slew
+     - at most 1 ns
+     - met at both levels, every corner and mode
+     - sign-off of both levels, own check ``clock_slew``
+   * - DRC, LVS, routing, antenna
+     - clean
+     - clean at both levels
+     - sign-off of both levels
+   * - Antenna, stricter deck
+     - ratio at most 200
+     - one partition net at 230.7 and one top net into ``u_rx1`` at 240.2
+     - ``make antenna-strict`` on the build of run ``reset_safe_2``, whose DEFs the run rebuilt byte for byte
+   * - IR drop
+     - 1.5% a level
+     - partition 0.03%, top 0.09%
+     - sign-off of both levels
+   * - Power, workload
+     - ..
+     - partition 16.51 mW each, block 74.52 mW with the four partitions
+     - sign-off of both levels
+   * - Partition utilization
+     - 56%
+     - 56.0% at floorplan, 59.4% routed (own check within 55.8 to 60.5%)
+     - own check ``utilization``
+   * - Hold buffers
+     - under 8% of cell area
+     - partition 1.86%, top 2.80%, block 2.04%
+     - own check ``hold_share``
+   * - Plain channels at the top
+     - at most 30 um
+     - **not met**: 1,011 empty row stretches over 30 um, the longest 798.24 um
+     - own check ``channels``
+   * - TopMetal2 spacing
+     - 5 um beside wide lines
+     - met, closest pair 20 um
+     - own check ``tm2_spacing``
+   * - Scan shift through every chain
+     - every chain shifts
+     - met: partition chains of 472 to 473 flops, top chains of 2,330, 2,334, 2,334, 2,334 and 72
+     - ``make scan-shift-reset-safe``, ``make scan-shift-rx-lp``
+   * - ``samples_per_kcycle``
+     - at least 1,000
+     - 1,000
+     - both levels' sign-off
+   * - ``solve_cycles``
+     - at most 700
+     - 206
+     - both levels' sign-off
+   * - ``sample_latency_cycles``
+     - at most 13
+     - 12
+     - both levels' sign-off
+   * - Coverage, lines and branches
+     - 90% each
+     - top 100% and 99.7%, partition 100% and 100%
+     - both levels' sign-off
+   * - Gate-level runs
+     - every run from every start
+     - pass at both levels
+     - both levels' sign-off

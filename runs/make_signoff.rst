@@ -348,6 +348,60 @@ at a lower priority and passed in 1,579 s. The commits after the run add tools t
 script's list, the target ``make own-checks-bad-reset-safe`` (no step of ``make signoff``) and
 documents and run records, so the run stands for them.
 
+Run ``make_signoff_10``
+-----------------------
+
+Commit 809e3fa, from a fresh clone with an empty ``build/`` linked under /var/cache, at the
+same thread counts. It builds release 1.5: the partition's flow now fixes a diode beside each
+signal input and puts one beside each SRAM input that a logic cell drives, and ``make signoff``
+runs the stricter antenna deck on both levels with its failing case. Outcome of the run:
+
+.. code-block:: text
+
+   SIGNOFF PASS tdu_rx_lp: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL tdu_reset_safe (not signed off): 32 passed; failed: record; not applicable: rebuilt
+           fail excepted_endpoints: 1602, recorded as 1598 (within 0.02)
+
+   channels   FAIL channels: 1014 empty row stretches over 30 um, longest 787.20 um in row ROW_314
+
+.. code-block:: text
+
+   own checks: every check PASS but channels (flat_timing, tap_spread, clock_insertion,
+     hold_share, utilization, tm2_spacing, clock_slew, port_budgets, memory_gate)
+   SCAN PASS tdu_rx (chains 472, 473, 473, 473), SCAN PASS tdu (2,330, 2,334, 2,334, 2,334, 72)
+   PASS equiv: all 7752 points proven; damaged partition rejected
+   PASS abstract; damaged abstract rejected
+   PASS antenna: no net over the ratio of 200 (partition)
+   FOURSTATE PASS; damaged patched RTL rejected
+   PASS views-check (17 read-backs)
+   PASS macro_pins: the pins of both memories change only at clk edges; released top rejected
+   PASS antenna: no net over the ratio of 200 (top); the report with a net over the limit rejected
+   signoff: 10015 s
+   signoff: failed: signoff-reset-safe own-checks-reset-safe
+
+The run took 10,015 s, beside ``.ci/run`` (1,902 s), the two ``--record`` runs below and a
+stricter-deck run of the top on this GDS, so it was not timed alone. The failed steps are
+``record`` of the top, below, and ``channels``, the row of ``signoff/pending``.
+
+The partition's final DEF equals that of the working build whose stricter-deck readings
+``runs/antenna_strict.rst`` gives, byte for byte. The top failed only ``record``: the figures
+recorded for release 1.4 count 1,598 excepted endpoints, and this layout has 1,602. Its timed
+endpoints differ from release 1.4's in ``shift`` by the input pins of the diodes that the top's
+antenna repair placed (``ANTENNA_22``, ``ANTENNA_23``, ``ANTENNA_44`` and ``ANTENNA_45`` in place
+of ``ANTENNA_17`` and ``ANTENNA_19``), read by ``signoff run --only exceptions,constrained`` on
+the rebuilt release 1.4 top and compared with this run's audit. The
+sign-off runs with ``--record`` on the same build (``make_signoff_10_record``) wrote the new
+figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS tdu_reset_safe: 32 passed; not applicable: rebuilt, record
+   SIGNOFF PASS tdu_rx_lp: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The commits after the run change documents and run records, the block tables' file name and
+release label in ``eco/reset_safe/Makefile.inc`` (``doc/block_tables_1_5.rst`` was written from
+this run's data by the same generator), and one comment in ``flow/tdu_rx/eco.tcl``.
+
 Changes after the releases
 --------------------------
 

@@ -128,3 +128,7 @@ reset_safe_1,tdu,"release 1.4 top without the memory gates: flow, spares and sle
 reset_safe_2,tdu,"release 1.4 top with the memory gates: flow, spares, slew and fanout repair (wire4194 to buf_2, clkbuf_0_u_regs.interp_clk split); own checks pass but channels (1011 stretches); memory_gate setup +3.113 hold +0.883",0.367,0.000,0.024,,0,289304,,reset_safe.rst
 reset_safe_2_record,tdu,"sign-off with --record of reset_safe_2 with lp_3's views (SIGNOFF PASS 32 checks; faults 6 of 6; block 74.52 mW)",0.367,0.000,0.035,,0,289304,,reset_safe.rst
 make_signoff_9,both,"clean make signoff of release 1.4 at 35c393c, 5440 s (tdu_rx_lp SIGNOFF PASS 31 checks, tdu_reset_safe SIGNOFF PASS 33 checks with faults 6 of 6; every own check passes but channels, 1011 stretches; top DEF and netlist equal reset_safe_2's)",0.367,0.000,0.024,,0,289304,,make_signoff.rst
+antenna_strict_3,both,"make antenna-strict on release 1.4 rebuilt at e1e2162 (partition net3064 to bank 1 B_ADDR[7] at 230.7; top net2770 into u_rx1/ip_offset[8] at 240.2)",,,,,,,,antenna_strict.rst
+rx_lp_diodes_1,tdu_rx,"partition with diodes beside the SRAM inputs only: stricter deck reads no net over 200, but the ECO's incremental global route stopped on congestion and, allowed, left fast hold at -0.005 ns (bank 1 A_DIN[23])",0.310,0.000,-0.005,,0,300448,,antenna_strict.rst
+make_signoff_10,both,"clean make signoff of release 1.5 at 809e3fa (tdu_rx_lp SIGNOFF PASS 31 checks; tdu_reset_safe fails only record, 1602 excepted endpoints against 1598 recorded; every own check passes but channels, 1014 stretches; stricter antenna deck passes both levels)",0.310,0.000,0.026,,0,289203,,make_signoff.rst
+make_signoff_10_record,both,"sign-off with --record of make_signoff_10's build (tdu_reset_safe SIGNOFF PASS 32 checks, faults 6 of 6; tdu_rx_lp SIGNOFF PASS 30 checks); runs/signoff.csv renewed for both",0.459,0.000,0.038,,0,289203,,make_signoff.rst

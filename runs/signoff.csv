@@ -50,19 +50,19 @@ tdu_lp,wire_length_um,1.33241e+06
 tdu_reset_safe,bench_sample_latency_cycles,12
 tdu_reset_safe,bench_samples_per_kcycle,1000
 tdu_reset_safe,bench_solve_cycles,206
-tdu_reset_safe,cell_area_um2,289304
+tdu_reset_safe,cell_area_um2,289203
 tdu_reset_safe,core_area_um2,5.65265e+06
 tdu_reset_safe,die_area_um2,5.65308e+06
-tdu_reset_safe,excepted_endpoints,1598
+tdu_reset_safe,excepted_endpoints,1602
 tdu_reset_safe,exceptions,16
-tdu_reset_safe,hold_slack_ns,0.034954
+tdu_reset_safe,hold_slack_ns,0.037995
 tdu_reset_safe,max_delays_ns,48.333
 tdu_reset_safe,period_ns,8.333
-tdu_reset_safe,power_mw,74.524
-tdu_reset_safe,setup_slack_ns,0.366701
+tdu_reset_safe,power_mw,74.54
+tdu_reset_safe,setup_slack_ns,0.459038
 tdu_reset_safe,synth_cells,14762
-tdu_reset_safe,timed_endpoints,9772
-tdu_reset_safe,wire_length_um,1.29696e+06
+tdu_reset_safe,timed_endpoints,9774
+tdu_reset_safe,wire_length_um,1.29661e+06
 tdu_rx,bench_sample_latency_cycles,12
 tdu_rx,bench_samples_per_kcycle,1000
 tdu_rx,bench_solve_cycles,206
@@ -82,19 +82,19 @@ tdu_rx,wire_length_um,822428
 tdu_rx_lp,bench_sample_latency_cycles,12
 tdu_rx_lp,bench_samples_per_kcycle,1000
 tdu_rx_lp,bench_solve_cycles,206
-tdu_rx_lp,cell_area_um2,299801
+tdu_rx_lp,cell_area_um2,300200
 tdu_rx_lp,core_area_um2,1.01256e+06
 tdu_rx_lp,die_area_um2,1.05613e+06
 tdu_rx_lp,excepted_endpoints,1740
 tdu_rx_lp,exceptions,8
-tdu_rx_lp,hold_slack_ns,0.032738
+tdu_rx_lp,hold_slack_ns,0.034455
 tdu_rx_lp,max_delays_ns,48.333
 tdu_rx_lp,period_ns,8.333
-tdu_rx_lp,power_mw,16.5107
-tdu_rx_lp,setup_slack_ns,0.398451
+tdu_rx_lp,power_mw,16.5125
+tdu_rx_lp,setup_slack_ns,0.319019
 tdu_rx_lp,synth_cells,18685
 tdu_rx_lp,timed_endpoints,9643
-tdu_rx_lp,wire_length_um,840886
+tdu_rx_lp,wire_length_um,839085
 tdu_spares,bench_sample_latency_cycles,12
 tdu_spares,bench_samples_per_kcycle,1000
 tdu_spares,bench_solve_cycles,206

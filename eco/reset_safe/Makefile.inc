@@ -106,7 +106,7 @@ early-reset-safe: $(RS_SRC)/READY place-rx-lp
 RS_CHECKS := CHECK_OUT=$(RS_BUILD)/checks CHECK_BAD=$(RS_BUILD)/checks/bad \
   CHECK_TOP_SIGNOFF=$(RS_BUILD)/signoff_full CHECK_TOP_DB=$(RS_FINAL)/final.odb \
   CHECK_TOP_LAYOUT=$(RS_FINAL)/final.gds CHECK_RX_SIGNOFF=$(LP_BUILD)/signoff_full CHECK_RX_DB=$(LP_BUILD)/final.odb
-RS_TABLES_OUT ?= doc/block_tables_1_4.rst
+RS_TABLES_OUT ?= doc/block_tables_1_5.rst
 
 own-checks-reset-safe:
 	@$(MAKE) --no-print-directory own-checks $(RS_CHECKS)
@@ -122,7 +122,7 @@ tables-reset-safe:
 	@test -n "$(TABLES_RUN)" || { echo "tables: name the run that made the data, TABLES_RUN=<run>"; exit 1; }
 	python3 tests/tables/block_tables.py --run $(TABLES_RUN) --checks $(RS_BUILD)/checks \
 	  --top-signoff $(RS_BUILD)/signoff_full --rx-signoff $(LP_BUILD)/signoff_full --out $(RS_TABLES_OUT) \
-	  --release 1.4 --command "make tables-reset-safe TABLES_RUN=<run>"
+	  --release 1.5 --command "make tables-reset-safe TABLES_RUN=<run>"
 
 scan-shift-reset-safe: $(LP_BUILD)/final.odb $(RS_FINAL)/final.odb
 	@$(MAKE) --no-print-directory scan-shift-top SCAN_RX_NETLIST=$(LP_BUILD)/final.v \

@@ -161,9 +161,9 @@ if {[llength $changed]} {
     }
   }
   puts "eco nets [llength $nets]"
-  # Let the few rerouted nets overflow the global grid, because it counts the routed wires
-  # beside the SRAMs' pin diodes as full and detailed routing finds room there; the router's
-  # count of violations below is the check.
+  # Let the few rerouted nets overflow the global grid, as one Metal2 edge did in a layout of
+  # this partition: detailed routing clears an overflow or leaves a violation,
+  # and a violation stops the stage below.
   global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco.rpt
 
   set route_args [list -output_drc $report_dir/eco_drc.rpt -output_maze $build_dir/eco_maze.log \

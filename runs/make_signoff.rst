@@ -400,7 +400,11 @@ figures to ``runs/signoff.csv``:
 
 The commits after the run change documents and run records, the block tables' file name and
 release label in ``eco/reset_safe/Makefile.inc`` (``doc/block_tables_1_5.rst`` was written from
-this run's data by the same generator), and one comment in ``flow/tdu_rx/eco.tcl``.
+this run's data by the same generator), and one comment in ``flow/tdu_rx/eco.tcl``. A later
+commit moves the diodes' names and their creation, which ``place.tcl``, ``global_route.tcl`` and
+``eco.tcl`` of the partition each wrote out, into ``flow/tdu_rx/setup.tcl``. Run again from this
+run's databases with the moved code, the partition's placement, tree, global route and ECO
+stages wrote databases equal to this run's byte for byte.
 
 Changes after the releases
 --------------------------

@@ -94,8 +94,7 @@ foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_cou
   set pin_name [get_full_name $pin]
   set net [get_nets -of_objects $pin]
   set loads [list $pin]
-  regsub -all {[^A-Za-z0-9_]} $pin_name _ name
-  set diode [$block findInst sram_diode_$name]
+  set diode [$block findInst [sram_diode_name $pin_name]]
   if {$diode ne "NULL" && [[[$diode findITerm A] getNet] getName] eq [get_full_name $net]} {
     lappend loads [get_pins [$diode getName]/A]
     lassign [$diode getLocation] x y

@@ -11,16 +11,12 @@ free_test_inputs {scan_en test_mode} clk 0.30
 # Put a diode beside the clock input, which the tree builder would take for a sink if it stood
 # there before the tree. The diodes of the other inputs are fixed beside their pins at placement.
 set block [ord::get_db_block]
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "CLOCK"} continue
-  regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ name
-  set diode [odb::dbInst_create $block $diode_master port_diode_$name]
-  [$diode findITerm A] connect $net
   set pin [$bterm getBBox]
-  $diode setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  $diode setPlacementStatus PLACED
+  add_diode [port_diode_name [$bterm getName]] $net [expr {([$pin xMin] + [$pin xMax]) / 2}] \
+    [expr {([$pin yMin] + [$pin yMax]) / 2}] PLACED
   puts "clock port diode beside [$bterm getName]"
 }
 
@@ -42,12 +38,9 @@ foreach inst [$block getInsts] {
       }
     }
     if {$tied} continue
-    regsub -all {[^A-Za-z0-9_]} [$inst getName]_[[$iterm getMTerm] getName] _ name
-    set diode [odb::dbInst_create $block $diode_master sram_diode_$name]
-    [$diode findITerm A] connect $net
     set pin [$iterm getBBox]
-    $diode setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    $diode setPlacementStatus PLACED
+    add_diode [sram_diode_name [$inst getName]/[[$iterm getMTerm] getName]] $net \
+      [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] PLACED
     incr sram_diodes
   }
 }

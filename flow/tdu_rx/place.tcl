@@ -52,12 +52,7 @@ foreach bterm [$block getBTerms] {
   }
   lassign $best distance x y orient
   dict set taken $y,$x 1
-  regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ name
-  set diode [odb::dbInst_create $block $diode_master port_diode_$name]
-  [$diode findITerm A] connect $net
-  $diode setOrient $orient
-  $diode setLocation $x $y
-  $diode setPlacementStatus FIRM
+  add_diode [port_diode_name [$bterm getName]] $net $x $y FIRM $orient
   incr diodes
 }
 puts "port diodes $diodes"
